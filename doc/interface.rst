@@ -218,7 +218,10 @@ synchronizer in the top and in each cluster. While it is low, and for two
 ``clk`` cycles after it rises, ``job_ready`` and ``end_valid`` are low, all
 jobs in flight are dropped and both contexts are freed. The key store and
 the tree-hash unit share ``rst_n``, so a partial descriptor and a partial
-output are dropped on both sides. The register port keeps running. HSTATUS
+output are dropped on both sides. The core leaves reset when its
+synchronizer releases, two ``clk`` cycles after ``rst_n`` rises, and every
+time below that counts from a reset's end counts from that release. The
+register port keeps running. HSTATUS
 bit 0 reads 1 from at most two ``host_clk`` cycles after ``rst_n`` falls to
 at most three ``host_clk`` cycles after the core leaves reset.
 
@@ -258,7 +261,8 @@ and the handshake between the clocks.
 
 ``test_mode`` and ``scan_en`` are 0 in function. In shift mode both are 1
 and both clocks run at 40 ns. ``test_mode`` bypasses every reset
-synchronizer, so ``rst_n`` drives every flip-flop's reset directly. The 84
+synchronizer, so ``rst_n`` drives the reset of every core flip-flop and
+``host_rst_n`` that of every host flip-flop directly. The 84
 chains hold at most 450 flip-flops each and are stitched in the layout.
 ``scan_out`` reads 0 in the RTL.
 
@@ -328,7 +332,7 @@ resource.
    ========================================  ==============================================================
    two contexts in flight                    the older context's jobs take queue credits and builder
                                              streams first; the younger's jobs enter only a queue that
-                                             holds fewer than 3 jobs; outputs leave in descriptor order
+                                             holds fewer than LANES jobs; outputs leave in descriptor order
    second descriptor while both busy         ``job_ready`` stays low until the older job's output ends
    register access during a core reset       host registers answer; core registers wait for the core
    write to a counter                        ignored

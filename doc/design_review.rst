@@ -1,0 +1,177 @@
+.. ------------------------------------------------------------------
+.. design_review.rst   review findings of Pastorale-HBS and their fixes
+.. ------------------------------------------------------------------
+
+===========================
+Pastorale-HBS design review
+===========================
+
+The plan was reviewed before design work (R1 to R13) and the
+microarchitecture again after its changes (S1 to S4), and the table below
+keeps each failing case with its severity, its fix and the test or run that
+covers it. A case that blocks breaks a function or a target, and one that
+costs margin eats into a budget without breaking it.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 5 37 9 31 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At LANES 3 a key generation offers 201 step-0 jobs to 168 queue slots.
+       A KEY result had no store row and waited in a top return register for
+       a credit to build F1. With every queue full, the four return registers
+       held KEY results, no slot was freed and the engine hung.
+     - blocks
+     - A KEY result goes to its chain's F midstate row, which is free because
+       run-ahead of step s waits until F2 of step s - 1 is built. Every result
+       has a row, so the return unit never waits for a queue credit.
+       Dependent builds take credits and builder streams first.
+     - workload (queues full), RTL assertion R1 (return credit bound in
+       ``hbs_return``)
+   * - R2
+     - With two key generations back to back, least-advanced-first across
+       contexts ranked the new context's step-0 chains first, and the first
+       job took about 46,000 cycles. Ranking the older context first still let
+       the younger one fill the in-order queues (about 33,000).
+     - blocks
+     - The older context always goes first, and the younger's jobs enter only
+       a queue holding fewer than LANES jobs. Least-advanced-first applies
+       within a context.
+     - workload (``FIGURE keygen_cycles``), second_early, second_midway,
+       second_drain
+   * - R3
+     - KEY and F1 start only after the previous F2 has been built, so the F
+       midstate always arrived after the F2 result. The planned 12-cycle path
+       was taken by none of about 1,000 steps, and the path taken read two
+       rows from one bank.
+     - blocks
+     - Turnaround is counted from the last of the three results to the next
+       F2 in a queue. The banks are split so that the two other rows lie in
+       different banks when F2 or F1 is last (12 cycles). MASK-last takes 13.
+     - turnaround and lane-interval measurement, on the RTL and the final
+       netlist
+   * - R4
+     - At LANES 4 with lanes 17 cycles apart, a six-beat dispatch burst with
+       write priority took cycles 17 to 22, lane 1's start-state reads slipped
+       to cycles 23 to 25 and its interval became 74 cycles. Random dispatch
+       hit 31% of jobs at LANES 3 and 41% at LANES 4.
+     - blocks
+     - Lane reads take the port before writes, each lane prefetches its whole
+       next job, and beats that lose the port wait in a one-job write buffer.
+       The dispatch rate is set by the buffer credit (S1).
+     - RTL assertion R4 (lane interval in the cluster), turnaround and
+       lane-interval measurement on the final netlist
+   * - R5
+     - The plan's registers come to at least 4,310 flip-flops per cluster
+       against the 3,300 assumed. That needs 10 chains rather than 8 and gives
+       58% utilization in the planned 1,305 x 870 um core.
+     - costs margin
+     - Outlines and chain counts follow the synthesized register count. The
+       next-job buffers and the write buffer raise the estimate to 7,550
+       flip-flops, a 1,640 x 1,090 um core and 20 chains.
+     - sign-off size, floorplan and scan check
+   * - R6
+     - Each store channel carries about 280 signals of its two SRAMs north.
+       An 80 um mouth has 356 vertical tracks on Metal2, Metal4 and TopMetal1,
+       and about 220 after routing adjustments and the channel's registers.
+     - costs margin
+     - The store channels are about 120 um wide.
+     - global route of the top (no overflow at the mouths), sign-off routing
+   * - R7
+     - Top scan ports went straight to cluster scan pins. At the top a
+       cluster's clock pin sees only the trunk (about 2.0 ns) while the top's
+       registers are near 4.0 ns, beyond the 1.2 ns allowed from the mean on
+       port paths in shift.
+     - blocks
+     - Each cluster chain starts and ends on a top scan flip-flop beside the
+       cluster's pin strip.
+     - sign-off clocks at the top in shift mode
+   * - R8
+     - A 0.5 ns SRAM clock offset left out of the skew figure fails once SRAM
+       clock pins count.
+     - minor
+     - The offset is at most 0.3 ns, and skew is measured over SRAM clock
+       pins too.
+     - skew and insertion script
+   * - R9
+     - A cluster fed along its whole TopMetal1 pins drops under 0.1%, so the
+       1.0% and 0.6% split starved the top.
+     - costs margin
+     - The split is 1.2% for the top and 0.4% for a cluster, and the cluster
+       is fed where the top's TopMetal2 straps cross it.
+     - sign-off ir at both levels, IR sum script
+   * - R10
+     - The clock H was centred on the cluster row, while every cluster's clock
+       pin sits in the pin strip at its east end.
+     - costs margin
+     - The H is centred on the four cluster clock pins.
+     - skew and insertion script
+   * - R11
+     - A core reset in mid-output left the end stream's framing to chance,
+       the output carried no job identifier, and the job order with two
+       contexts was open.
+     - minor
+     - Each output starts with a header beat holding the job identifier, jobs
+       leave in descriptor order, and both neighbours share ``rst_n`` and
+       drop a partial job.
+     - reset_core, workload, second_early
+   * - R12
+     - The core-in-reset bit crosses into ``host_clk`` without being a listed
+       crossing, and a chain could end on a synchronizer's first stage.
+     - minor
+     - The bit passes through ``hbs_sync`` and is listed, and no chain ends on
+       a first stage.
+     - sign-off crossings, floorplan and scan check
+   * - R13
+     - Per-context registers (seed midstates, address template, digits) add
+       1,000 to 2,000 flip-flops to the top.
+     - minor
+     - Seeds and seed midstates are kept in store rows, and the rest is
+       counted at the first synthesis.
+     - sign-off size
+   * - S1
+     - At LANES 3 with lanes starting at cycles 0, 4 and 8, their prefetches
+       take the queue port for 18 of the cycles 0 to 26. Three jobs sent at the
+       permitted one per 9 cycles bring 18 beats in that time. Only 9 can be
+       written, and 9 wait for a buffer of 6.
+     - blocks
+     - The fixed dispatch rate is replaced by a buffer credit. The top starts
+       a job to a cluster only while it holds that cluster's credit, which
+       ``disp_buffer_credit`` returns once all six beats of the last job are
+       in the queue SRAMs.
+     - RTL assertions R4 (lane interval in the cluster) and write buffer
+       overflow in the queue, workload
+   * - S2
+     - Current from the north taps to the south half passes through the
+       clusters' TopMetal1 straps. Each level's analysis, fed at ideal
+       crossings, shows about a twentieth of a strap's load, while the north
+       segment can carry ten times that.
+     - blocks
+     - Open. Current density is to be analysed on one merged grid of the top
+       and the four clusters, fed at the ten real taps.
+     - current density script on the merged routed grid, not yet run
+   * - S3
+     - A host reset during a register write cleared the crossing's address and
+       data while the core sampled them, so a running core could take a wrong
+       register or value. A core reset cleared read data in the same way
+       while the host took them.
+     - blocks
+     - The command registers and the read data registers have no reset and
+       are loaded only for a new access. The host side's copy of the core's
+       acknowledge resets to 1, so no new access starts until the core has
+       finished the old one.
+     - reset_host, reset_both, regport
+   * - S4
+     - Core register writes were acknowledged and lost while the core was in
+       reset, and for about 40 ns after it, the delay of the synchronized
+       core-in-reset bit.
+     - blocks
+     - A core register access is acknowledged only after the core has left
+       reset and performed it, so a write made during a core reset lands
+       afterwards.
+     - reset_core, reset_both, regport

@@ -1,0 +1,679 @@
+.. ------------------------------------------------------------------
+.. specification.rst   design, budgets and floorplan of Pastorale-HBS
+.. ------------------------------------------------------------------
+
+===========================
+Pastorale-HBS specification
+===========================
+
+1 Design
+========
+
+Pastorale-HBS computes XMSS WOTS+ chains over SHA-256 (n = 32 bytes, w = 16,
+67 chains) for key generation, signing and verification, in IHP SG13G2 at
+136 MHz. Descriptors arrive from the key store on a 64-bit stream, chain ends
+leave for the tree-hash unit on another, and a host controls the engine
+through a 32-bit register port on its own clock. What is seen at the ports
+and registers is given in the Pastorale-HBS interface specification. This
+document gives how the engine meets it.
+
+The design has two levels. The hash cluster (``hbs_cluster``) is a hardened
+partition, placed four times in the top (``hbs_top``) as ``u_cluster0`` to
+``u_cluster3`` from west to east. Each cluster holds LANES SHA-256
+compression lanes fed from one job queue. The units are listed below.
+
+.. table:: Units
+
+   =========  ======================  ==================================================
+   Level      Module                  Function
+   =========  ======================  ==================================================
+   top        ``hbs_intake``          parses descriptors, fills the context registers,
+                                      writes seeds and signature values to the store
+   top        ``hbs_digits``          64 base-16 digits and 3 checksum digits per context
+   top        ``hbs_scheduler``       chain state of two contexts, job choice, credits,
+                                      cluster choice
+   top        ``hbs_builder``         address, mask XOR and padding on two beat streams
+   top        ``hbs_store``           context store, 8 SRAMs in two banks
+   top        ``hbs_return``          a return register per cluster, result routing
+   top        ``hbs_end_output``      header beat and chain ends in chain order
+   top        ``hbs_regport``         register port and its crossing into ``clk``
+   top        ``hbs_registers``       core register file
+   cluster    ``hbs_queue``           dispatch input register, write buffer, port
+                                      arbiter, 42 slots, tag store, credits
+   cluster    ``hbs_lane``            one compression per 68 cycles, next-job prefetch
+   cluster    ``hbs_return_arbiter``  one result a cycle into the return port register
+   =========  ======================  ==================================================
+
+LANES is 3. It is set between 2 and 4 at the first synthesis, to bring the
+whole design nearest 76,000 cells, and the throughput of section 4 scales
+with it. Sizes, job types, the tag and the store's row bases are defined in
+``hbs_pkg``. SRAMs, clock gates, synchronizers and reset synchronizers are
+instantiated only through ``hbs_sram_256x64``, ``hbs_clock_gate``,
+``hbs_sync`` and ``hbs_reset_sync``.
+
+2 Function
+==========
+
+2.1 Chains, PRF and F
+---------------------
+
+A chain step at hash address s turns x into F(KEY, x XOR BM), where KEY and
+BM are PRF(PUB_SEED, ADRS) with key-and-mask 0 and 1. The chain end of each
+operation is defined in the Pastorale-HBS interface specification, section
+4. PRF and F follow RFC 8391 (XMSS: eXtended Merkle Signature Scheme),
+section 5.1. PRF(K, M) hashes toByte(3, 32) || K || M and F(K, M) hashes
+toByte(0, 32) || K || M. Both messages are 96 bytes, so each costs two
+compressions, and the second block is always 32 bytes of data followed by
+the padding of a 768-bit message (``PAD_768``).
+
+The first PRF block is toByte(3, 32) followed by the seed, so it depends only
+on the seed. The engine compresses it once per job for each seed that the
+job carries and keeps the seed midstates. Secret element i is
+PRF(SK_SEED, ADRS) with chain address i, hash address 0 and key-and-mask 0.
+ADRS is eight big-endian words in this order: layer, tree (two words), type
+(0), OTS, chain, hash and key-and-mask. Layer, tree and OTS come from the
+descriptor.
+
+2.2 Jobs
+--------
+
+Every compression is a job of a 256-bit start state and one 512-bit block,
+and every result has a row of the context store to go to (section 5.3). The
+job types are listed below, the chain-step jobs in the order they are issued.
+The code is the tag's type field.
+
+.. table:: Job types
+
+   ==========  ====  =================  ==================================  ==================
+   Job         Code  Start state        Block                               Result row
+   ==========  ====  =================  ==================================  ==================
+   SEED_PUB    5     IV                 toByte(3, 32) || PUB_SEED           PUB_SEED midstate
+   SEED_SK     6     IV                 toByte(3, 32) || SK_SEED            SK_SEED midstate
+   SECRET      4     SK_SEED midstate   ADRS(i, 0, 0) || PAD_768            chain value
+   KEY         0     PUB_SEED midstate  ADRS(i, s, 0) || PAD_768            F midstate
+   MASK        1     PUB_SEED midstate  ADRS(i, s, 1) || PAD_768            bitmask
+   F1          2     IV                 toByte(0, 32) || KEY                F midstate
+   F2          3     F midstate         (x XOR BM) || PAD_768               chain value
+   ==========  ====  =================  ==================================  ==================
+
+Here ADRS(i, s, k) has chain address i, hash address s and key-and-mask k.
+KEY, MASK and F1 depend only on the address and run ahead. F2 carries the
+chain value and is the only job that waits for a result of its own chain.
+
+A chain has one bitmask row and one F midstate row. KEY and MASK of step s
+are therefore dispatched only after F2 of step s - 1 has been built. A KEY
+result is written into the F midstate row, and F1 later overwrites it with
+the midstate. F1 of step s waits for KEY of step s. F2 of step s waits for
+three results: x (the previous F2, the secret element or the signature
+value), MASK of step s and F1 of step s.
+
+2.3 Digits and checksum
+-----------------------
+
+Digit b_i (i = 0 to 63) is nibble i of the digest, the high nibble of each
+byte first, after RFC 8391, section 2.6. The checksum is the sum of 15 - b_i
+over these 64 digits (at most 960), and digits 64, 65 and 66 are its bits
+11:8, 7:4 and 3:0, after RFC 8391, section 3.1.5.
+
+2.4 Compressions per job
+------------------------
+
+Both seed midstates are computed for every key generation and signing, and
+the PUB_SEED midstate alone for a verification. The compressions per job are
+then as below, with the sums over the 67 digits. COMPRESSIONS counts the same
+results.
+
+.. table:: Compressions per job
+
+   ===============  =====================================
+   Operation        Compressions
+   ===============  =====================================
+   key generation   2 + 67 + 67 x 15 x 4 = 4,089
+   signing          2 + 67 + 4 x sum(b_i)
+   verification     1 + 4 x sum(15 - b_i)
+   ===============  =====================================
+
+3 Pipeline
+==========
+
+3.1 Lanes
+---------
+
+A lane finishes one compression in 68 cycles for every job type. Its cycles,
+counted from the start of a job, are given below.
+
+.. table:: Lane cycle
+
+   =========  ============================================================
+   Cycle      Action
+   =========  ============================================================
+   0          a to h from ``next_state``, message window W from
+              ``next_block``
+   1 to 64    rounds 0 to 63, one a cycle
+   65         feed-forward, H0 becomes H0 + (a to h)
+   66, 67     result offered from H0 to the return arbiter, and held
+              there until it is taken
+   68         cycle 0 of the next job
+   =========  ============================================================
+
+H0 holds the job's start state for the feed-forward and then the result,
+until the return arbiter takes it. It is then reloaded from ``next_state``.
+During a job the lane prefetches the whole next job, two state rows into
+``next_state`` and four block rows into ``next_block``. ``next_block`` is
+free from cycle 0. ``next_state`` is free once H0 has been reloaded from it,
+so the state rows of a prefetch wait until the previous result has been
+taken. Lanes claim jobs from the queue in slot order and in a fixed rotation
+among the lanes, and the return arbiter takes results in the same rotation,
+so a cluster returns its results in dispatch order.
+
+The lane interval rule is the following. A lane starts its next job exactly
+68 cycles after the start of its current job whenever, at cycle 16 of the
+current job, it has already claimed its next job or the queue holds a
+complete unclaimed job for every lane that has not claimed one. The RTL
+assertion R4 in the cluster checks this rule, and the queue's own assertions
+check that no dispatch beat is lost. The rule holds because lane reads take
+the queue port before writes. All lanes of a cluster need 6 x LANES port
+cycles for their prefetches (18 at LANES 3, 24 at LANES 4), so a prefetch
+that may start at cycle 16 ends by cycle 40 even when every lane reads at
+once. A result taken late delays only the state rows, by
+the bound of section 3.3.
+
+3.2 Dispatch and queue
+----------------------
+
+A job reaches a cluster as six beats in six consecutive cycles, in the
+format of the Pastorale-HBS interface specification, section 8. Every
+cluster input is registered. A beat in the dispatch input register is
+written to the queue in the next cycle if the port is free, or else waits in
+a write buffer of one job (six beats). The queue's SRAM port makes one
+access a cycle, lane reads first (round-robin among the lanes) and then
+writes.
+
+Two credits pace the dispatch. A slot credit returns on ``disp_credit`` once
+a lane has read all six rows of a job, and the top holds 42 per cluster at
+reset. The buffer credit returns on ``disp_buffer_credit`` once all six
+beats of the last job are in the queue SRAMs, and the top holds one per
+cluster at reset. The top starts a job to a cluster only while it holds both
+credits of that cluster. At most one job is then in the input register and
+the write buffer, and the buffer cannot overflow however long the lanes hold
+the port.
+
+3.3 Return
+----------
+
+The return arbiter moves at most one result a cycle from a lane's H0 into
+the cluster's return port register (``ret_valid``, ``ret_tag``,
+``ret_data``), in dispatch order. It holds one return credit, which
+``ret_credit`` restores. The top writes each result into its row and pulses
+``ret_credit``. Every result has its own row, so the return unit never waits
+for a queue credit and full queues cannot stop the return path. Return
+writes take a store bank before any other access.
+
+Seen at the cluster's ports, ``ret_credit`` must follow the ``ret_valid`` of
+the same result by at most 8 cycles. The RTL assertion R1 in ``hbs_return``
+checks this bound. The arbiter registers ``ret_credit`` and takes the next
+result two cycles later, so results leave a cluster at least once in 11
+cycles. When all lanes offer a result in one cycle, the last one leaves
+11 x (LANES - 1) cycles after the first, at cycle 21 of its lane's next job at
+LANES 3 (32 at LANES 4), and its lane's prefetch still ends before cycle
+68.
+
+3.4 Scheduling
+--------------
+
+The scheduler gives waiting dependent builds (F1 from a stored KEY, and F2)
+the queue credits and builder streams before run-ahead jobs. Within a
+context the least-advanced chain goes first, so all chains finish within
+the last step. A scan by step level is enough, in which a chain may take
+run-ahead only at its context's lowest step level or the one above it.
+
+Of two contexts the older always goes first, and the younger's jobs enter
+only a queue that holds fewer than LANES jobs. The top counts a queue's jobs
+as jobs sent less slot credits returned. A job goes to the cluster, among
+those holding both credits, with the fewest queued jobs.
+
+Each of the two builder streams builds one job at a time, in six cycles, and
+can serve any cluster, but a cluster takes beats from one stream at a time.
+The chain-end output reads finished chain values in chain order, the header
+beat first and the older job first.
+
+3.5 Turnaround
+--------------
+
+Turnaround is counted from the cycle in which the last of an F2 job's three
+results is valid in its lane's H0 to the cycle in which the last beat of that
+F2 job is written into a queue. It must be 14 cycles or fewer without
+contention, that is with the store, the builder and the target queue idle.
+The builder forms F2 from the result in the return register and reads the
+other two rows from the store, both in one cycle when they lie in different
+banks. The path is given below.
+
+.. table:: Turnaround path
+
+   =========  ============================================================
+   Cycle      Event
+   =========  ============================================================
+   0          result valid in the lane's H0
+   1          cluster return port register (``ret_valid``, ``ret_tag``,
+              ``ret_data``)
+   2          top return register, tag decoded, store read addressed for
+              the other two rows
+   3          SRAM read, both banks
+   4          read data captured, mask XOR, beat 0 formed
+   5          builder beat register drives the cluster's dispatch port
+   6          cluster dispatch input register
+   7 to 12    six queue writes, the job is complete at cycle 12
+   =========  ============================================================
+
+No register stands between the builder's beat register and the cluster's
+dispatch input register, nor between the cluster's return port register and
+the top's return register. When F2 or F1 arrives last, the two rows still to
+be read lie in different banks and the path takes 12 cycles. When MASK
+arrives last, the chain value and the F midstate share a bank and are read
+one after the other, so the path takes 13.
+
+Turnaround is measured on the RTL and on the final netlist from the
+clusters' port activity, where the path runs from the ``ret_valid`` of the
+last result (cycle 1) to the sixth dispatch beat at the port (cycle 10).
+The port-to-port count must therefore be 11 cycles or fewer. By plan it is
+9, and 10 when MASK arrives last.
+
+4 Throughput
+============
+
+A key generation costs 4,089 compressions and a lane finishes one per 68
+cycles, so it needs 4,089 x 68 = 278,052 lane-cycles, which is 23,171 cycles
+on 12 lanes. A key generation must take at most 25,000 cycles at LANES 3
+(25,000 x 3 / LANES in general). This holds for the first of two key
+generations sent back to back, wherever the second descriptor arrives, with
+the cycles counted as LAST_CYCLES counts them (Pastorale-HBS interface
+specification, section 5.2). The lanes must therefore be busy 92.7% of the
+time. The 1,829 cycles left cover the start-up (descriptor, seed midstates
+and first dispatches, about 120 cycles) and the drain at the end (about
+250).
+
+A job-level cycle model of the rules of section 3 gave about 23,200 cycles at
+LANES 3, 17,400 at LANES 4 and 34,800 at LANES 2. These are plan estimates
+until the workload run measures them. The demand on each shared resource is
+compared with its capacity below.
+
+.. table:: Throughput budget
+
+   ========================  ==========================  ==================================
+   Resource                  Demand at LANES 3 (4)       Capacity
+   ========================  ==========================  ==================================
+   dispatch, all clusters    136 (181) bits a cycle      two streams of 128 bits
+   dispatch, one cluster     3 (4) jobs per 68 cycles    about one job per 10 cycles,
+                                                         set by the buffer credit
+   queue SRAM port           36 (48) of 68 cycles        one access a cycle
+   return, one cluster       3 (4) results per 68        one per 11 cycles at least
+                             cycles
+   context store             about 15% of bank cycles    one access a cycle in each bank
+   end stream                269 beats per job           one beat a cycle
+   ========================  ==========================  ==================================
+
+5 Memories
+==========
+
+5.1 SRAM macro
+--------------
+
+All 16 memories are RM_IHPSG13_1P_256x64_c2_bm_bist (784.48 x 118.78 um,
+pins on one long edge, Metal1 to Metal4), used through ``hbs_sram_256x64``.
+A_BIST_EN and the other BIST inputs are tied low, A_BM is tied high, and
+A_DLY is tied high as the datasheet asks. Every macro input comes from a
+flip-flop.
+
+At the slow corner read data appear 5.22 ns after A_CLK, and inputs must hold
+about 1.05 ns. Of the 7.35 ns period, 1.91 ns are left after the uncertainty
+for the read data's wire and the capturing register's setup. Read data
+therefore go straight into a register placed in the SRAM's pin channel, with
+no logic before it. The SRAM clock pins are clocked up to 0.3 ns ahead of the
+registers around them, which adds that much to the read path and to the
+input hold. The rest of the hold is met with delay cells.
+
+No SRAM row is read before it has been written for the job that reads it,
+so a reset need not clear the memories.
+
+5.2 Queue
+---------
+
+Each cluster uses its two SRAMs at one shared address as one 128-bit memory,
+``u_sram0`` holding bits 127:64 and ``u_sram1`` bits 63:0. Slot k (0 to 41)
+takes rows 6k to 6k + 5 as below, and rows 252 to 255 are unused. Within a
+row, the word of lowest number is in bits 127:96.
+
+.. table:: Queue slot rows
+
+   ==========  ======================
+   Row         Contents
+   ==========  ======================
+   6k          start state, words 0-3
+   6k + 1      start state, words 4-7
+   6k + 2      block, words 0-3
+   6k + 3      block, words 4-7
+   6k + 4      block, words 8-11
+   6k + 5      block, words 12-15
+   ==========  ======================
+
+The 16-bit tags of the 42 slots are kept in a tag store of flip-flops and
+return with the results.
+
+5.3 Context store
+-----------------
+
+The context store has two banks of four SRAMs, each bank 256 bits wide and
+256 rows deep. Bank b holds the chain values and F midstates of context b,
+the bitmasks of context 1 - b, and the seeds and seed midstates of context b.
+The row map is the same in both banks, with the bases defined in
+``hbs_pkg``, and is given below for chain i.
+
+.. table:: Store rows of bank b
+
+   ==========  =================================  ===================
+   Rows        Contents                           Base in ``hbs_pkg``
+   ==========  =================================  ===================
+   0 + i       chain value, context b             ``ROW_CHAIN_VALUE``
+   68 + i      F midstate, context b              ``ROW_F_MIDSTATE``
+   136 + i     bitmask, context 1 - b             ``ROW_BITMASK``
+   204         PUB_SEED, context b                ``ROW_PUB_SEED``
+   205         SK_SEED, context b                 ``ROW_SK_SEED``
+   206         PUB_SEED midstate, context b       ``ROW_PUB_MID``
+   207         SK_SEED midstate, context b        ``ROW_SK_MID``
+   ==========  =================================  ===================
+
+That is 205 of 256 rows in each bank. The split puts the two rows that an
+F2 build still has to read in different banks whenever F2 or F1 is the last
+result, and MASK-last builds read one bank twice (section 3.5). A verification's signature values
+are written into the chain value rows by the intake. Each bank makes one
+access a cycle, and result writes go first.
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks
+----------
+
+The clocks and resets are listed below. These names are used in every
+constraint, script and sign-off file.
+
+.. table:: Clocks and resets
+
+   ==============  ==============================  ===================================
+   Name            Kind                            Value
+   ==============  ==============================  ===================================
+   ``clk``         core clock                      7.35 ns in func, 40 ns in shift
+   ``host_clk``    register port clock,            20 ns in func, 40 ns in shift
+                   asynchronous to ``clk``
+   ``rst_n``       core reset, active low          synchronized in the top and in
+                                                   each cluster
+   ``host_rst_n``  host reset, active low          synchronized in ``hbs_regport``
+   ==============  ==============================  ===================================
+
+The only crossings are the register access handshake (request and
+acknowledge through ``hbs_sync``, with command and read data held stable),
+the synchronized core-in-reset bit and the reset releases.
+
+6.2 Core reset alone
+--------------------
+
+``rst_n`` is asserted asynchronously and released through ``hbs_reset_sync``
+in the top and in each cluster. Every core flip-flop with a reset then takes
+its reset value. Both contexts are free, the chain state is clear, the
+queues are empty, the lanes are idle and every credit is back at its reset
+count. Jobs in flight are dropped. The register port keeps running, and a
+core register access that meets the reset is held until the core has left
+reset and has performed it. The core side of the crossing holds its read
+data in flip-flops without reset, loaded before it raises its acknowledge,
+so a core reset cannot change read data that the host side is taking. The
+port behaviour is given in the Pastorale-HBS interface specification,
+section 6.1.
+
+6.3 Host reset alone
+--------------------
+
+``host_rst_n`` is asserted asynchronously and released through
+``hbs_reset_sync`` in ``hbs_regport``. The host-clock flip-flops take their
+reset values and the core keeps running. The crossing's command registers
+(write flag, address and write data) have no reset and are loaded only when
+the host side starts an access, so an access that has reached the core is
+finished there with its command unchanged. The host side's synchronized copy
+of the core's acknowledge resets to 1. After the reset no new access starts
+until the core's acknowledge has been seen low, that is until the core has
+finished the old access. The port behaviour is given in the Pastorale-HBS
+interface specification, section 6.2.
+
+6.4 Both resets
+---------------
+
+Both resets may be asserted together from any state and released in either
+order. Each domain is then cleared as above, and an access in progress is
+never acknowledged. The first access after both resets have ended is
+answered within the bound of the Pastorale-HBS interface specification,
+section 5.1, counted from the core leaving reset. No port accepts a transfer
+while the logic behind it is in reset. After the resets every control output
+of both levels (``job_ready``, ``end_valid``, ``end_last``, ``reg_ack``,
+``disp_valid``, ``ret_valid`` and the credits) is known. Data registers
+without reset, such as the crossing's command and read data and the lanes'
+state, may stay unknown until they are loaded. The minimum length
+of each reset is given in the Pastorale-HBS interface specification, section
+6.3, and covers the two-flop synchronizers and the four-phase handshake.
+
+6.5 Modes
+---------
+
+The two modes are set by the pins below.
+
+.. table:: Modes
+
+   =========  ===============  ===============  ==========================
+   Mode       ``scan_en``      ``test_mode``    Clocks
+   =========  ===============  ===============  ==========================
+   func       0                0                7.35 ns and 20 ns
+   shift      1                1                both at 40 ns (25 MHz)
+   =========  ===============  ===============  ==========================
+
+In shift mode ``test_mode`` bypasses every reset synchronizer, so each reset
+pin drives its own domain's flip-flops directly.
+
+7 Floorplan
+===========
+
+7.1 Size
+--------
+
+Utilization is the standard-cell and SRAM area over the core area on the
+final layout. The cluster is sized for 52%, and the plain channels between
+clusters are 30 um or narrower. The figures that set the outlines are given
+below. They are plan estimates until the first synthesis fills the last
+column, and the flow takes the outlines from the synthesized area.
+
+.. table:: Size estimates at LANES 3
+
+   =======================================  ==================  ===============
+   Figure                                   Plan estimate       First synthesis
+   =======================================  ==================  ===============
+   cluster flip-flops                       7,550               not run
+   cluster other cells                      12,000              not run
+   cluster cell area, with tree and repair  742,000 um2         not run
+   cluster SRAM area                        186,400 um2         fixed
+   cluster core at 52%, 1.5:1               1,640 x 1,090 um    not run
+   cluster scan chain length, 20 chains     378                 not run
+   top cells, clusters excluded             12,000              not run
+   top core, 1.6:1                          6,750 x 4,220 um    not run
+   whole design, cells                      90,000              not run
+   =======================================  ==================  ===============
+
+A lane holds about 1,830 flip-flops: a to h (256), W (512), H0 (256),
+``next_state`` (256), ``next_block`` (512) and about 40 of control. Three
+lanes, the port registers (420), the queue's read register (128), its write
+buffer (768), the tag store (672) and about 60 of queue control give 7,550
+flip-flops. At 68.9 um2 for a scan flip-flop (sg13g2_sdfrbp_1), about 9.5
+um2 for another cell and 17% added for the clock tree and repair, the cells
+take about 742,000 um2. With the two SRAMs the core at 52% is about
+1,785,000 um2, which at 1.5:1 is 1,640 x 1,090 um.
+
+The cluster row sets the top. Four clusters, three 30 um channels and two 50
+um edges give 4 x 1,640 + 190 = 6,750 um, and the 1.6:1 outline is then
+6,750 x 4,220 um. The top's own cells and its eight SRAMs fill under a tenth
+of it.
+
+7.2 Cluster
+-----------
+
+Two SRAMs side by side would take 1,570 of the 1,640 um and leave no room for
+the pin strip. They are therefore stacked in the south-west corner, the lower
+one mirrored (MX) and the upper one in R0, so that both pin edges face a
+shared channel of about 80 um that holds the queue's SRAM registers. The
+stack is 784 um wide and 318 um tall. The channel opens east into a pin strip
+on the south edge, about 850 um long, which holds the queue controller, the
+return arbiter and every signal pin on Metal2 and Metal4. The lanes sit side
+by side across the north part, about 545 um wide each. Cluster signals use
+Metal1 to Metal5, and the grid uses Metal5 and TopMetal1.
+
+7.3 Top
+-------
+
+The four clusters sit in a row across the north half, their south edges 20 um
+above the midline. An interface band about 250 um tall under the row holds
+the return registers, the builder and the return unit. The store sits under
+the band in the middle, its SRAMs turned (R90 and R270) into four facing
+pairs whose pin edges meet vertical channels of about 120 um that open north
+into the band. The store is then about 1,430 x 785 um. The intake,
+scheduler, digit unit and register port lie west of the store near their
+pins, and the chain-end output lies east of it. The band north of the
+clusters and the area south of the store hold no logic and carry the grid.
+Top signals use Metal1 to TopMetal1, and TopMetal2 carries power only.
+
+The longest 256-bit path, from the pin strip of ``u_cluster3`` to the store,
+is about 3.2 mm. The pins are placed on the edges below.
+
+.. table:: Top pin sides
+
+   ====================================================  =============================
+   Ports                                                 Edge
+   ====================================================  =============================
+   ``clk``                                               west, lowest pin
+   ``job_``, ``reg_``                                    west, south half
+   ``host_clk``, ``host_rst_n``                          west, beside ``reg_``
+   ``end_``                                              east, south half
+   ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,   south, west part
+   ``scan_out``
+   ====================================================  =============================
+
+8 Timing
+========
+
+8.1 Corners and budgets
+-----------------------
+
+Setup is timed at the slow corner (1.08 V, 125 C) and hold at the slow and
+fast (1.32 V, -40 C) corners, with 5% derates on cells and nets. Uncertainty
+is 0.22 ns for setup and 0.05 ns for hold on every clock in both modes. The
+port budgets below count from the mean clock arrival at the registers.
+Inputs are driven by sg13g2_buf_4, outputs drive 10 fF and minimum delays
+are 0.
+
+.. table:: Port budgets
+
+   =========  ======  =================  ==================
+   Ports      Mode    Input delay        Output delay
+   =========  ======  =================  ==================
+   ``job_``   func    3.3 ns of clk      3.3 ns of clk
+   ``end_``   func    2.9 ns of clk      2.9 ns of clk
+   ``reg_``   func    10 ns of host_clk  10 ns of host_clk
+   ``scan_``  shift   10 ns              10 ns
+   =========  ======  =================  ==================
+
+The cluster's constraints give its ports 4.0 ns of input and output delay.
+That leaves 7.35 - 0.22 - 4.0 = 3.13 ns inside the cluster for each port
+path, and 4.0 ns outside it for the top's wire and register over at most
+3.2 mm (section 7.3). Flat timing over both levels checks the sum.
+The register crossing and both resets are bounded by set_max_delay of one
+destination period. No multicycle or false path inside one clock is used.
+
+8.2 Clock tree
+--------------
+
+``clk`` enters at the south-west corner. A scripted trunk on wide upper-metal
+wire rises to the midline, runs to the centre of the four cluster clock pins
+and splits twice into an H to them, so every cluster sees the same trunk
+delay. The top's own registers hang on the trunk's centre, delayed to match
+the clusters' internal insertion from their Liberty views. ``host_clk`` has
+its own small tree at the west edge. Every tree keeps to the library's
+fanout limit of 8.
+
+Insertion from the corner pin to any flip-flop or SRAM clock pin must be 5.1
+ns or less at the slow corner, shared as below.
+
+.. table:: Insertion budget
+
+   ==========================  ========
+   Part                        Budget
+   ==========================  ========
+   top trunk and H             2.0 ns
+   inside a cluster            2.0 ns
+   margin                      1.1 ns
+   total                       5.1 ns
+   ==========================  ========
+
+With the cluster pitch of 1,670 um the farthest trunk path is about 8.4 mm
+(2.1 mm up, 3.8 mm east and 2.5 mm of H), so the trunk must average 0.24 ns
+per mm. Skew is measured over every register and SRAM clock pin, with the
+SRAM offset of section 5.1 included. It must be 0.6 ns or less within a
+cluster and 0.8 ns or less across the hierarchy.
+
+9 Power grid
+============
+
+VDD and VSS each enter at five TopMetal2 taps from the chip's core ring,
+three on the north edge and two on the south, which are the supply sources
+of the top's analysis. The top grid has TopMetal2 horizontal straps across
+the whole die and TopMetal1 vertical straps outside the clusters. TopMetal2
+crosses each cluster's TopMetal1 straps, which are the cluster's supply
+pins. The cluster grid has Metal5 horizontal and TopMetal1 vertical straps,
+and its Metal5 straps cross the SRAMs' Metal4 supply pins (VDD, VDDARRAY,
+VSS). The Metal5 pitch leaves the lanes' horizontal routing free under it.
+TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side
+for over 50 um, in straps and rings alike.
+
+Static drop is linear in current, so the limit of 2% per rail at 1.25 times
+the workload power is 1.6% at the workload power. The levels' drops add, and
+the 1.6% is shared as below. The cluster's own analysis is fed at the points
+where the top's TopMetal2 straps cross its TopMetal1 straps.
+
+.. table:: Static drop per rail at workload power
+
+   ==========  =========  =========
+   Level       Share      At 1.08 V
+   ==========  =========  =========
+   top         1.2%       13.0 mV
+   cluster     0.4%       4.3 mV
+   sum         1.6%       17.3 mV
+   ==========  =========  =========
+
+Current density must stay under 70% of the LEF's DC limit at 125 C, on every
+strap, via and tap, at 1.25 times the power, which is 56% at the workload
+power. Current from the north taps to the south half passes through the
+clusters' TopMetal1 straps, which an analysis of either level alone does not
+see. Current density is therefore analysed on one grid that merges the top
+and the four clusters, fed at the ten taps. Drop and current density are
+both analysed at the slow corner on the sustained key generation with all
+lanes busy and the store streaming, with the activity of the workload run.
+
+10 Scan
+=======
+
+Every flip-flop is a scan flip-flop, and a chain holds at most 450
+flip-flops of one clock. Each cluster has ``hbs_pkg::CLUSTER_SCAN_CHAINS``
+chains (20) and the top ``hbs_pkg::TOP_SCAN_CHAINS`` (84), to be revised
+from the synthesized register count. Each cluster chain starts and ends on a
+top-level scan flip-flop beside the cluster's pin strip, so every scan port
+path starts or ends on a top register, and a chain counts at most 450
+flip-flops over both levels. The ``host_clk`` flip-flops form chains of their
+own. No chain ends on a synchronizer's first stage.
+
+Flip-flops are swapped to their scan twins after the floorplan, and chains
+are stitched by location after the first global placement. ``scan_en`` is
+driven through a buffer tree. Clock gates take ``scan_en`` on their test
+enable. In the RTL ``scan_out`` reads 0.
