@@ -167,11 +167,14 @@ lanes fall idle and no descriptor is accepted until a context is freed.
 The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` and holds all four until the cycle in which ``reg_ack`` is
 high. That cycle completes the access, and for a read ``reg_rdata`` is valid
-in it. ``reg_rdata`` is 0 in every other cycle. If ``reg_req`` is still high
+in it. ``reg_rdata`` is 0 in every other cycle and in the acknowledge cycle
+of a write. If ``reg_req`` is still high
 in the cycle after ``reg_ack``, a new access starts. Accesses complete in
 the order they are made, one at a time.
 
-A host register is answered two ``host_clk`` cycles after the request. A
+A host register is answered two ``host_clk`` cycles after the request. The
+port takes requests from the third ``host_clk`` cycle after ``host_rst_n``
+rises, so a request made earlier is answered one or two cycles later. A
 core register crosses into the core clock domain and is answered in at most
 12 ``host_clk`` cycles while the core is out of reset, the wait for the
 previous access to finish its handshake included.
@@ -228,7 +231,12 @@ at most three ``host_clk`` cycles after the core leaves reset.
 A core register access that meets a core reset is held. Its ``reg_ack``
 stays low until the core has left reset and has performed the access, so a
 write made during a core reset lands in the reset register file afterwards.
-Host registers are answered during a core reset as usual.
+Host registers are answered during a core reset as usual. An access that
+the core performed just before ``rst_n`` fell can still be acknowledged in
+the first two ``host_clk`` cycles of the reset, and its write is then
+cleared by the reset. If the acknowledge had not yet reached the host, the
+core performs the access again after the reset. Both outcomes leave the
+register as a write after the reset would.
 
 6.2 Host reset
 --------------
@@ -338,6 +346,8 @@ resource.
    write to a counter                        ignored
    CONTROL clear and a counted event in one  the counter reads 0 afterwards
    cycle
+   STATUS.dropped cleared by a write in the  STATUS.dropped stays set
+   cycle a descriptor is dropped
    ``end_ready`` held low                    the output beat is held; chains keep running; no result
                                              is lost
    full queues                               every result has its own store row, so results return
