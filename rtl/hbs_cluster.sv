@@ -133,11 +133,32 @@ module hbs_cluster
 
   // A start is required 68 cycles after the previous one when, at cycle 16
   // of that job, the lane had claimed its next job or the queue held a
-  // complete job for every lane still without one
+  // complete job for every lane still without one. A reset inside the
+  // window restarts every lane, so windows that saw one are skipped; the
+  // reset stays low for at least six cycles, so a sample every fourth
+  // cycle finds it.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_interval
     lane_interval : assert property (
       @(posedge clk) disable iff (!cluster_rst_n)
-      ($past(job_start[lane], 68) && $past(next_claimed[lane] || (32'(jobs_waiting) >= LANES - $countones(next_claimed)), 52))
+      ($past(job_start[lane], 68) && $past(next_claimed[lane] || (32'(jobs_waiting) >= LANES - $countones(next_claimed)), 52)
+       && $past(cluster_rst_n, 1)
+       && $past(cluster_rst_n, 5)
+       && $past(cluster_rst_n, 9)
+       && $past(cluster_rst_n, 13)
+       && $past(cluster_rst_n, 17)
+       && $past(cluster_rst_n, 21)
+       && $past(cluster_rst_n, 25)
+       && $past(cluster_rst_n, 29)
+       && $past(cluster_rst_n, 33)
+       && $past(cluster_rst_n, 37)
+       && $past(cluster_rst_n, 41)
+       && $past(cluster_rst_n, 45)
+       && $past(cluster_rst_n, 49)
+       && $past(cluster_rst_n, 53)
+       && $past(cluster_rst_n, 57)
+       && $past(cluster_rst_n, 61)
+       && $past(cluster_rst_n, 65)
+       && $past(cluster_rst_n, 68))
         |-> job_start[lane]
     );
   end
