@@ -38,8 +38,8 @@ Outputs are driven from flip-flops.
    reg_rdata              out    32      host_clk  read data, valid with reg_ack
    test_mode              in     1                 test mode, 0 in function
    scan_en                in     1                 scan shift enable, 0 in function
-   scan_in                in     84                scan chain inputs
-   scan_out               out    84                scan chain outputs
+   scan_in                in     88                scan chain inputs
+   scan_out               out    88                scan chain outputs
    =====================  =====  ======  ========  ==========================================
 
 Both streams transfer a beat in each ``clk`` cycle in which valid and ready
@@ -270,7 +270,7 @@ and the handshake between the clocks.
 ``test_mode`` and ``scan_en`` are 0 in function. In shift mode both are 1
 and both clocks run at 40 ns. ``test_mode`` bypasses every reset
 synchronizer, so ``rst_n`` drives the reset of every core flip-flop and
-``host_rst_n`` that of every host flip-flop directly. The 84
+``host_rst_n`` that of every host flip-flop directly. The 88
 chains hold at most 450 flip-flops each and are stitched in the layout.
 ``scan_out`` reads 0 in the RTL.
 

@@ -666,7 +666,7 @@ lanes busy and the store streaming, with the activity of the workload run.
 
 Every flip-flop is a scan flip-flop, and a chain holds at most 450
 flip-flops of one clock. Each cluster has ``hbs_pkg::CLUSTER_SCAN_CHAINS``
-chains (20) and the top ``hbs_pkg::TOP_SCAN_CHAINS`` (84), to be revised
+chains (20) and the top ``hbs_pkg::TOP_SCAN_CHAINS`` (88), to be revised
 from the synthesized register count. Each cluster chain starts and ends on a
 top-level scan flip-flop beside the cluster's pin strip, so every scan port
 path starts or ends on a top register, and a chain counts at most 450

@@ -13,7 +13,7 @@ package hbs_pkg;
   localparam int CHAINS              = 67;
   localparam int QUEUE_SLOTS         = 42;
   localparam int CLUSTER_SCAN_CHAINS = 20;
-  localparam int TOP_SCAN_CHAINS     = 84;
+  localparam int TOP_SCAN_CHAINS     = 88;
 
   // ----------------------------------------------------------------
   // Operations

@@ -1,0 +1,207 @@
+# ------------------------------------------------------------------
+# Makefile   Pastorale-HBS build from RTL to placed layout
+# ------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+THREADS    ?= 8
+CPUS       ?= 0-7
+BUILD_ROOT := build
+
+include tools/tools.mk
+
+# ------------------------------------------------------------------
+# Kit
+# ------------------------------------------------------------------
+
+# The kit's views are read from the open flow's platform folder, which is
+# where sign-off reads them too: its technology LEF names the via rules
+# that the grid's via arrays refer to.
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM  := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM      := RM_IHPSG13_1P_256x64_c2_bm_bist
+
+TECH_LEF  := $(PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEF  := $(PLATFORM)/lef/sg13g2_stdcell.lef
+LIB_SLOW  := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+LIB_TYP   := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+LIB_FAST  := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_LEF  := $(PLATFORM)/lef/$(SRAM).lef
+SRAM_SLOW := $(PLATFORM)/lib/$(SRAM)_slow_1p08V_125C.lib
+SRAM_TYP  := $(PLATFORM)/lib/$(SRAM)_typ_1p20V_25C.lib
+SRAM_FAST := $(PLATFORM)/lib/$(SRAM)_fast_1p32V_m55C.lib
+WIRE_RC   := $(PLATFORM)/setRC.tcl
+
+# Clock gates are instantiated by hand, never inferred
+DONT_USE  := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+export TECH_LEF CELL_LEF LIB_SLOW WIRE_RC DONT_USE THREADS
+export SIGNOFF_SDC_DIR := /opt/signoff
+
+# ------------------------------------------------------------------
+# Levels
+# ------------------------------------------------------------------
+
+LEVELS := hbs_cluster hbs_top
+
+RTL_SHARED  := rtl/hbs_pkg.sv rtl/hbs_sync.sv rtl/hbs_reset_sync.sv \
+               rtl/hbs_clock_gate.sv rtl/hbs_sram_256x64.sv
+RTL_CLUSTER := rtl/hbs_lane.sv rtl/hbs_queue.sv rtl/hbs_return_arbiter.sv \
+               rtl/hbs_cluster.sv
+RTL_TOP     := rtl/hbs_intake.sv rtl/hbs_digits.sv rtl/hbs_scheduler.sv \
+               rtl/hbs_builder.sv rtl/hbs_store.sv rtl/hbs_return.sv \
+               rtl/hbs_end_output.sv rtl/hbs_regport.sv rtl/hbs_registers.sv \
+               rtl/hbs_top.sv
+
+CLUSTER_VIEWS := $(BUILD_ROOT)/hbs_cluster/views
+
+RTL_hbs_cluster            := $(RTL_SHARED) $(RTL_CLUSTER)
+MACRO_LEF_hbs_cluster      := $(SRAM_LEF)
+MACRO_LIB_SLOW_hbs_cluster := $(SRAM_SLOW)
+BLACKBOX_hbs_cluster       :=
+CLOCKS_hbs_cluster         := clk
+
+# The top is built on the placed cluster's abstract and timing views
+RTL_hbs_top                := $(RTL_SHARED) $(RTL_CLUSTER) $(RTL_TOP)
+MACRO_LEF_hbs_top          := $(SRAM_LEF) $(CLUSTER_VIEWS)/hbs_cluster.lef
+MACRO_LIB_SLOW_hbs_top     := $(SRAM_SLOW) $(CLUSTER_VIEWS)/hbs_cluster_slow.lib
+BLACKBOX_hbs_top           := hbs_cluster
+STITCH_INPUTS_hbs_top      := $(BUILD_ROOT)/hbs_cluster/scan_chains.rpt
+CLOCKS_hbs_top             := clk host_clk
+
+# ------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------
+
+# A stage runs again only when the content of one of its inputs changes:
+# its hash file is rewritten only then, and the stage depends on it.
+#   $(1) level, $(2) stage, $(3) inputs, $(4) output, $(5) recipe
+define stage
+$(BUILD_ROOT)/$(1)/$(2).hash: $(3) FORCE
+	@mkdir -p $$(@D)/logs
+	@sha256sum $(3) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(BUILD_ROOT)/$(1)/$(4): $(BUILD_ROOT)/$(1)/$(2).hash
+	$(5)
+endef
+
+level_env = LEVEL=$(1) BUILD=$(BUILD_ROOT)/$(1) SDC=constraints/$(1)_func.sdc \
+            MACRO_LEF="$(MACRO_LEF_$(1))" MACRO_LIB_SLOW="$(MACRO_LIB_SLOW_$(1))"
+layout    = $(call level_env,$(1)) $(LAYOUT) $(2) 2>&1 | tee $(BUILD_ROOT)/$(1)/logs/$(3).log
+flow_base = flow/common.tcl flow/$(1)/settings.tcl $(TECH_LEF) $(CELL_LEF) $(LIB_SLOW) $(WIRE_RC) \
+            $(MACRO_LEF_$(1)) $(MACRO_LIB_SLOW_$(1))
+
+define level_stages
+$(call stage,$(1),1_synth,$(RTL_$(1)) constraints/$(1)_func.sdc tools/synth.tcl \
+  $(TECH_LEF) $(CELL_LEF) $(LIB_SLOW) $(MACRO_LEF_$(1)) $(MACRO_LIB_SLOW_$(1)),1_synth.v,\
+	rm -rf $(BUILD_ROOT)/$(1)/synth_stages; \
+	$(call level_env,$(1)) TOP=$(1) RTL="$(RTL_$(1))" BLACKBOX="$(BLACKBOX_$(1))" \
+	  STAGES=$(BUILD_ROOT)/$(1)/synth_stages REPORT_DIR=$(BUILD_ROOT)/$(1) \
+	  NETLIST=$(BUILD_ROOT)/$(1)/1_synth.v \
+	  $(SYNTHESIS) 2>&1 | tee $(BUILD_ROOT)/$(1)/logs/1_synth.log)
+
+$(call stage,$(1),2_floorplan,$(BUILD_ROOT)/$(1)/1_synth.v flow/$(1)/floorplan.tcl $(call flow_base,$(1)) \
+  constraints/$(1)_func.sdc,2_floorplan.odb,\
+	$(call layout,$(1),flow/$(1)/floorplan.tcl,2_floorplan))
+
+$(call stage,$(1),3_scan,$(BUILD_ROOT)/$(1)/2_floorplan.odb flow/scan_swap.tcl $(call flow_base,$(1)),3_scan.odb,\
+	$(call layout,$(1),flow/scan_swap.tcl,3_scan))
+
+$(call stage,$(1),4_grid,$(BUILD_ROOT)/$(1)/3_scan.odb flow/$(1)/grid.tcl $(call flow_base,$(1)),4_grid.odb,\
+	$(call layout,$(1),flow/$(1)/grid.tcl,4_grid))
+
+$(call stage,$(1),5_place,$(BUILD_ROOT)/$(1)/4_grid.odb flow/place.tcl $(call flow_base,$(1)) \
+  constraints/$(1)_func.sdc,5_place.odb,\
+	$(call layout,$(1),flow/place.tcl,5_place))
+
+$(call stage,$(1),6_stitch,$(BUILD_ROOT)/$(1)/5_place.odb flow/scan_stitch.tcl $(call flow_base,$(1)) \
+  $(STITCH_INPUTS_$(1)),6_stitch.odb,\
+	$(call layout,$(1),flow/scan_stitch.tcl,6_stitch))
+
+$(call stage,$(1),7_detail,$(BUILD_ROOT)/$(1)/6_stitch.odb flow/detail.tcl $(call flow_base,$(1)) \
+  constraints/$(1)_func.sdc,7_detail.odb,\
+	$(call layout,$(1),flow/detail.tcl,7_detail))
+
+$(call stage,$(1),8_report,$(BUILD_ROOT)/$(1)/7_detail.odb flow/report.tcl flow/picture.tcl $(call flow_base,$(1)) \
+  constraints/$(1)_func.sdc,8_report.rpt,\
+	$(call layout,$(1),flow/report.tcl,8_report); \
+	$(call level_env,$(1)) $(PICTURE) flow/picture.tcl 2>&1 | tee $(BUILD_ROOT)/$(1)/logs/8_picture.log)
+
+$(1)-check: $(BUILD_ROOT)/$(1)/6_stitch.odb
+	$(call level_env,$(1)) STAGE=6_stitch $(OPENROAD) tests/check_floorplan.tcl
+
+$(1)-early: $(BUILD_ROOT)/$(1)/6_stitch.odb
+	signoff run signoff/$(1).toml --early $(BUILD_ROOT)/$(1)/6_stitch.def
+
+$(1)-synth:     $(BUILD_ROOT)/$(1)/1_synth.v
+$(1)-floorplan: $(BUILD_ROOT)/$(1)/2_floorplan.odb
+$(1)-place:     $(BUILD_ROOT)/$(1)/6_stitch.odb
+$(1)-detail:    $(BUILD_ROOT)/$(1)/7_detail.odb
+$(1):           $(BUILD_ROOT)/$(1)/8_report.rpt
+.PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-place $(1)-detail $(1)-check $(1)-early
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
+
+# ------------------------------------------------------------------
+# Cluster views
+# ------------------------------------------------------------------
+
+CORNERS          := slow typ fast
+CORNER_LIBS_slow := $(LIB_SLOW) $(SRAM_SLOW)
+CORNER_LIBS_typ  := $(LIB_TYP) $(SRAM_TYP)
+CORNER_LIBS_fast := $(LIB_FAST) $(SRAM_FAST)
+
+# Each corner's timing view is written in its own session, from the
+# constraints without their driving cells. The hold exception on rst_n is
+# left out too, so that the view keeps the pin's hold check for the top's
+# own exception to act on: a pin with no check is an unconstrained
+# endpoint there.
+view_session = $(call level_env,hbs_cluster) SDC=$(CLUSTER_VIEWS)/boundary.sdc \
+               CORNER=$(1) CORNER_LIBS="$(CORNER_LIBS_$(1))" \
+               $(LAYOUT) flow/views.tcl 2>&1 | tee $(BUILD_ROOT)/hbs_cluster/logs/views_$(1).log
+
+$(eval $(call stage,hbs_cluster,views,$(BUILD_ROOT)/hbs_cluster/7_detail.odb flow/views.tcl \
+  $(call flow_base,hbs_cluster) constraints/hbs_cluster_func.sdc,views/hbs_cluster.lef,\
+	mkdir -p $(CLUSTER_VIEWS); \
+	grep -v -e '^ *set_driving_cell' -e '^ *set_false_path -hold -from \[get_ports rst_n\]' \
+	  constraints/hbs_cluster_func.sdc > $(CLUSTER_VIEWS)/boundary.sdc; \
+	$(foreach corner,$(CORNERS),$(call view_session,$(corner));)))
+
+$(CLUSTER_VIEWS)/hbs_cluster_slow.lib: $(CLUSTER_VIEWS)/hbs_cluster.lef
+$(BUILD_ROOT)/hbs_cluster/scan_chains.rpt: $(BUILD_ROOT)/hbs_cluster/6_stitch.odb
+
+cluster-views: $(CLUSTER_VIEWS)/hbs_cluster.lef
+.PHONY: cluster-views
+
+# ------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------
+
+# The flow that continuous integration runs: the cluster through the
+# stitched placement, its equivalence with the RTL and its floorplan.
+ci-flow: $(BUILD_ROOT)/hbs_cluster/6_stitch.odb equivalence floorplan-check
+
+equivalence: $(BUILD_ROOT)/hbs_cluster/6_stitch.odb
+	$(call equivalence_check,hbs_cluster,$(BUILD_ROOT)/hbs_cluster/6_stitch.odb,$(RTL_hbs_cluster),$(CLOCKS_hbs_cluster))
+
+floorplan-check: hbs_cluster-check
+
+.PHONY: ci-flow equivalence floorplan-check
+
+# ------------------------------------------------------------------
+# Housekeeping
+# ------------------------------------------------------------------
+
+tool-versions:
+	@for tool in $(TOOL_VERSIONS); do $$tool --version 2>&1 | head -1; done
+
+clean:
+	rm -rf $(BUILD_ROOT)/*
+
+FORCE:
+.PHONY: FORCE tool-versions clean

@@ -1,0 +1,62 @@
+# ------------------------------------------------------------------
+# settings.tcl   hash cluster layout settings by stage
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+set aspect_ratio        1.5
+set target_utilization  0.52
+
+# Cell area that placement repair, the clock tree and hold repair add to
+# the scan netlist, as a share of it
+set layout_growth       0.12
+
+set core_margin         {7.56 7.56 7.68 7.68}
+set macro_halo          5.0
+set sram_channel        80.0
+set pin_strip_gap       20.0
+set pin_corner_gap      10.0
+set pin_layers          {Metal2 Metal4}
+set pin_pitch           0.96
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+set signal_layers       Metal1-Metal5
+set global_route_layers Metal2-Metal5
+
+# ------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------
+
+set rail_width          0.44
+set strap_width_tm1     2.2
+set strap_pitch_tm1     75.6
+set strap_offset_tm1    13.6
+set macro_strap_width   2.0
+set macro_strap_pitch   20.0
+set macro_strap_offset  4.0
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+# Chains by clock, and the cell that drives a scan output
+set scan_domains        {clk rest}
+set scan_blocks         {}
+set scan_chain_limit    450
+set scan_out_buffer     sg13g2_buf_2
+
+# ------------------------------------------------------------------
+# Placement and repair
+# ------------------------------------------------------------------
+
+# Depth of the channel strip before a memory's pin edge that holds its
+# read registers
+set read_register_depth 35.0
+
+set placement_density   0.62
+set setup_margin        0.05

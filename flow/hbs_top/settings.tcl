@@ -1,0 +1,74 @@
+# ------------------------------------------------------------------
+# settings.tcl   top-level layout settings by stage
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+set aspect_ratio        1.6
+set core_margin         10.08
+set cluster_edge        50.0
+set cluster_channel     30.0
+set cluster_lift        20.0
+set interface_band      250.0
+set store_channel       120.0
+set store_pair_gap      30.0
+set macro_halo          5.0
+
+# Utilization of the cells over the core outside the blocks, for the check
+set target_utilization  0.52
+set layout_growth       0.12
+
+set pin_layers_vertical   {Metal2 Metal4}
+set pin_layers_horizontal {Metal3 Metal5}
+set pin_pitch           2.0
+set clock_pin_height    60.0
+set south_pin_start     60.0
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+
+set signal_layers       Metal1-TopMetal1
+set global_route_layers Metal2-TopMetal1
+
+# ------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------
+
+set rail_width          0.44
+set strap_width_tm1     2.2
+set strap_pitch_tm1     75.6
+set strap_offset_tm1    13.6
+
+# TopMetal2 lines over 5 um wide keep 5 um apart beside each other
+set strap_width_tm2     6.0
+set strap_pitch_tm2     100.0
+set strap_offset_tm2    20.0
+set tap_width           10.0
+set north_taps          3
+set south_taps          2
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+# Chains by clock, in the order of their scan ports. Chains 0 to 79 of
+# clk each run through one cluster chain, cluster by cluster.
+set scan_domains        {clk rest host_clk 1}
+set scan_blocks         {u_cluster0 u_cluster1 u_cluster2 u_cluster3}
+set scan_block_report   build/hbs_cluster/scan_chains.rpt
+set scan_chain_limit    450
+set scan_out_buffer     sg13g2_buf_2
+
+# ------------------------------------------------------------------
+# Placement and repair
+# ------------------------------------------------------------------
+
+# Depth of the channel strip before a memory's pin edge that holds its
+# read registers
+set read_register_depth 55.0
+
+set placement_density   0.55
+set setup_margin        0.05

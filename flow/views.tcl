@@ -1,0 +1,24 @@
+# ------------------------------------------------------------------
+# views.tcl   abstract and timing view of the placed cluster
+# ------------------------------------------------------------------
+
+source flow/common.tcl
+
+foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEF) $::env(MACRO_LEF)] {
+  read_lef $lef
+}
+foreach library $::env(CORNER_LIBS) {
+  read_liberty $library
+}
+read_db $build/7_detail.odb
+read_constraints $::env(SDC)
+read_wire_values
+estimate_parasitics -placement
+
+set corner $::env(CORNER)
+file mkdir $build/views
+write_timing_model -library_name ${level}_$corner $build/views/${level}_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef $build/views/$level.lef
+}
