@@ -194,6 +194,28 @@ floorplan-check: hbs_cluster-check
 .PHONY: ci-flow equivalence floorplan-check
 
 # ------------------------------------------------------------------
+# Tests
+# ------------------------------------------------------------------
+
+# The reference model's own tests, and the committed vectors against a
+# fresh run of their generator
+model-test:
+	python3 -m unittest discover -s model -p 'test_*.py'
+
+# The testbench on the RTL, its coverage and its mutants, at each level
+function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD_ROOT)/signoff/$*.function
+
+# Constraints and taps of each level's stitched placement
+early: hbs_cluster-early hbs_top-early
+
+# What continuous integration runs on every landing
+ci: model-test function-hbs_cluster function-hbs_top ci-flow early
+
+.PHONY: model-test early ci
+
+# ------------------------------------------------------------------
 # Housekeeping
 # ------------------------------------------------------------------
 

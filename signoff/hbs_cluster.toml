@@ -27,7 +27,6 @@ sdc  = ["constraints/hbs_cluster_shift.sdc"]
 
 [[timing.port]]
 name      = "*"
-modes     = ["func"]
 input_ns  = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver    = "sg13g2_buf_4"

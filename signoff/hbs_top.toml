@@ -22,6 +22,52 @@ name = "shift"
 sdc  = ["constraints/hbs_top_shift.sdc"]
 
 # ------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ------------------------------------------------------------------
+
+# The streams and the register port are idle in shift, so they keep their
+# function budgets there. The scan ports do not shift in function and get
+# a short budget of their chain's clock, so that no endpoint is left
+# unconstrained.
+[[timing.port]]
+name      = "job_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "end_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "reg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# Clocks, resets and test controls
+[[timing.port]]
+name      = "*"
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# ------------------------------------------------------------------
 # Hardened cluster
 # ------------------------------------------------------------------
 
