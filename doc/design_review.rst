@@ -6,8 +6,9 @@
 Pastorale-HBS design review
 ===========================
 
-The plan was reviewed before design work (R1 to R13) and the
-microarchitecture again after its changes (S1 to S4), and the table below
+The plan was reviewed before design work (R1 to R13), the plan again by
+cases worked through it (S1 to S4), and the changes that the
+microarchitecture made to the plan (C1 to C7), and the table below
 keeps each failing case with its severity, its fix and the test or run that
 covers it. A case that blocks breaks a function or a target, and one that
 costs margin eats into a budget without breaking it.
@@ -42,8 +43,8 @@ costs margin eats into a budget without breaking it.
      - The older context always goes first, and the younger's jobs enter only
        a queue holding fewer than LANES jobs. Least-advanced-first applies
        within a context.
-     - workload (``FIGURE keygen_cycles``), second_early, second_midway,
-       second_drain
+     - workload (``FIGURE keygen_cycles``), overlap runs (second job early,
+       midway and in the drain)
    * - R3
      - KEY and F1 start only after the previous F2 has been built, so the F
        midstate always arrived after the F2 result. The planned 12-cycle path
@@ -119,7 +120,7 @@ costs margin eats into a budget without breaking it.
      - Each output starts with a header beat holding the job identifier, jobs
        leave in descriptor order, and both neighbours share ``rst_n`` and
        drop a partial job.
-     - reset_core, workload, second_early
+     - core_reset, workload, overlap +start=early
    * - R12
      - The core-in-reset bit crosses into ``host_clk`` without being a listed
        crossing, and a chain could end on a synchronizer's first stage.
@@ -165,7 +166,7 @@ costs margin eats into a budget without breaking it.
        are loaded only for a new access. The host side's copy of the core's
        acknowledge resets to 1, so no new access starts until the core has
        finished the old one.
-     - reset_host, reset_both, regport
+     - host_reset, both_resets, registers
    * - S4
      - Core register writes were acknowledged and lost while the core was in
        reset, and for about 40 ns after it, the delay of the synchronized
@@ -174,4 +175,57 @@ costs margin eats into a budget without breaking it.
      - A core register access is acknowledged only after the core has left
        reset and performed it, so a write made during a core reset lands
        afterwards.
-     - reset_core, reset_both, regport
+     - core_reset, both_resets, registers
+   * - C1
+     - The result stays in H0 until it is taken, and H0 is reloaded from the
+       prefetched start state when the result is taken. After an idle gap, or
+       for the first job after reset, no result is waiting, so H0 would never
+       be reloaded and the feed-forward would use the previous job's state.
+     - blocks
+     - A flag marks an untaken result. Without it, H0 is loaded at the job's
+       start; with it, when the result is taken. The next start-state
+       prefetch waits until H0 is loaded.
+     - cluster bench with idle gaps and a withheld return credit, workload
+   * - C2
+     - Lane reads go before dispatch writes. When three lanes start together
+       their eighteen prefetch reads hold the queue port, and a dependent F2
+       job waits up to 27 cycles for its writes.
+     - costs margin
+     - None. The turnaround bound holds without contention, and the reads of
+       a whole-job prefetch finish early in the job, so the wait is short and
+       rare.
+     - turnaround measurement, workload (``FIGURE keygen_cycles``)
+   * - C3
+     - Lanes claim jobs in a fixed rotation, so a job can wait for a busy lane
+       while another lane is idle, up to one job time.
+     - costs margin
+     - None. The rotation keeps results in dispatch order, and the key
+       generation count stays within its bound.
+     - workload and overlap runs (``FIGURE keygen_cycles``)
+   * - C4
+     - The buffer credit's round trip is about 10 cycles, no faster than the
+       fixed rate it replaces.
+     - minor
+     - None. A cluster needs one job every 22.7 cycles at LANES 3.
+     - workload
+   * - C5
+     - If H0 still held an untaken result at the feed-forward, the sum would
+       use the old result.
+     - minor
+     - The feed-forward waits while H0 holds an untaken result.
+     - cluster bench with a withheld return credit
+   * - C6
+     - The next-job buffer adds 384 flip-flops a lane, 7,879 a cluster at
+       LANES 3, and LANES 4 would outgrow twenty chains of 450.
+     - costs margin
+     - LANES stays 3, and the outlines follow the synthesized area.
+     - floorplan check (chain lengths), first synthesis figures in the
+       specification
+   * - C7
+     - If host registers waited for the core's acknowledge to fall, they would
+       be answered late after a host reset and after a core access.
+     - minor
+     - Only the loading of a core register's command waits for the
+       acknowledge; host registers are answered from the register port's own
+       state.
+     - registers run

@@ -44,9 +44,14 @@ compression lanes fed from one job queue. The units are listed below.
    cluster    ``hbs_return_arbiter``  one result a cycle into the return port register
    =========  ======================  ==================================================
 
-LANES is 3. It is set between 2 and 4 at the first synthesis, to bring the
-whole design nearest 76,000 cells, and the throughput of section 4 scales
-with it. Sizes, job types, the tag and the store's row bases are defined in
+LANES is 3. The plan sets it between 2 and 4 at the first synthesis, to
+bring the whole design nearest 76,000 cells, and the throughput of section
+4 scales with it. The first synthesis gave about 29,800 cells a cluster and
+32,800 in the top, about 152,000 in all at LANES 3 (section 7.1). LANES 2
+would come nearer the cell figure, but its key generation takes about
+34,800 cycles against the bound of 25,000, so LANES stays 3. The cell
+figures are estimates, and the throughput bound is a target that is not
+relaxed. Sizes, job types, the tag and the store's row bases are defined in
 ``hbs_pkg``. SRAMs, clock gates, synchronizers and reset synchronizers are
 instantiated only through ``hbs_sram_256x64``, ``hbs_clock_gate``,
 ``hbs_sync`` and ``hbs_reset_sync``.
@@ -485,24 +490,25 @@ pin drives its own domain's flip-flops directly.
 Utilization is the standard-cell and SRAM area over the core area on the
 final layout. The cluster is sized for 52%, and the plain channels between
 clusters are 30 um or narrower. The figures that set the outlines are given
-below. They are plan estimates until the first synthesis fills the last
-column, and the flow takes the outlines from the synthesized area.
+below. The last column comes from the first synthesis and placement of
+both levels (runs r01 and r03), and the flow takes the outlines from the
+synthesized area.
 
-.. table:: Size estimates at LANES 3
+.. table:: Sizes at LANES 3
 
-   =======================================  ==================  ===============
-   Figure                                   Plan estimate       First synthesis
-   =======================================  ==================  ===============
-   cluster flip-flops                       7,550               not run
-   cluster other cells                      12,000              not run
-   cluster cell area, with tree and repair  742,000 um2         not run
+   =======================================  ==================  ==================
+   Figure                                   Plan estimate       Runs r01 and r03
+   =======================================  ==================  ==================
+   cluster flip-flops                       7,550               7,879
+   cluster other cells                      12,000              21,907
+   cluster cell area, placed                742,000 um2         743,737 um2
    cluster SRAM area                        186,400 um2         fixed
-   cluster core at 52%, 1.5:1               1,640 x 1,090 um    not run
-   cluster scan chain length, 20 chains     378                 not run
-   top cells, clusters excluded             12,000              not run
-   top core, 1.6:1                          6,750 x 4,220 um    not run
-   whole design, cells                      90,000              not run
-   =======================================  ==================  ===============
+   cluster core, 1.5:1                      1,640 x 1,090 um    1,698 x 1,130 um
+   cluster scan chain length, 20 chains     378                 394
+   top cells, clusters excluded             12,000              32,824
+   top core, 1.6:1                          6,750 x 4,220 um    6,981 x 4,363 um
+   whole design, cells                      90,000              151,968
+   =======================================  ==================  ==================
 
 A lane holds about 1,830 flip-flops: a to h (256), W (512), H0 (256),
 ``next_state`` (256), ``next_block`` (512) and about 40 of control. Three
