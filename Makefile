@@ -211,7 +211,7 @@ function-%:
 early: hbs_cluster-early hbs_top-early
 
 # What continuous integration runs on every landing
-ci: model-test function-hbs_cluster function-hbs_top ci-flow early
+ci: model-test function-hbs_cluster function-hbs_top ci-flow hbs_top-check early
 
 .PHONY: model-test early ci
 
