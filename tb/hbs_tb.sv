@@ -269,7 +269,6 @@ module hbs_tb;
   longint      count_dropped  = 0;
   longint      count_compressions = 0;
   longint      count_last_cycles  = 0;
-  int          dropped_malformed  = 0;
 
   function automatic void clock_step();
     logic        ready;
@@ -350,7 +349,6 @@ module hbs_tb;
         end else begin
           contexts_held--;
           count_dropped++;
-          dropped_malformed++;
           note($sformatf("%s: malformed descriptor of %0d beats sent", job_current.name, job_current.beats.size()));
         end
         job_current = null;
@@ -438,7 +436,7 @@ module hbs_tb;
       access_current.started = 1'b1;
       access_current.start_time = $realtime;
       access_current.start_cycle = host_cycle;
-      access_current.met_core_reset = !core_active();
+      access_current.in_core_reset = !core_active();
       access_current.after_host_reset = !port_active() || host_edges < 6;
       reg_req   = 1'b1;
       reg_write = access_current.write;
@@ -454,7 +452,6 @@ module hbs_tb;
       access_current.latency++;
       if (!core_active()) begin
         access_current.core_latency = 0;
-        access_current.met_core_reset = 1'b1;
       end else if (port_active()) begin
         access_current.core_latency++;
       end
@@ -511,7 +508,7 @@ module hbs_tb;
       if (access.core_latency > CORE_LATENCY_MAX)
         fail($sformatf("core register %02h answered %0d host cycles after the request with the core out of reset, at most %0d allowed",
                        access.address, access.core_latency, CORE_LATENCY_MAX));
-      if (access.met_core_reset && (core_out_time < core_fall_time || access.ack_time <= core_out_time))
+      if (access.in_core_reset && (core_out_time < core_fall_time || access.ack_time <= core_out_time))
         fail($sformatf("core register %02h acknowledged before the core left reset", access.address));
     end
   endfunction
@@ -588,12 +585,8 @@ module hbs_tb;
     expect_register(ADDR_LAST_CYCLES,   32'(count_last_cycles), {what, ", LAST_CYCLES"});
   endtask
 
-  task automatic expect_compressions(string what, int slack = 0);
-    logic [31:0] data;
-    read_register(ADDR_COMPRESSIONS, data);
-    if (data < 32'(count_compressions) || data > 32'(count_compressions + slack))
-      fail($sformatf("%s: COMPRESSIONS reads %0d, expected %0d%s", what, data, count_compressions,
-                     slack > 0 ? $sformatf(" to %0d", count_compressions + slack) : ""));
+  task automatic expect_compressions(string what);
+    expect_register(ADDR_COMPRESSIONS, 32'(count_compressions), {what, ", COMPRESSIONS"});
   endtask
 
   // ----------------------------------------------------------------
@@ -626,7 +619,6 @@ module hbs_tb;
     count_dropped = 0;
     count_compressions = 0;
     count_last_cycles = 0;
-    dropped_malformed = 0;
   endfunction
 
   function automatic void core_reset_release();
@@ -651,12 +643,6 @@ module hbs_tb;
     host_rst_n = 1'b1;
   endfunction
 
-  task automatic core_reset(real low_ns);
-    core_reset_assert();
-    #(low_ns);
-    core_reset_release();
-  endtask
-
   task automatic host_reset(real low_ns);
     host_reset_assert();
     #(low_ns);
@@ -672,6 +658,15 @@ module hbs_tb;
     while (!(port_active() && host_edges >= 3))
       @(negedge host_clk);
   endtask
+
+  // Minimum low times: rst_n 4 clk and 3 host_clk cycles, host_rst_n 4 host_clk cycles
+  function automatic real core_reset_min();
+    return 4.0 * clk_period > 3.0 * HOST_PERIOD ? 4.0 * clk_period : 3.0 * HOST_PERIOD;
+  endfunction
+
+  function automatic real host_reset_min();
+    return 4.0 * HOST_PERIOD;
+  endfunction
 
   // A random point inside the current cycle, clear of both edges
   function automatic real phase(real period);
@@ -695,18 +690,6 @@ module hbs_tb;
 
   task automatic wait_cycles(longint count);
     repeat (count) @(negedge clk);
-  endtask
-
-  task automatic wait_started(hbs_job job, longint limit = 100000);
-    longint end_cycle;
-    end_cycle = cycle + limit;
-    while (!job.started && !job.cancelled) begin
-      @(negedge clk);
-      if (cycle > end_cycle) begin
-        fail($sformatf("%s: first beat not taken within %0d cycles", job.name, limit));
-        return;
-      end
-    end
   endtask
 
   task automatic wait_accepted(hbs_job job, longint limit = 100000);
@@ -953,7 +936,7 @@ module hbs_tb;
         core_reset_assert();
         next = load_job("verify_zero", 'h7202);
         submit(next);
-        #(60.0 + real'($urandom_range(300)));
+        #(core_reset_min() + real'($urandom_range(300)));
         core_reset_release();
         wait_core_active();
         repeat (10) @(negedge host_clk);
@@ -977,7 +960,7 @@ module hbs_tb;
     core_reset_assert();
     next = load_job("verify_zero", 'h7302);
     submit(next);
-    #(60.0 + real'($urandom_range(300)));
+    #(core_reset_min() + real'($urandom_range(300)));
     end_hold = 1'b0;
     core_reset_release();
     first_read = queue_access(1'b0, ADDR_JOBS_OUT, 32'd0);
@@ -1036,7 +1019,7 @@ module hbs_tb;
       end
       edges = int'(host_cycle - write.start_cycle);
       host_reset_assert();
-      #(80.0 + real'($urandom_range(120)));
+      #(host_reset_min() + real'($urandom_range(120)));
       host_reset_release();
       first_read = queue_access(1'b0, ADDR_SCRATCH, 32'd0);
       wait_access(first_read);
@@ -1060,7 +1043,7 @@ module hbs_tb;
     // idle host reset, then a host register in the first cycle
     repeat (3) @(negedge host_clk);
     #(phase(HOST_PERIOD));
-    host_reset(80.0 + real'($urandom_range(100)));
+    host_reset(host_reset_min() + real'($urandom_range(100)));
     expect_register(ADDR_ID, ID_VALUE, "first access after an idle host reset");
     expect_register(ADDR_SCRATCH, old_value, "SCRATCH after an idle host reset");
 
@@ -1069,7 +1052,7 @@ module hbs_tb;
       void'(queue_access(1'b0, k[0] ? ADDR_STATUS : ADDR_ID, 32'd0));
     repeat ($urandom_range(12, 2)) @(negedge host_clk);
     #(phase(HOST_PERIOD));
-    host_reset(80.0 + real'($urandom_range(100)));
+    host_reset(host_reset_min() + real'($urandom_range(100)));
     expect_register(ADDR_JOBS_IN, 32'd1, "JOBS_IN after a host reset during a burst");
 
     finish_and_check(running);
@@ -1131,10 +1114,17 @@ module hbs_tb;
       host_reset_assert();
       next = load_job("verify_zero", 'h9200 + k);
       submit(next);
-      #60.0;
-      core_reset_release();
-      #20.0;
-      host_reset_release();
+      if (core_reset_min() <= host_reset_min()) begin
+        #(core_reset_min());
+        core_reset_release();
+        #(host_reset_min() - core_reset_min());
+        host_reset_release();
+      end else begin
+        #(host_reset_min());
+        host_reset_release();
+        #(core_reset_min() - host_reset_min());
+        core_reset_release();
+      end
       first_read = queue_access(1'b0, ADDR_SCRATCH, 32'd0);
       wait_access(first_read);
       if (first_read.read_data !== 32'd0 && !(kind == 1 && first_read.read_data === value))
@@ -1229,7 +1219,7 @@ module hbs_tb;
       submit(jobs[k].copy(jobs[k].name));
     wait_idle(150000);
     expect_counters("after the malformed case");
-    expect_compressions("after the malformed case", 2 * dropped_malformed);
+    expect_compressions("after the malformed case");
     expect_status(32'h0000_0100, "after the malformed case");
 
     // dropped flag: write 0 leaves it, write 1 clears it
@@ -1267,7 +1257,7 @@ module hbs_tb;
     finish_and_check(good, 60000);
     wait_idle();
     expect_counters("after the bench variants");
-    expect_compressions("after the bench variants", 2 * dropped_malformed);
+    expect_compressions("after the bench variants");
     read_register(ADDR_STATUS, data);
     if (data !== 32'h0000_0100)
       fail($sformatf("STATUS reads %h after the bench variants, expected 00000100", data));
@@ -1494,8 +1484,8 @@ module hbs_tb;
     core_low = 200.0;
     host_low = 200.0;
     if (test_name == "both_resets") begin
-      core_low = 60.0;
-      host_low = 80.0;
+      core_low = core_reset_min();
+      host_low = host_reset_min();
     end
     power_up(core_low, host_low);
 

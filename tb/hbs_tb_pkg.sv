@@ -159,7 +159,7 @@ package hbs_tb_pkg;
     int          latency;
     int          core_latency;
     bit          after_host_reset;
-    bit          met_core_reset;
+    bit          in_core_reset;
 
     function new(bit write, logic [7:0] address, logic [31:0] write_data);
       this.write = write;
