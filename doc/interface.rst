@@ -118,7 +118,9 @@ and sets STATUS.dropped. The next descriptor starts at the beat after that
 ==================
 
 Each job leaves as one header beat followed by its 67 chain ends, four beats
-each, chain 0 first. ``end_last`` is high on the 269th beat. Jobs leave in
+each, chain 0 first. The header beat can leave at any time after the
+descriptor's last beat, so its timing against the chain computation is
+free. ``end_last`` is high on the 269th beat. Jobs leave in
 the order their descriptors were accepted, and the beats of two jobs never
 interleave.
 
@@ -183,7 +185,8 @@ previous access to finish its handshake included.
 ----------------
 
 Addresses that the table does not list read 0, ignore writes and are
-acknowledged like a core register. Counters wrap, and every core register
+acknowledged like a core register. Every core register resets to 0, and
+bits that the table does not name read 0. Counters wrap, and every core register
 returns to its reset value when the core is reset.
 
 .. table:: Registers
