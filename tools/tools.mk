@@ -11,6 +11,7 @@ SYNTHESIS   = $(PINNED) gatesyn tools/synth.tcl
 LAYOUT      = $(PINNED) laypnr -exit
 OPENROAD    = $(PINNED) openroad -no_init -exit
 PICTURE     = QT_QPA_PLATFORM=offscreen $(OPENROAD)
+KLAYOUT     = $(PINNED) klayout -zz
 REFERENCE   = $(PINNED) gatesyn ref
 EQUIVALENCE = $(PINNED) eqcheck
 
