@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# Makefile   Pastorale-HBS build from RTL to placed layout
+# Makefile   Pastorale-HBS build from RTL to GDS and views
 # ------------------------------------------------------------------
 
 SHELL       := /bin/bash
@@ -34,11 +34,16 @@ SRAM_SLOW := $(PLATFORM)/lib/$(SRAM)_slow_1p08V_125C.lib
 SRAM_TYP  := $(PLATFORM)/lib/$(SRAM)_typ_1p20V_25C.lib
 SRAM_FAST := $(PLATFORM)/lib/$(SRAM)_fast_1p32V_m55C.lib
 WIRE_RC   := $(PLATFORM)/setRC.tcl
+RCX_RULES := $(PLATFORM)/IHP_rcx_patterns.rules
+LAYERS    := $(PLATFORM)/sg13g2.lyt
+LAYER_MAP := $(PLATFORM)/sg13g2.map
+CELL_GDS  := $(PLATFORM)/gds/sg13g2_stdcell.gds
+SRAM_GDS  := $(PLATFORM)/gds/$(SRAM).gds
 
 # Clock gates are instantiated by hand, never inferred
 DONT_USE  := sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
-export TECH_LEF CELL_LEF LIB_SLOW WIRE_RC DONT_USE THREADS
+export TECH_LEF CELL_LEF LIB_SLOW LIB_FAST WIRE_RC RCX_RULES DONT_USE THREADS
 export SIGNOFF_SDC_DIR := /opt/signoff
 
 # ------------------------------------------------------------------
@@ -61,6 +66,8 @@ CLUSTER_VIEWS := $(BUILD_ROOT)/hbs_cluster/views
 RTL_hbs_cluster            := $(RTL_SHARED) $(RTL_CLUSTER)
 MACRO_LEF_hbs_cluster      := $(SRAM_LEF)
 MACRO_LIB_SLOW_hbs_cluster := $(SRAM_SLOW)
+MACRO_LIB_FAST_hbs_cluster := $(SRAM_FAST)
+MACRO_GDS_hbs_cluster      := $(SRAM_GDS)
 BLACKBOX_hbs_cluster       :=
 CLOCKS_hbs_cluster         := clk
 
@@ -68,6 +75,8 @@ CLOCKS_hbs_cluster         := clk
 RTL_hbs_top                := $(RTL_SHARED) $(RTL_CLUSTER) $(RTL_TOP)
 MACRO_LEF_hbs_top          := $(SRAM_LEF) $(CLUSTER_VIEWS)/hbs_cluster.lef
 MACRO_LIB_SLOW_hbs_top     := $(SRAM_SLOW) $(CLUSTER_VIEWS)/hbs_cluster_slow.lib
+MACRO_LIB_FAST_hbs_top     := $(SRAM_FAST) $(CLUSTER_VIEWS)/hbs_cluster_fast.lib
+MACRO_GDS_hbs_top          := $(SRAM_GDS) $(CLUSTER_VIEWS)/hbs_cluster.gds
 BLACKBOX_hbs_top           := hbs_cluster
 STITCH_INPUTS_hbs_top      := $(BUILD_ROOT)/hbs_cluster/scan_chains.rpt
 CLOCKS_hbs_top             := clk host_clk
@@ -90,10 +99,12 @@ $(BUILD_ROOT)/$(1)/$(4): $(BUILD_ROOT)/$(1)/$(2).hash
 endef
 
 level_env = LEVEL=$(1) BUILD=$(BUILD_ROOT)/$(1) SDC=constraints/$(1)_func.sdc \
-            MACRO_LEF="$(MACRO_LEF_$(1))" MACRO_LIB_SLOW="$(MACRO_LIB_SLOW_$(1))"
+            MACRO_LEF="$(MACRO_LEF_$(1))" MACRO_LIB_SLOW="$(MACRO_LIB_SLOW_$(1))" \
+            MACRO_LIB_FAST="$(MACRO_LIB_FAST_$(1))"
 layout    = $(call level_env,$(1)) $(LAYOUT) $(2) 2>&1 | tee $(BUILD_ROOT)/$(1)/logs/$(3).log
 flow_base = flow/common.tcl flow/$(1)/settings.tcl $(TECH_LEF) $(CELL_LEF) $(LIB_SLOW) $(WIRE_RC) \
             $(MACRO_LEF_$(1)) $(MACRO_LIB_SLOW_$(1))
+timed     = $(call flow_base,$(1)) $(LIB_FAST) $(MACRO_LIB_FAST_$(1)) constraints/$(1)_func.sdc
 
 define level_stages
 $(call stage,$(1),1_synth,$(RTL_$(1)) constraints/$(1)_func.sdc tools/synth.tcl \
@@ -126,10 +137,27 @@ $(call stage,$(1),7_detail,$(BUILD_ROOT)/$(1)/6_stitch.odb flow/detail.tcl $(cal
   constraints/$(1)_func.sdc,7_detail.odb,\
 	$(call layout,$(1),flow/detail.tcl,7_detail))
 
-$(call stage,$(1),8_report,$(BUILD_ROOT)/$(1)/7_detail.odb flow/report.tcl flow/picture.tcl $(call flow_base,$(1)) \
-  constraints/$(1)_func.sdc,8_report.rpt,\
-	$(call layout,$(1),flow/report.tcl,8_report); \
-	$(call level_env,$(1)) $(PICTURE) flow/picture.tcl 2>&1 | tee $(BUILD_ROOT)/$(1)/logs/8_picture.log)
+$(call stage,$(1),8_clock,$(BUILD_ROOT)/$(1)/7_detail.odb flow/$(1)/clock.tcl $(call timed,$(1)),8_clock.odb,\
+	$(call layout,$(1),flow/$(1)/clock.tcl,8_clock))
+
+$(call stage,$(1),9_route,$(BUILD_ROOT)/$(1)/8_clock.odb flow/route.tcl $(call timed,$(1)),9_route.odb,\
+	$(call layout,$(1),flow/route.tcl,9_route))
+
+$(call stage,$(1),10_eco,$(BUILD_ROOT)/$(1)/9_route.odb flow/eco.tcl $(call timed,$(1)) $(RCX_RULES),10_eco.odb,\
+	$(call layout,$(1),flow/eco.tcl,10_eco))
+
+$(call stage,$(1),11_final,$(BUILD_ROOT)/$(1)/10_eco.odb flow/final.tcl $(call timed,$(1)) $(RCX_RULES),11_final.odb,\
+	$(call layout,$(1),flow/final.tcl,11_final))
+
+$(call stage,$(1),gds,$(BUILD_ROOT)/$(1)/11_final.odb flow/gds.py $(LAYERS) $(LAYER_MAP) $(CELL_GDS) $(MACRO_GDS_$(1)),$(1).gds,\
+	$(KLAYOUT) -rd design=$(1) -rd layout_def=$(BUILD_ROOT)/$(1)/11_final.def -rd output=$(BUILD_ROOT)/$(1)/$(1).gds \
+	  -rd technology=$(LAYERS) -rd layer_map=$(LAYER_MAP) \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEF_$(1))" -rd cells="$(CELL_GDS) $(MACRO_GDS_$(1))" \
+	  -r flow/gds.py 2>&1 | tee $(BUILD_ROOT)/$(1)/logs/gds.log)
+
+$(call stage,$(1),12_report,$(BUILD_ROOT)/$(1)/11_final.odb flow/report.tcl flow/picture.tcl $(call timed,$(1)) $(RCX_RULES),12_report.rpt,\
+	$(call layout,$(1),flow/report.tcl,12_report); \
+	$(call level_env,$(1)) $(PICTURE) flow/picture.tcl 2>&1 | tee $(BUILD_ROOT)/$(1)/logs/12_picture.log)
 
 $(1)-check: $(BUILD_ROOT)/$(1)/6_stitch.odb
 	$(call level_env,$(1)) STAGE=6_stitch $(OPENROAD) tests/check_floorplan.tcl
@@ -141,8 +169,14 @@ $(1)-synth:     $(BUILD_ROOT)/$(1)/1_synth.v
 $(1)-floorplan: $(BUILD_ROOT)/$(1)/2_floorplan.odb
 $(1)-place:     $(BUILD_ROOT)/$(1)/6_stitch.odb
 $(1)-detail:    $(BUILD_ROOT)/$(1)/7_detail.odb
-$(1):           $(BUILD_ROOT)/$(1)/8_report.rpt
-.PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-place $(1)-detail $(1)-check $(1)-early
+$(1)-clock:     $(BUILD_ROOT)/$(1)/8_clock.odb
+$(1)-route:     $(BUILD_ROOT)/$(1)/9_route.odb
+$(1)-eco:       $(BUILD_ROOT)/$(1)/10_eco.odb
+$(1)-final:     $(BUILD_ROOT)/$(1)/11_final.odb
+$(1)-gds:       $(BUILD_ROOT)/$(1)/$(1).gds
+$(1):           $(BUILD_ROOT)/$(1)/12_report.rpt $(BUILD_ROOT)/$(1)/$(1).gds
+.PHONY: $(1) $(1)-synth $(1)-floorplan $(1)-place $(1)-detail $(1)-clock $(1)-route $(1)-eco $(1)-final $(1)-gds \
+        $(1)-check $(1)-early
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
@@ -165,14 +199,16 @@ view_session = $(call level_env,hbs_cluster) SDC=$(CLUSTER_VIEWS)/boundary.sdc \
                CORNER=$(1) CORNER_LIBS="$(CORNER_LIBS_$(1))" \
                $(LAYOUT) flow/views.tcl 2>&1 | tee $(BUILD_ROOT)/hbs_cluster/logs/views_$(1).log
 
-$(eval $(call stage,hbs_cluster,views,$(BUILD_ROOT)/hbs_cluster/7_detail.odb flow/views.tcl \
-  $(call flow_base,hbs_cluster) constraints/hbs_cluster_func.sdc,views/hbs_cluster.lef,\
+$(eval $(call stage,hbs_cluster,views,$(BUILD_ROOT)/hbs_cluster/11_final.odb $(BUILD_ROOT)/hbs_cluster/hbs_cluster.gds \
+  flow/views.tcl $(call flow_base,hbs_cluster) $(RCX_RULES) constraints/hbs_cluster_func.sdc,views/hbs_cluster.lef,\
 	mkdir -p $(CLUSTER_VIEWS); \
 	grep -v -e '^ *set_driving_cell' -e '^ *set_false_path -hold -from \[get_ports rst_n\]' \
 	  constraints/hbs_cluster_func.sdc > $(CLUSTER_VIEWS)/boundary.sdc; \
-	$(foreach corner,$(CORNERS),$(call view_session,$(corner));)))
+	$(foreach corner,$(CORNERS),$(call view_session,$(corner));) \
+	cp $(BUILD_ROOT)/hbs_cluster/hbs_cluster.gds $(BUILD_ROOT)/hbs_cluster/11_final.v $(CLUSTER_VIEWS)/))
 
-$(CLUSTER_VIEWS)/hbs_cluster_slow.lib: $(CLUSTER_VIEWS)/hbs_cluster.lef
+$(CLUSTER_VIEWS)/hbs_cluster_slow.lib $(CLUSTER_VIEWS)/hbs_cluster_fast.lib \
+$(CLUSTER_VIEWS)/hbs_cluster.gds: $(CLUSTER_VIEWS)/hbs_cluster.lef
 $(BUILD_ROOT)/hbs_cluster/scan_chains.rpt: $(BUILD_ROOT)/hbs_cluster/6_stitch.odb
 
 cluster-views: $(CLUSTER_VIEWS)/hbs_cluster.lef

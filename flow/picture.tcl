@@ -1,15 +1,15 @@
 # ------------------------------------------------------------------
-# picture.tcl   layout picture of the placed stage
+# picture.tcl   layout picture of the final stage
 # ------------------------------------------------------------------
 
 foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEF) $::env(MACRO_LEF)] {
   read_lef $lef
 }
-read_def $::env(BUILD)/7_detail.def
+read_def $::env(BUILD)/11_final.def
 
 # Cells and macros only, since the grid and the nets would hide them
-save_image -width 1600 \
+save_image -width 800 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} \
-  $::env(BUILD)/7_detail.png
+  $::env(BUILD)/11_final.png

@@ -15,10 +15,10 @@ set_routing_layers -signal $global_route_layers
 # ------------------------------------------------------------------
 
 # Read data leave a memory 5.22 ns after its clock at the slow corner, so
-# the registers that capture them, and those that drive its inputs, are
-# moved into the channel before its pin edge, each beside its own pin,
-# once global placement is done. A fence there kept repair buffers out of
-# the channel and cost more than it held.
+# the registers that capture them, those that drive its inputs and the
+# ties of its held inputs are moved into the channel before its pin edge,
+# each beside its own pin, once global placement is done. A fence there
+# kept repair buffers out of the channel and cost more than it held.
 proc pin_side {inst} {
   set box [$inst getBBox]
   set x 0.0
@@ -41,6 +41,11 @@ proc pin_side {inst} {
 
 proc is_flop {inst} {
   expr {[[$inst getMaster] findMTerm SCD] ne "NULL"}
+}
+
+proc is_tie {inst} {
+  set master [$inst getMaster]
+  expr {[$master findMTerm L_HI] ne "NULL" || [$master findMTerm L_LO] ne "NULL"}
 }
 
 set halo  [dbu $macro_halo]
@@ -67,9 +72,10 @@ foreach memory [macros] {
     set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
     foreach other [$net getITerms] {
       set inst [$other getInst]
-      if {$inst eq $memory || ![is_flop $inst] || [dict exists $members [$inst getName]]} continue
+      if {$inst eq $memory || [dict exists $members [$inst getName]]} continue
       set name [[$other getMTerm] getName]
-      if {([$iterm isOutputSignal] && $name eq "D") || (![$iterm isOutputSignal] && $name eq "Q")} {
+      if {([is_flop $inst] && (([$iterm isOutputSignal] && $name eq "D") || (![$iterm isOutputSignal] && $name eq "Q")))
+          || [is_tie $inst]} {
         dict set members [$inst getName] $inst
         if {$side in {north south}} {
           lappend seeds $inst $pin_x [expr {($bottom + $top) / 2}]
@@ -79,7 +85,7 @@ foreach memory [macros] {
       }
     }
   }
-  puts "[$memory getName]: [dict size $members] registers placed $side of it"
+  puts "[$memory getName]: [dict size $members] registers and ties placed $side of it"
 }
 
 # ------------------------------------------------------------------

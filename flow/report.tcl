@@ -1,17 +1,17 @@
 # ------------------------------------------------------------------
-# report.tcl   placed timing and utilization
+# report.tcl   routed timing and utilization
 # ------------------------------------------------------------------
 
 source flow/common.tcl
 
 read_libraries
-read_db $build/7_detail.odb
+read_db $build/11_final.odb
+set ::clock_tree_built 1
 read_constraints $::env(SDC)
 read_wire_values
-set_routing_layers -signal $global_route_layers
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 
-set report [open $build/8_report.rpt w]
+set report [open $build/12_report.rpt w]
 
 # ------------------------------------------------------------------
 # Timing
@@ -46,9 +46,9 @@ puts $report [format "core area            %8.0f um2" $core_area]
 puts $report [format "utilization          %8.1f %%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 close $report
 
-report_checks -path_delay max -group_path_count 10 -format end > $build/8_report_ends.rpt
-report_checks -path_delay max -fields {slew cap fanout} > $build/8_report_path.rpt
+report_checks -path_delay max -group_path_count 10 -format end > $build/12_report_ends.rpt
+report_checks -path_delay max -fields {slew cap fanout} > $build/12_report_path.rpt
 
-set report [open $build/8_report.rpt r]
+set report [open $build/12_report.rpt r]
 puts [read $report]
 close $report

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# views.tcl   abstract and timing view of the placed cluster
+# views.tcl   abstract and timing view of the routed cluster
 # ------------------------------------------------------------------
 
 source flow/common.tcl
@@ -10,10 +10,11 @@ foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEF) $::env(MACRO_LEF)] {
 foreach library $::env(CORNER_LIBS) {
   read_liberty $library
 }
-read_db $build/7_detail.odb
+read_db $build/11_final.odb
+set ::clock_tree_built 1
 read_constraints $::env(SDC)
 read_wire_values
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 
 set corner $::env(CORNER)
 file mkdir $build/views

@@ -15,7 +15,9 @@ set layout_growth       0.12
 
 set core_margin         {7.56 7.56 7.68 7.68}
 set macro_halo          5.0
-set sram_channel        80.0
+# The memory channel is twice the 80 um that its registers need, because
+# about 570 wires leave it through its east mouth on Metal3 and Metal5.
+set sram_channel        160.0
 set pin_strip_gap       20.0
 set pin_corner_gap      10.0
 set pin_layers          {Metal2 Metal4}
@@ -27,6 +29,18 @@ set pin_pitch           0.96
 
 set signal_layers       Metal1-Metal5
 set global_route_layers Metal2-Metal5
+
+# Share of each layer's tracks kept from the global router, most on the
+# layers that carry the pins and the rails' vias, and less in the memory
+# channel, which holds few cells. Slew and capacitance limits keep a
+# share in hand on routed wires.
+set routing_adjustments {Metal2 0.65 Metal3 0.50 Metal4-Metal5 0.15}
+set channel_limit       200.0
+set channel_adjustments {Metal3 0.20}
+set limit_margin        15
+set antenna_cell        sg13g2_antennanp
+set antenna_margin      30
+set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ------------------------------------------------------------------
 # Power grid
@@ -60,3 +74,15 @@ set read_register_depth 35.0
 
 set placement_density   0.62
 set setup_margin        0.05
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+set clock_leaf_fanout   8
+set clock_tree_skew     0.30
+
+# Hold slack left at register inputs, and the further margin at the
+# memories' inputs for their 1 ns hold time
+set hold_margin         0.03
+set memory_hold_margin  0.10
