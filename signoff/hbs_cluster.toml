@@ -7,7 +7,8 @@ design  = "designs/hbs_cluster.json"
 
 [files]
 synth = "build/hbs_cluster/1_synth.v"
-def   = "build/hbs_cluster/7_detail.def"
+def   = "build/hbs_cluster/11_final.def"
+gds   = "build/hbs_cluster/hbs_cluster.gds"
 
 # ------------------------------------------------------------------
 # Modes
@@ -41,3 +42,25 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped and stitched in the layout"
+
+# ------------------------------------------------------------------
+# Cluster testbench
+# ------------------------------------------------------------------
+
+# Drives the partition alone, with the return credit withheld in the
+# hold runs, which the top-level bench never does
+[[extra_bench]]
+top      = "hbs_cluster_tb"
+files    = ["tb/hbs_cluster_tb.sv"]
+plusargs = ["+test=random +seed=1", "+test=hold +seed=2", "+test=hold +seed=3"]
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n"]
+to     = ["u_reset_sync.first_stage", "u_reset_sync.second_stage"]
+reason = "the core reset is asserted asynchronously and released through the partition's own two-flop synchronizer"

@@ -74,6 +74,7 @@ load_ff   = 10
 [[macro]]
 name = "hbs_cluster"
 lef  = "build/hbs_cluster/views/hbs_cluster.lef"
+gds  = "build/hbs_cluster/views/hbs_cluster.gds"
 lib  = { slow = "build/hbs_cluster/views/hbs_cluster_slow.lib", typical = "build/hbs_cluster/views/hbs_cluster_typ.lib", fast = "build/hbs_cluster/views/hbs_cluster_fast.lib" }
 
 # ------------------------------------------------------------------
