@@ -18,6 +18,15 @@ if {$::clock_tree_built} {
   set_propagated_clock [get_clocks {clk host_clk}]
 }
 
+# Before the tree is built, the top's registers are given the insertion
+# that each cluster's own tree adds behind its clock pin (the midpoint of
+# the clock tree paths of its Liberty view), so that the clusters' ports
+# are timed as they will be once the trunk matches the two.
+if {!$::clock_tree_built} {
+  set_clock_latency 1.27 [get_clocks clk]
+  set_clock_latency 0.00 [get_pins {u_cluster*/clk}]
+}
+
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late  1.05 -cell_delay -net_delay
 

@@ -33,6 +33,16 @@ set south_pin_start     60.0
 set signal_layers       Metal1-TopMetal1
 set global_route_layers Metal2-TopMetal1
 
+# Share of each layer's tracks kept from the global router, and of slew
+# and capacitance limits kept in hand on routed wires
+set routing_adjustments {Metal2 0.65 Metal3 0.50 Metal4-TopMetal1 0.15}
+set channel_limit       200.0
+set channel_adjustments {}
+set limit_margin        15
+set antenna_cell        sg13g2_antennanp
+set antenna_margin      30
+set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
 # ------------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------------
@@ -72,3 +82,27 @@ set read_register_depth 55.0
 
 set placement_density   0.55
 set setup_margin        0.05
+
+# ------------------------------------------------------------------
+# Clock trunk and trees
+# ------------------------------------------------------------------
+
+# The trunk's repeaters stand one step apart on double-width Metal5 and
+# TopMetal1, the riser just inside the west edge and each leaf repeater
+# just under its cluster's clock pin
+set trunk_buffer         sg13g2_buf_16
+set trunk_step           500.0
+set trunk_layers         Metal5-TopMetal1
+set trunk_riser_offset   20.0
+set trunk_leaf_drop      10.0
+
+set root_delay_cell      sg13g2_buf_4
+set root_delay_tolerance 0.10
+set root_delay_limit     40
+
+set clock_gate_cell      sg13g2_slgcp_1
+set clock_leaf_fanout    8
+set clock_tree_skew      0.30
+
+set hold_margin          0.03
+set memory_hold_margin   0.10

@@ -1,0 +1,307 @@
+# ------------------------------------------------------------------
+# clock.tcl   top-level clock trunk, trees and repair
+# ------------------------------------------------------------------
+
+source flow/common.tcl
+
+read_libraries {slow fast}
+read_db $build/7_detail.odb
+read_constraints $::env(SDC)
+read_wire_values
+set_routing_layers -signal $global_route_layers
+
+proc center {box} {
+  list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ------------------------------------------------------------------
+# Trunk plan
+# ------------------------------------------------------------------
+
+# clk rises from the south-west corner to the midline, runs east to the
+# centre of the four cluster clock pins and splits twice, so that every
+# cluster sees the same trunk.
+set clock_net [[block] findNet clk]
+lassign [center [[lindex [[[block] findBTerm clk] getBPins] 0] getBBox]] pin_x pin_y
+
+set cluster_pins {}
+foreach inst [macros] {
+  if {[[$inst getMaster] getName] ne "hbs_cluster"} continue
+  lappend cluster_pins [list {*}[center [[$inst findITerm clk] getBBox]] $inst]
+}
+set cluster_pins [lsort -real -index 0 $cluster_pins]
+if {[llength $cluster_pins] != 4} {
+  error "expected four cluster clock pins, found [llength $cluster_pins]"
+}
+set pin_xs [lmap entry $cluster_pins {lindex $entry 0}]
+set cluster_pin_y [lindex $cluster_pins 0 1]
+
+set die [[block] getDieArea]
+set midline [expr {[microns [$die dy]] / 2.0}]
+set riser_x [expr {$pin_x + $trunk_riser_offset}]
+set centre_x [expr {([lindex $pin_xs 1] + [lindex $pin_xs 2]) / 2.0}]
+set west_x   [expr {([lindex $pin_xs 0] + [lindex $pin_xs 1]) / 2.0}]
+set east_x   [expr {([lindex $pin_xs 2] + [lindex $pin_xs 3]) / 2.0}]
+
+# Repeaters along a straight run, the first at its start and none closer
+# than one step to its end
+proc run_points {x0 y0 x1 y1 step} {
+  set length [expr {hypot($x1 - $x0, $y1 - $y0)}]
+  set count [expr {max(1, int(ceil($length / $step)))}]
+  set points {}
+  for {set index 0} {$index < $count} {incr index} {
+    set share [expr {double($index) / $count}]
+    lappend points [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
+  }
+  return $points
+}
+
+set trunk_cells {}
+set trunk_nets {}
+set trunk_master [[ord::get_db] findMaster $trunk_buffer]
+
+# One repeater after another from a driving net; returns the last net
+proc repeat_along {net points name} {
+  set index 0
+  foreach point $points {
+    lassign $point x y
+    set cell [odb::dbInst_create [block] $::trunk_master ${name}_$index]
+    $cell setLocation [dbu $x] [dbu $y]
+    $cell setPlacementStatus PLACED
+    set output [odb::dbNet_create [block] ${name}_${index}_out]
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $output
+    lappend ::trunk_cells [$cell getName]
+    lappend ::trunk_nets [$output getName]
+    set net $output
+    incr index
+  }
+  return $net
+}
+
+# ------------------------------------------------------------------
+# Trees
+# ------------------------------------------------------------------
+
+# The clusters leave the clock net while the trees of the top's own
+# registers, memories and clock gates are built from the port, so that
+# gated branches are balanced with the rest. The root of that tree then
+# moves from the port to the centre of the trunk.
+set cluster_clocks [lmap entry $cluster_pins {[lindex $entry 2] findITerm clk}]
+foreach iterm $cluster_clocks {
+  $iterm disconnect
+}
+
+# The latency that stood in for the trees before they were built goes
+unset_clock_latency [get_clocks clk]
+unset_clock_latency [get_pins {u_cluster*/clk}]
+
+clock_tree_synthesis -sink_clustering_size $clock_leaf_fanout -max_skew $clock_tree_skew
+detailed_placement
+
+# The tree leads from the port to its root, the first cell whose output
+# fans out, through a chain of repeaters. The chain is cut back to the
+# root, or to the root and the inverter before it, so that the clock
+# keeps its sense once the trunk drives it.
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc loads {net} {
+  lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}
+}
+
+set chain {}
+set net $clock_net
+while {[llength [loads $net]] == 1} {
+  set inst [[lindex [loads $net] 0] getInst]
+  lappend chain $inst
+  set net [[output_pin $inst] getNet]
+}
+if {![llength $chain]} {
+  error "no tree between the clock port and its loads"
+}
+set keep [expr {[llength $chain] - 1}]
+set inverters 0
+foreach inst [lrange $chain 0 end-1] {
+  incr inverters [expr {[[$inst getMaster] findMTerm Y] ne "NULL"}]
+}
+while {$inverters % 2} {
+  incr keep -1
+  incr inverters [expr {-([[[lindex $chain $keep] getMaster] findMTerm Y] ne "NULL")}]
+}
+set tree_root [lindex $chain $keep]
+[$tree_root findITerm A] disconnect
+foreach inst [lrange $chain 0 [expr {$keep - 1}]] {
+  set output [[output_pin $inst] getNet]
+  [$inst findITerm A] disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# ------------------------------------------------------------------
+# Trunk
+# ------------------------------------------------------------------
+
+set centre_net [repeat_along $clock_net [concat \
+  [run_points $riser_x $pin_y $riser_x $midline $trunk_step] \
+  [run_points $riser_x $midline $centre_x $midline $trunk_step]] trunk_clk]
+
+set branch 0
+foreach half_x [list $west_x $east_x] pair [list [lrange $cluster_pins 0 1] [lrange $cluster_pins 2 3]] {
+  set half_net [repeat_along $centre_net [run_points $centre_x $midline $half_x $midline $trunk_step] trunk_half$branch]
+  foreach entry $pair {
+    lassign $entry x y inst
+    set leaf_net [repeat_along $half_net [concat \
+      [run_points $half_x $midline $x $midline $trunk_step] \
+      [list [list $x [expr {$midline - $trunk_leaf_drop}]]]] trunk_[$inst getName]]
+    [$inst findITerm clk] connect $leaf_net
+  }
+  incr branch
+}
+
+# The top's own tree hangs on the centre
+set top_root [repeat_along $centre_net [list [list $centre_x [expr {$midline - $trunk_leaf_drop}]]] trunk_top]
+[$tree_root findITerm A] connect $top_root
+set top_root [$top_root getName]
+set trunk_nets [lrange $trunk_nets 0 end-1]
+
+detailed_placement
+create_ndr -name trunk_rule -width *2 -spacing *2
+foreach name $trunk_nets {
+  assign_ndr -ndr trunk_rule -net $name
+  set_net_routing -layers $trunk_layers [get_nets $name]
+}
+
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------
+# Match the clusters' insertion
+# ------------------------------------------------------------------
+
+# A cluster's registers see its clock pin's arrival plus the insertion of
+# its own tree, which its slow Liberty view gives as the midpoint of the
+# shortest and longest clock tree path. The top's tree is delayed at its
+# root by repeaters until its registers' mean arrival is within one
+# repeater's delay of that.
+proc liberty_clock_tree {path} {
+  set text [read [set channel [open $path]]][close $channel]
+  set found {}
+  foreach kind {min max} {
+    set at [string first "timing_type : ${kind}_clock_tree_path;" $text]
+    set at [string first "values(\"" $text $at]
+    if {$at < 0 || [scan [string range $text [expr {$at + 8}] end] %f value] != 1} {
+      error "no ${kind}_clock_tree_path in $path"
+    }
+    lappend found $value
+  }
+  return $found
+}
+
+set cluster_library [lsearch -inline $::env(MACRO_LIB_SLOW) *hbs_cluster_slow.lib]
+lassign [liberty_clock_tree $cluster_library] cluster_shortest cluster_longest
+set cluster_insertion [expr {($cluster_shortest + $cluster_longest) / 2.0}]
+
+proc cluster_pin_arrival {} {
+  set times {}
+  foreach entry $::cluster_pins {
+    set inst [lindex $entry 2]
+    with_output_to_variable text { report_arrival -scene slow -digits 4 [get_pins [$inst getName]/clk] }
+    if {[regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
+      lappend times [expr {($early + $late) / 2.0}]
+    }
+  }
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+proc top_mean_arrival {} {
+  set times {}
+  dict for {pin time} [clock_arrivals clk slow] {
+    set inst [[block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {![[$inst getMaster] isBlock]} {
+      lappend times $time
+    }
+  }
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+set target [expr {[cluster_pin_arrival] + $cluster_insertion}]
+for {set step 0} {$step < $root_delay_limit} {incr step} {
+  set late [expr {$target - [top_mean_arrival]}]
+  puts [format "top registers %.3f ns before the clusters' mean" $late]
+  if {$late < $root_delay_tolerance} break
+  set cell [insert_buffer -buffer_cell $root_delay_cell -net $top_root \
+    -buffer_name trunk_delay -net_name trunk_delay]
+  lappend trunk_cells [get_full_name $cell]
+  detailed_placement
+  estimate_parasitics -placement
+}
+set_dont_touch [concat $trunk_cells $trunk_nets]
+
+# Insertion and skew across the hierarchy, with each cluster's registers
+# and memories between its pin's arrival plus the shortest and longest
+# clock tree path of its view
+proc report_hierarchy {file} {
+  set pins [cluster_pin_arrival]
+  set top {}
+  dict for {pin time} [clock_arrivals clk slow] {
+    set inst [[block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {[[$inst getMaster] getName] ne "hbs_cluster"} {
+      lappend top $time
+    }
+  }
+  set earliest [expr {min([tcl::mathfunc::min {*}$top], $pins + $::cluster_shortest)}]
+  set latest   [expr {max([tcl::mathfunc::max {*}$top], $pins + $::cluster_longest)}]
+  set lines [list \
+    "clock clk across the hierarchy at slow" \
+    [format "  cluster clock pins %8.3f ns, cluster sinks %.3f to %.3f ns" \
+      $pins [expr {$pins + $::cluster_shortest}] [expr {$pins + $::cluster_longest}]] \
+    [format "  skew               %8.3f ns" [expr {$latest - $earliest}]] \
+    [format "  insertion          %8.3f ns" $latest]]
+  puts [join $lines "\n"]
+  set out [open $file a]
+  puts $out [join $lines "\n"]
+  close $out
+}
+
+set clock_report $build/8_clock.rpt
+file delete $clock_report
+report_clock_arrivals clk slow $clock_report
+report_clock_arrivals host_clk slow $clock_report
+report_hierarchy $clock_report
+
+# ------------------------------------------------------------------
+# Setup and hold repair
+# ------------------------------------------------------------------
+
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+
+set memory_clocks [memory_clock_pins]
+set_clock_uncertainty -hold [expr {0.05 + $memory_hold_margin}] $memory_clocks
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+
+unset_clock_uncertainty -hold $memory_clocks
+read_constraints $::env(SDC)
+estimate_parasitics -placement
+report_clock_arrivals clk slow $clock_report
+report_clock_arrivals clk fast $clock_report
+report_hierarchy $clock_report
+report_slacks "clock tree" $clock_report
+
+global_connect
+check_placement
+check_constrained
+check_supplies
+save_stage 8_clock
