@@ -9,8 +9,9 @@ Pastorale-HBS runs
 Each run that decided something has a record in this folder. The table
 gives the stage each run reached and its main figures. Slack is at the
 slow corner (1.08 V, 125 C) with 5% derates and 0.22 ns setup uncertainty,
-with ideal clocks before the clock tree. Hold, overflow and DRC figures
-come only from routed runs, and no run has been routed yet.
+with ideal clocks before the clock tree and propagated clocks after it.
+Hold is at the fast corner. Overflow gives nets against tracks where the
+global route stopped. Slack and DRC of a routed run are sign-off's.
 
 .. table:: Runs
 
@@ -21,7 +22,11 @@ come only from routed runs, and no run has been routed yet.
    r02   hbs_top      scan stitch (failed)           before 84 -> 88     n/a       n/a        n/a     n/a       n/a    n/a
    r03   hbs_top      detailed placement             f14a809             +0.165    0          n/a     n/a       n/a    775,768
    r04   both         bench, coverage, mutants       034ba62             n/a       n/a        n/a     n/a       n/a    n/a
+   r05   hbs_cluster  global route (failed)          after 30af77f       +0.621    0          +0.006  571/306   n/a    n/a
+   r06   hbs_cluster  GDS, sign-off runs 1 and 2     after 30af77f       +0.254    0          +0.046  0         0      779,118
+   r07   hbs_top      clock tree (failed)            after 30af77f       -0.711    -6.394     +0.065  n/a       n/a    n/a
    ====  ===========  =============================  ==================  ========  =========  ======  ========  =====  ====================
 
 The records are r01_cluster_place.rst, r02_top_chains.rst,
-r03_top_place.rst and r04_function.rst.
+r03_top_place.rst, r04_function.rst, r05_cluster_channel.rst,
+r06_cluster_signoff.rst and r07_top_clock.rst.
