@@ -8,7 +8,8 @@ Pastorale-HBS design review
 
 The plan was reviewed before design work (R1 to R13), the plan again by
 cases worked through it (S1 to S4), and the changes that the
-microarchitecture made to the plan (C1 to C7), and the table below
+microarchitecture made to the plan (C1 to C7) and the layout made to it
+(L1 to L6), and the table below
 keeps each failing case with its severity, its fix and the test or run that
 covers it. A case that blocks breaks a function or a target, and one that
 costs margin eats into a budget without breaking it.
@@ -229,3 +230,49 @@ costs margin eats into a budget without breaking it.
        acknowledge; host registers are answered from the register port's own
        state.
      - registers run
+   * - L1
+     - The top's clock trunk to ``u_cluster3`` is about 8.6 mm with a buf_16
+       every 500 um, about 17 stages of 0.145 ns, which is mostly the
+       buffers' own delay. It gives 2.52 ns against the trunk's 2.0 ns share,
+       although the 5.1 ns cap is met (3.99 ns with the cluster's 1.47 ns).
+     - costs margin
+     - Open. Repeaters about 2 mm apart on TopMetal1 would bring the trunk to
+       about 1.2 to 1.8 ns.
+     - top clock report (insertion and skew), sign-off clocks
+   * - L2
+     - A clock latency before the tree on every sink, cluster clock pins
+       included, would cancel on the paths between clusters and store and
+       leave them timed 1.3 ns optimistic.
+     - costs margin
+     - Already handled: the latency before the tree is on ``clk`` with 0 on
+       the cluster clock pins, whose insertion the cluster's Liberty carries.
+     - top synthesis and placement timing against the routed top's
+   * - L3
+     - The widened 160 um memory channel has about 612 tracks at its mouth
+       for about 570 wires, many of them ties of the macros' constant pins
+       (bit mask, BIST, delay select) placed outside the channel.
+     - costs margin
+     - Open. Tie cells for the constant pins inside the channel would cut the
+       wires through the mouth to about 270.
+     - cluster global route overflow (run r05, r06)
+   * - L4
+     - The row of four 1,698 um clusters with 30 um channels and 50 um edges
+       needs 6,982 um, one more than the outline; routed utilization of 51.5%
+       leaves about 0.5% for later hold and ECO cells.
+     - minor
+     - None: the channels stay legal and the edge is 1 um narrower.
+     - floorplan check (channels and edges)
+   * - L5
+     - The SRAMs' VDD pins on Metal4 cover only the band beside their pin
+       edge, and Metal5 straps east of the SRAM stack would bring back the
+       unconnected rail bands that stopped the grid tool over the logic.
+     - minor
+     - Each SRAM keeps a Metal5 strap over its VDD band and its VDDARRAY
+       region, and the straps end at the stack's east edge.
+     - sign-off grid and macros (every supply pin reaches the grid)
+   * - L6
+     - The cluster's 20 chains average 394 flip-flops; with their two top
+       flip-flops they reach 396, and the top's longest chain is 438.
+     - minor
+     - None: every chain stays within 450.
+     - floorplan check (chain lengths), scan shift simulation
