@@ -61,3 +61,11 @@ define equivalence_check
 	cd $$(realpath $(BUILD_ROOT)/$(1)/equivalence) && \
 	  $(EQUIVALENCE) --config job.yaml 2>&1 | tee eqcheck.log
 endef
+
+# ------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------
+
+# The project's own four-state runs take a file list, a top and plusargs
+FOUR_STATE_SIM = $(CURDIR)/tools/four_state_sim.sh
+export FOUR_STATE_SIM
