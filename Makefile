@@ -246,10 +246,26 @@ function-%:
 # Constraints and taps of each level's stitched placement
 early: hbs_cluster-early hbs_top-early
 
+# The project's own measurements: turnaround and lane interval on the RTL
+# and on the top's placed netlist, the four-state reset run, and a shift
+# through every scan chain of both levels
+measure: $(BUILD_ROOT)/hbs_cluster/6_stitch.odb $(BUILD_ROOT)/hbs_top/7_detail.odb
+	tests/turnaround/run.sh
+	BUILD_DIR=$(CURDIR)/$(BUILD_ROOT)/tests/turnaround_netlist NETLIST=$(BUILD_ROOT)/hbs_top/7_detail.v \
+	  tests/turnaround/run.sh
+	tests/reset_x/run.sh
+	tests/scan_shift/run.sh
+
+# Every level from its sources to GDS, the whole sign-off of each, and
+# the project's own measurements
+signoff: hbs_cluster cluster-views hbs_top measure
+	signoff run signoff/hbs_cluster.toml -j $(THREADS) --out $(BUILD_ROOT)/signoff/hbs_cluster
+	signoff run signoff/hbs_top.toml -j $(THREADS) --out $(BUILD_ROOT)/signoff/hbs_top
+
 # What continuous integration runs on every landing
 ci: model-test function-hbs_cluster function-hbs_top ci-flow hbs_top-check early
 
-.PHONY: model-test early ci
+.PHONY: model-test early ci measure signoff
 
 # ------------------------------------------------------------------
 # Housekeeping
