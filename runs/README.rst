@@ -25,7 +25,7 @@ global route stopped. Slack and DRC of a routed run are sign-off's.
    r05   hbs_cluster  global route (failed)          after 30af77f       +0.621    0          +0.006  571/306   n/a    n/a
    r06   hbs_cluster  GDS, sign-off runs 1 and 2     after 30af77f       +0.254    0          +0.046  0         0      779,118
    r07   hbs_top      clock tree (failed)            after 30af77f       -0.711    -6.394     +0.065  n/a       n/a    n/a
-   r08   hbs_cluster  sign-off run 3: SIGNOFF PASS    bba6b5a             +0.254    0          +0.046  0         0      779,118
+   r08   hbs_cluster  sign-off run 3: SIGNOFF PASS   bba6b5a             +0.254    0          +0.046  0         0      779,118
    ====  ===========  =============================  ==================  ========  =========  ======  ========  =====  ====================
 
 The records are r01_cluster_place.rst, r02_top_chains.rst,
