@@ -11,38 +11,29 @@ host controls the engine through a 32-bit register port on its own clock.
 
 ## Targets and results
 
-The figures come from commit f14a809 unless the run says otherwise. Runs
-are recorded in `runs/`.
+Figures come from the run named beside each; runs are recorded in `runs/`.
+The RTL has not changed since commit 034ba62 apart from one assertion, and
+the cluster's sign-off ran on the build of commit bba6b5a.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | key generation, two back to back | 25,000 cycles or fewer for the first | 23,743 | bench workload, r04 |
-| second job arriving early, midway, in the drain | first job within 25,000 | pass in all three | bench overlap, r04 |
-| turnaround, last result to the dependent job in a queue | 14 cycles or fewer | 12 in every case (RTL, private test of the top's author) | not yet a project script |
-| lane interval | 68 cycles | RTL assertion holds in every bench run | r04 |
-| core clock, placed | worst slack -0.37 ns or better | cluster +0.608 ns, top +0.165 ns (ideal clocks) | r01, r03 |
-| coverage | 90% lines and branches | 99.8% lines, 99.4% branches | r04 |
-| mutants | 26 of 30, 14 of 20 control | top passes; cluster control 13 of 20 | r04 |
-| cluster utilization | 52% | 49.6% placed | r01 |
-| scan chains | 450 flip-flops or fewer | cluster 394, top 438 | r01, r03 |
-| clock insertion, skew, IR drop, current density, TM2 spacing | see the specification | not run | |
-| sign-off at both levels | SIGNOFF PASS | not run | |
-
-## What is closed and what is open
-
-Closed: the specification, interface specification and review table; the
-reference model; the full RTL at both levels; the self-checking testbench
-with coverage; constraints for both modes; the flow from synthesis to
-detailed placement for both levels on their designed floorplans; the
-equivalence proof of the cluster's stitched netlist; the early sign-off of
-both levels.
-
-Open: the clock trees, routing, GDS and hand-off views; the full sign-off
-run at each level; the project's own scripts for turnaround on the final
-netlist, scan shift, the four-state reset run, flat timing, insertion and
-skew, IR sum, current density and TopMetal2 spacing; the cluster's control
-mutants (listed in `signoff/pending`); the current-density check on one
-merged grid (second review case S2). The design is not signed off.
+| second job early, midway, in the drain | first job within 25,000 | 23,743, 23,743, 23,578 | bench overlap, r04 |
+| turnaround, last result to the dependent job in a queue | 14 cycles or fewer | 12 (F1 last, the only case a key generation reaches) | `tests/turnaround`, RTL and placed netlist |
+| lane interval | 68 cycles | 68 in all 3,997 saturated intervals | `tests/turnaround` |
+| placed slack, slow corner | -0.37 ns or better | cluster +0.608 ns, top +0.165 ns | r01, r03 |
+| cluster sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks) | r08 |
+| cluster setup and hold, routed | 0 or more | +0.254 ns, +0.046 ns | r08 |
+| cluster static drop | 0.4% | 0.091%, fed at all TopMetal1 pins (optimistic) | r08 |
+| cluster clock insertion and skew | 2.0 ns share, 0.6 ns | 1.467 ns, 0.215 ns | r06, r08 |
+| coverage | 90% lines and branches | 99.8% and 99.4% (top bench) | r04 |
+| mutants | 26 of 30, 14 of 20 control | top pass; cluster pass with its own bench | r04, r08 |
+| cluster utilization | 52% | 51.5% routed | r06 |
+| scan chains | 450 flip-flops or fewer, shift through each | cluster 394, top 438; all 108 chains shift | `tests/scan_shift` |
+| no control output unknown after reset | none | none, each reset and both | `tests/reset_x` |
+| top routing and sign-off | SIGNOFF PASS | not yet | r07 |
+| top insertion, skew across the hierarchy | 5.1 ns, 0.8 ns | 3.93 ns, about 0.39 ns before routing | r07 |
+| IR sum, current density, TM2 spacing, flat timing | see the specification | not run | |
 
 ## Use
 
@@ -50,9 +41,12 @@ The test command, which continuous integration runs on every landing, is
 
     make ci
 
-It runs the model's tests, the testbench with coverage and mutants at both
-levels, the cluster's flow through stitched placement with its
-equivalence and floorplan checks, and the early sign-off of both levels.
+It runs the model's tests, the testbenches with coverage and mutants at
+both levels, the cluster's flow through stitched placement with its
+equivalence and floorplan checks, the top's floorplan check, and the early
+sign-off of both levels. `make measure` runs the project's own
+measurements, and `make signoff` builds every level to GDS and runs the
+whole sign-off of each.
 `make hbs_cluster` and `make hbs_top` build each level through placement
 into `build/`. `make model-test` runs the reference model's tests alone.
 
