@@ -12,8 +12,8 @@ host controls the engine through a 32-bit register port on its own clock.
 ## Targets and results
 
 Figures come from the run named beside each; runs are recorded in `runs/`.
-The RTL has not changed since commit 034ba62 apart from one assertion, and
-the cluster's sign-off ran on the build of commit bba6b5a.
+The RTL has not changed since commit 034ba62 apart from the top's scan chain
+count, and the cluster's sign-off ran on the build of commit bba6b5a.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
