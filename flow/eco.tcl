@@ -37,8 +37,9 @@ if {[llength $memory_clocks]} {
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
-repair_routed_timing -setup_margin 0 -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+repair_routed_timing -setup_margin [expr {[info exists routed_setup_margin] ? $routed_setup_margin : 0}] \
+  -hold_margin $hold_margin -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+  -design_args [list -cap_margin $limit_margin -slew_margin $limit_margin] \
   -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
 
 if {[llength $memory_clocks]} {
@@ -49,9 +50,15 @@ extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 report_slacks "repaired" $clock_report
 
 # Extraction drops the router's patches, so the route is checked and
-# mended once more before the database is written.
+# mended once more before the database is written. The nets that this
+# routes again can break an antenna rule that held before, so antennas
+# are repaired and routed once more.
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -output_drc $build/10_eco_drc.rpt
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc $build/10_eco_drc.rpt
+check_antennas -report_file $build/10_eco_antennas.rpt
 
 check_placement
 check_supplies

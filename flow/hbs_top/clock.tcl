@@ -61,7 +61,7 @@ set trunk_nets {}
 set trunk_master [[ord::get_db] findMaster $trunk_buffer]
 
 # One repeater after another from a driving net; returns the last net
-proc repeat_along {net points name} {
+proc repeat_along {net points name {kind trunk}} {
   set index 0
   foreach point $points {
     lassign $point x y
@@ -71,8 +71,8 @@ proc repeat_along {net points name} {
     set output [odb::dbNet_create [block] ${name}_${index}_out]
     [$cell findITerm A] connect $net
     [$cell findITerm X] connect $output
-    lappend ::trunk_cells [$cell getName]
-    lappend ::trunk_nets [$output getName]
+    lappend ::${kind}_cells [$cell getName]
+    lappend ::${kind}_nets [$output getName]
     set net $output
     incr index
   }
@@ -278,11 +278,199 @@ report_clock_arrivals host_clk slow $clock_report
 report_hierarchy $clock_report
 
 # ------------------------------------------------------------------
-# Setup and hold repair
+# Setup repair
 # ------------------------------------------------------------------
+
+# Setup is repaired once before the reset trees are rebuilt and once
+# after. Run only after them, the repair was undone whole by its own
+# final check, although it had met the period.
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+
+# ------------------------------------------------------------------
+# Reset trees
+# ------------------------------------------------------------------
+
+# Placement and its repairs string chains of 35 to 40 buffers along the
+# reset nets, which then miss recovery and the rst_n bound at the far
+# cluster. The chains are stripped back to each reset's driver, with the
+# buffers named, since remove_buffers with no names strips the clock
+# trees too. Nets tied high at reset pins keep their buffers, and so do
+# the reset ports, but for rst_n, whose spine below starts at the port.
+proc is_buffer {inst} {
+  set master [$inst getMaster]
+  expr {[$master findMTerm A] ne "NULL" && [$master findMTerm X] ne "NULL"
+        && [llength [$master getMTerms]] == 4 && ![$inst isDoNotTouch]}
+}
+
+proc port_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  expr {[llength [$input getBTerms]] && [$input getName] ne "rst_n"}
+}
+
+set reset_pins {}
+foreach inst [[block] getInsts] {
+  foreach pin {RESET_B rst_n} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend reset_pins $iterm
+    }
+  }
+}
+
+set reset_buffers {}
+set reset_roots {}
+set visited {}
+foreach iterm $reset_pins {
+  set net [$iterm getNet]
+  set chain {}
+  while {![dict exists $visited [$net getName]]} {
+    dict set visited [$net getName] 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      dict set reset_roots [$net getName] 1
+      break
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] findMTerm L_HI] ne "NULL"} {
+      set chain {}
+      break
+    }
+    if {![is_buffer $inst] || [port_buffer $inst]} {
+      dict set reset_roots [$net getName] 1
+      break
+    }
+    lappend chain [$inst getName]
+    set net [[$inst findITerm A] getNet]
+  }
+  lappend reset_buffers {*}$chain
+}
+puts "reset nets: [dict size $reset_roots] roots, [llength $reset_buffers] buffers stripped"
+if {[llength $reset_buffers]} {
+  remove_buffers {*}$reset_buffers
+}
+
+# rst_n reaches each cluster's pin, which stands beside its clock pin,
+# along a spine of repeaters that rises beside the clock trunk and runs
+# east under it. The port's other loads, the synchronizer and the test
+# bypass, get a branch of their own to their centre.
+set reset_cells {}
+set reset_nets {}
+set reset_net [[block] findNet rst_n]
+lassign [center [[lindex [[[block] findBTerm rst_n] getBPins] 0] getBBox]] reset_x reset_y
+set cluster_master [[lindex $cluster_pins 0 2] getMaster]
+
+set local_loads {}
+foreach iterm [$reset_net getITerms] {
+  if {[[$iterm getInst] getMaster] ne $cluster_master} {
+    lappend local_loads $iterm
+  }
+}
+set load_x [expr {[tcl::mathop::+ {*}[lmap iterm $local_loads {lindex [center [$iterm getBBox]] 0}]] / [llength $local_loads]}]
+set load_y [expr {[tcl::mathop::+ {*}[lmap iterm $local_loads {lindex [center [$iterm getBBox]] 1}]] / [llength $local_loads]}]
+set branch_y [expr {$reset_y + $trunk_riser_offset}]
+set branch_net [repeat_along $reset_net [concat \
+  [run_points $reset_x $branch_y $load_x $branch_y $trunk_step] \
+  [run_points $load_x $branch_y $load_x $load_y $trunk_step]] reset_local reset]
+foreach iterm $local_loads {
+  $iterm disconnect
+  $iterm connect $branch_net
+}
+
+set spine_y [expr {$midline - $reset_spine_drop}]
+set spine_net [repeat_along $reset_net \
+  [run_points $reset_x $branch_y $reset_x $spine_y $trunk_step] reset_riser reset]
+set spine_x $reset_x
+foreach entry $cluster_pins {
+  set inst [lindex $entry 2]
+  set iterm [$inst findITerm rst_n]
+  lassign [center [$iterm getBBox]] x y
+  set spine_net [repeat_along $spine_net [run_points $spine_x $spine_y $x $spine_y $trunk_step] \
+    reset_spine_[$inst getName] reset]
+  set leaf_net [repeat_along $spine_net [list [list $x [expr {$midline - $trunk_leaf_drop}]]] \
+    reset_[$inst getName] reset]
+  $iterm disconnect
+  $iterm connect $leaf_net
+  set spine_x $x
+}
+set_dont_touch [concat $reset_cells $reset_nets]
+
+# Every other reset net with more loads than one buffer may drive gets a
+# tree: the loads are halved across their longer side, three times at
+# most, until a group fits one buffer, each buffer stands at the centre of
+# its group, and wires longer than a step get repeaters.
+proc split_loads {loads} {
+  if {[llength $loads] <= $::clock_leaf_fanout} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -real -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+proc build_tree {net x y loads name} {
+  if {[llength $loads] <= $::clock_leaf_fanout} {
+    foreach load $loads {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    return
+  }
+  set groups [list $loads]
+  for {set round 0} {$round < 3} {incr round} {
+    set groups [concat {*}[lmap group $groups {split_loads $group}]]
+  }
+  set index 0
+  foreach group $groups {
+    set group_x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set group_y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+    set points [lrange [run_points $x $y $group_x $group_y $::trunk_step] 1 end]
+    lappend points [list $group_x $group_y]
+    set group_net [repeat_along $net $points ${name}_$index tree]
+    build_tree $group_net $group_x $group_y $group ${name}_$index
+    incr index
+  }
+}
+
+set tree_cells {}
+set tree_nets {}
+set tree_index 0
+foreach name [dict keys $reset_roots] {
+  set net [[block] findNet $name]
+  if {$name eq "rst_n" || [llength [$net getITerms]] <= $clock_leaf_fanout + 1} continue
+  set driver [$net getFirstOutput]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      lappend loads [list $iterm {*}[center [$iterm getBBox]]]
+    }
+  }
+  lassign [center [$driver getBBox]] x y
+  build_tree $net $x $y $loads reset_tree$tree_index
+  puts "reset net $name: [llength $loads] loads, [llength $tree_cells] tree buffers so far"
+  incr tree_index
+}
+detailed_placement
+
+# Design repair mends what the trees leave over their limits
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+report_checks -path_delay max -scene slow -to [get_pins u_cluster*/rst_n] -format end >> $clock_report
+report_checks -path_delay max -scene slow -group_path_count 3 -format end >> $clock_report
 
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
+
+# ------------------------------------------------------------------
+# Hold repair
+# ------------------------------------------------------------------
 
 set memory_clocks [memory_clock_pins]
 set_clock_uncertainty -hold [expr {0.05 + $memory_hold_margin}] $memory_clocks

@@ -109,13 +109,25 @@ foreach left [lrange $columns 1 end-1] right [lrange $columns 2 end] {
   lappend middles [expr {($left + $right) / 2}]
 }
 
+# The two stubs of a site stand in neighbouring middles that leave the
+# TopMetal2 spacing between them. Beside the clusters' channels two
+# straps can stand closer than a stub's width, and stubs there would
+# short VDD to VSS.
+set pairs {}
+foreach left [lrange $middles 0 end-1] right [lrange $middles 1 end] {
+  if {$right - $left >= $tap + $keep} {
+    lappend pairs [list $left $right]
+  }
+}
+
 foreach {side count} [list north $north_taps south $south_taps] {
   for {set site 0} {$site < $count} {incr site} {
     set wanted [expr {[$die xMin] + ($site + 0.5) * [$die dx] / $count}]
-    set nearest [lindex [lsort -real -index 1 [lmap x $middles {list $x [expr {abs($x - $wanted)}]}]] 0 0]
-    set index [lsearch $middles $nearest]
+    set pair [lindex [lsort -real -index 1 [lmap pair $pairs {
+      list $pair [expr {abs([lindex $pair 0] - $wanted)}]
+    }]] 0 0]
 
-    foreach net {VDD VSS} other {VSS VDD} x [lrange $middles $index [expr {$index + 1}]] {
+    foreach net {VDD VSS} other {VSS VDD} x $pair {
       set own [straps $net TopMetal2]
       set target [lindex [lsort -integer [lmap box $own {$box yMin}]] [expr {$side eq "north" ? "end" : 0}]]
       foreach box $own {

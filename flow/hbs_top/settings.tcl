@@ -38,7 +38,8 @@ set global_route_layers Metal2-TopMetal1
 set routing_adjustments {Metal2 0.65 Metal3 0.50 Metal4-TopMetal1 0.15}
 set channel_limit       200.0
 set channel_adjustments {}
-set limit_margin        15
+set memory_adjustments  {Metal5 0.6}
+set limit_margin        25
 set antenna_cell        sg13g2_antennanp
 set antenna_margin      30
 set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -83,6 +84,10 @@ set read_register_depth 55.0
 set placement_density   0.55
 set setup_margin        0.05
 
+# Setup slack kept in hand on routed wires, because sign-off extracts them
+# with 12% more capacitance at the slow corner than the flow's rules give
+set routed_setup_margin 0.50
+
 # ------------------------------------------------------------------
 # Clock trunk and trees
 # ------------------------------------------------------------------
@@ -95,6 +100,9 @@ set trunk_step           500.0
 set trunk_layers         Metal5-TopMetal1
 set trunk_riser_offset   20.0
 set trunk_leaf_drop      10.0
+
+# The reset spine runs this far under the midline, clear of the trunk
+set reset_spine_drop     30.0
 
 set root_delay_cell      sg13g2_buf_4
 set root_delay_tolerance 0.10
