@@ -215,6 +215,17 @@ cluster-views: $(CLUSTER_VIEWS)/hbs_cluster.lef
 .PHONY: cluster-views
 
 # ------------------------------------------------------------------
+# Supply sources
+# ------------------------------------------------------------------
+
+# Feed points of both levels' drop analysis, written into their sign-off
+# configurations from the top's final grid
+power-sources: $(BUILD_ROOT)/hbs_top/11_final.odb
+	$(call level_env,hbs_top) $(LAYOUT) flow/power_sources.tcl
+
+.PHONY: power-sources
+
+# ------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------
 
@@ -255,6 +266,9 @@ measure: $(BUILD_ROOT)/hbs_cluster/6_stitch.odb $(BUILD_ROOT)/hbs_top/7_detail.o
 	  tests/turnaround/run.sh
 	tests/reset_x/run.sh
 	tests/scan_shift/run.sh
+	CPUS=$(CPUS) tests/clock_tree/run.sh
+	CPUS=$(CPUS) tests/flat_timing/run.sh
+	CPUS=$(CPUS) tests/grid/run.sh
 
 # Every level from its sources to GDS, the whole sign-off of each, and
 # the project's own measurements

@@ -7,7 +7,8 @@ design  = "designs/hbs_top.json"
 
 [files]
 synth = "build/hbs_top/1_synth.v"
-def   = "build/hbs_top/7_detail.def"
+def   = "build/hbs_top/11_final.def"
+gds   = "build/hbs_top/hbs_top.gds"
 
 # ------------------------------------------------------------------
 # Modes
@@ -86,3 +87,21 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped and stitched in the layout"
+
+# Supply sources, written by flow/power_sources.tcl
+# the TopMetal2 taps from the chip's core ring
+[power]
+sources.VDD = [
+  ["TopMetal2",   1176.58,   4358.38],
+  ["TopMetal2",   1739.82,      5.00],
+  ["TopMetal2",   3617.06,   4358.38],
+  ["TopMetal2",   5230.32,      5.00],
+  ["TopMetal2",   5825.98,   4358.38],
+]
+sources.VSS = [
+  ["TopMetal2",   1214.38,   4358.38],
+  ["TopMetal2",   1758.72,      5.00],
+  ["TopMetal2",   3635.96,   4358.38],
+  ["TopMetal2",   5258.98,      5.00],
+  ["TopMetal2",   5863.78,   4358.38],
+]
