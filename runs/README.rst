@@ -26,8 +26,10 @@ global route stopped. Slack and DRC of a routed run are sign-off's.
    r06   hbs_cluster  GDS, sign-off runs 1 and 2     after 30af77f       +0.254    0          +0.046  0         0      779,118
    r07   hbs_top      clock tree (failed)            after 30af77f       -0.711    -6.394     +0.065  n/a       n/a    n/a
    r08   hbs_cluster  sign-off run 3: SIGNOFF PASS   bba6b5a             +0.254    0          +0.046  0         0      779,118
+   r09   hbs_top      GDS, sign-off timing, layout   after 10afc9a       -0.452    -15.8      +0.046  0         n/a    789,113
    ====  ===========  =============================  ==================  ========  =========  ======  ========  =====  ====================
 
 The records are r01_cluster_place.rst, r02_top_chains.rst,
 r03_top_place.rst, r04_function.rst, r05_cluster_channel.rst,
-r06_cluster_signoff.rst, r07_top_clock.rst and r08_cluster_signoff.rst.
+r06_cluster_signoff.rst, r07_top_clock.rst, r08_cluster_signoff.rst and
+r09_top_route.rst.
