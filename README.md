@@ -7,7 +7,7 @@ lanes in four hardened clusters and 16 SRAMs, in IHP SG13G2 at 136 MHz.
 Descriptors arrive on a 64-bit stream, chain ends leave on another, and a
 host controls the engine through a 32-bit register port on its own clock.
 
-![Top level after placement](runs/pictures/hbs_top_place.png)
+![Top level after routing](runs/pictures/hbs_top_route.png)
 
 ## Targets and results
 
@@ -24,15 +24,18 @@ count, and the cluster's sign-off ran on the build of commit bba6b5a.
 | placed slack, slow corner | -0.37 ns or better | cluster +0.608 ns, top +0.165 ns | r01, r03 |
 | cluster sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks) | r08 |
 | cluster setup and hold, routed | 0 or more | +0.254 ns, +0.046 ns | r08 |
-| cluster static drop | 0.4% | 0.091%, fed at all TopMetal1 pins (optimistic) | r08 |
+| cluster static drop | 0.4% | 0.097%, fed at the TopMetal2 crossings | r09 (`--only ir`) |
 | cluster clock insertion and skew | 2.0 ns share, 0.6 ns | 1.467 ns, 0.215 ns | r06, r08 |
 | coverage | 90% lines and branches | 99.8% and 99.4% (top bench) | r04 |
 | mutants | 26 of 30, 14 of 20 control | top pass; cluster pass with its own bench | r04, r08 |
 | cluster utilization | 52% | 51.5% routed | r06 |
 | scan chains | 450 flip-flops or fewer, shift through each | cluster 394, top 438; all 108 chains shift | `tests/scan_shift` |
 | no control output unknown after reset | none | none, each reset and both | `tests/reset_x` |
-| top routing and sign-off | SIGNOFF PASS | not yet | r07 |
-| top insertion, skew across the hierarchy | 5.1 ns, 0.8 ns | 3.93 ns, about 0.39 ns before routing | r07 |
+| top routing | no overflow, no marker | none, and no antenna violation | r09 |
+| top setup and hold, sign-off timing | 0 or more | -0.452 ns (pending), +0.046 ns | r09 |
+| top static drop | 1.2% | 10.4% VDD, 7.5% VSS (pending) | r09 |
+| top sign-off | SIGNOFF PASS | not run whole (drc, lvs, equivalence and gate runs not reached) | r09 |
+| top insertion, skew across the hierarchy | 5.1 ns, 0.8 ns | 4.17 ns, 0.83 ns (flow's routed estimate) | r09 |
 | IR sum, current density, TM2 spacing, flat timing | see the specification | not run | |
 
 ## Use
