@@ -1,0 +1,161 @@
+# ------------------------------------------------------------------
+# density.py   supply current density against the LEF limits
+# ------------------------------------------------------------------
+
+import csv
+import re
+import sys
+from collections import defaultdict
+
+BUCKET = 20.0
+TOLERANCE = 1e-3
+
+
+def read_limits(path):
+    """Layer order, layer types and DCCURRENTDENSITY AVERAGE of the tech LEF."""
+    order, kinds, limits = [], {}, {}
+    layer = None
+    for line in open(path):
+        line = line.split("#")[0].strip()
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "LAYER" and len(words) == 2 and layer is None:
+            layer = words[1]
+            order.append(layer)
+        elif layer and words[0] == "END" and words[1:] == [layer]:
+            layer = None
+        elif layer and words[0] == "TYPE":
+            kinds[layer] = words[1]
+        elif layer and words[:2] == ["DCCURRENTDENSITY", "AVERAGE"]:
+            limits[layer] = float(words[2])
+    return order, kinds, limits
+
+
+class Shapes:
+    def __init__(self):
+        self.buckets = defaultdict(list)
+
+    def add(self, layer, box, value):
+        x0, y0, x1, y1 = box
+        for i in range(int(x0 // BUCKET), int(x1 // BUCKET) + 1):
+            for j in range(int(y0 // BUCKET), int(y1 // BUCKET) + 1):
+                self.buckets[layer, i, j].append((box, value))
+
+    def at(self, layer, x, y):
+        for box, value in self.buckets.get((layer, int(x // BUCKET), int(y // BUCKET)), ()):
+            if box[0] - TOLERANCE <= x <= box[2] + TOLERANCE and box[1] - TOLERANCE <= y <= box[3] + TOLERANCE:
+                yield box, value
+
+
+def read_shapes(path, net):
+    wires, vias, pins = Shapes(), Shapes(), []
+    for line in open(path):
+        words = line.split()
+        if words[0] == "DIE" or words[1] != net:
+            continue
+        box = tuple(float(word) for word in words[3:7])
+        if words[0] == "WIRE":
+            wires.add(words[2], box, None)
+        elif words[0] == "VIA":
+            vias.add(words[2], box, int(words[7]))
+        elif words[0] == "PIN":
+            pins.append((words[2], box))
+    return wires, vias, pins
+
+
+def inside(box, x, y):
+    return box[0] - TOLERANCE <= x <= box[2] + TOLERANCE and box[1] - TOLERANCE <= y <= box[3] + TOLERANCE
+
+
+def main():
+    lef, shapes_path, current_path, net, level, share = sys.argv[1:7]
+    share = float(share)
+    order, kinds, limits = read_limits(lef)
+    wires, vias, pins = read_shapes(shapes_path, net)
+
+    # Worst use of the limit by kind: (ratio, current mA, limit mA, where)
+    worst = {"strap": (0.0, 0.0, 0.0, "none"), "via": (0.0, 0.0, 0.0, "none"), "tap": (0.0, 0.0, 0.0, "none")}
+    counted = defaultdict(int)
+    off_grid = 0
+    off_grid_current = 0.0
+    tap_current = [0.0] * len(pins)
+
+    def judge(kind, current, limit, where):
+        counted[kind] += 1
+        ratio = current / limit
+        if ratio > worst[kind][0]:
+            worst[kind] = (ratio, current, limit, where)
+
+    for row in csv.reader(open(current_path)):
+        if row[0] == "Node0 Layer":
+            continue
+        layer0, x0, y0, layer1, x1, y1, amperes = row[0], float(row[1]), float(row[2]), row[3], float(row[4]), float(row[5]), float(row[6])
+        current = abs(amperes) * 1000.0
+
+        # Current that leaves a tap through its boundary or a via below it
+        for index, (layer, box) in enumerate(pins):
+            first = layer0 == layer and inside(box, x0, y0)
+            second = layer1 == layer and inside(box, x1, y1)
+            if first != second:
+                tap_current[index] += current
+
+        if layer0 == layer1:
+            horizontal = abs(x1 - x0) >= abs(y1 - y0)
+            middle_x, middle_y = (x0 + x1) / 2, (y0 + y1) / 2
+            widths = [box[3] - box[1] if horizontal else box[2] - box[0]
+                      for box, _ in wires.at(layer0, middle_x, middle_y)]
+            if not widths:
+                off_grid += 1
+                off_grid_current = max(off_grid_current, current)
+                continue
+            judge("strap", current, limits[layer0] * max(widths),
+                  f"{layer0} ({middle_x:.2f}, {middle_y:.2f}), {max(widths):.2f} um wide")
+        else:
+            low, high = sorted((order.index(layer0), order.index(layer1)))
+            cut = [name for name in order[low + 1:high] if kinds.get(name) == "CUT"]
+            if len(cut) != 1:
+                cannot_run(f"cannot tell the via between {layer0} and {layer1}")
+            # The two ends of a large via can sit at different points
+            ends = ((x0, y0), (x1, y1), ((x0 + x1) / 2, (y0 + y1) / 2))
+            cuts = [count for x, y in ends for _, count in vias.at(cut[0], x, y)]
+            if not cuts:
+                off_grid += 1
+                off_grid_current = max(off_grid_current, current)
+                continue
+            # A cut layer's value is taken per cut. Read per square micron
+            # of cut, it would allow a Via1 cut under 15 uA.
+            judge("via", current, limits[cut[0]] * max(cuts),
+                  f"{cut[0]} ({x0:.2f}, {y0:.2f}), {max(cuts)} cuts")
+
+    for (layer, box), current in zip(pins, tap_current):
+        width = min(box[2] - box[0], box[3] - box[1])
+        judge("tap", current, limits[layer] * width,
+              f"{layer} ({(box[0] + box[2]) / 2:.2f}, {(box[1] + box[3]) / 2:.2f}), {width:.2f} um wide")
+
+    failed = False
+    for kind in ("strap", "via", "tap"):
+        ratio, current, limit, where = worst[kind]
+        print(f"FIGURE em_{level}_{net}_{kind}_pct {100 * ratio:.2f}")
+        print(f"  {counted[kind]} {kind}s, worst {current:.3f} mA of {limit:.3f} mA at {where}")
+        if counted[kind] == 0 and kind != "tap":
+            print(f"no {kind} of {net} was found in the current file")
+            failed = True
+        if ratio > share:
+            print(f"{level} {net} {kind} at {100 * ratio:.2f}% is over {100 * share:.0f}% of the LEF limit")
+            failed = True
+    print(f"  taps carry {sum(tap_current):.3f} mA in all")
+    print(f"  {off_grid} segments on no supply wire or via (cell and macro pins), at most {off_grid_current:.3f} mA")
+    sys.exit(1 if failed else 0)
+
+
+def cannot_run(message):
+    print(f"cannot run: {message}")
+    sys.exit(2)
+
+
+# An input that cannot be read exits with 2, a limit that is broken with 1
+try:
+    main()
+except (OSError, ValueError, KeyError, IndexError) as error:
+    cannot_run(error)

@@ -1,0 +1,180 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------------
+# run.sh   summed drop, current density and TopMetal2 spacing
+# ------------------------------------------------------------------
+
+set -uo pipefail
+
+ROOT=$(cd "$(dirname "$0")/../.." && pwd)
+BUILD_DIR=${BUILD_DIR:-$ROOT/build/tests/grid}
+FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+BUILD_ROOT=${BUILD_ROOT:-build}
+CLUSTER_SIGNOFF=${CLUSTER_SIGNOFF:-$BUILD_ROOT/signoff/hbs_cluster}
+TOP_SIGNOFF=${TOP_SIGNOFF:-$BUILD_ROOT/signoff/hbs_top}
+TOP_DEF=${TOP_DEF:-$BUILD_ROOT/hbs_top/11_final.def}
+OPENROAD=${OPENROAD:-openroad}
+
+# CPUS pins every tool run to those processors, as in the Makefile
+PINNED=()
+[ -n "${CPUS:-}" ] && PINNED=(taskset -c "$CPUS")
+
+DROP_LIMIT=1.6
+DENSITY_SHARE=0.56
+
+cd "$ROOT" || { echo "no repository root"; echo FAIL; exit 2; }
+mkdir -p "$BUILD_DIR" || { echo "cannot make $BUILD_DIR"; echo FAIL; exit 2; }
+command -v "$OPENROAD" > /dev/null || { echo "no $OPENROAD"; echo FAIL; exit 2; }
+
+PLATFORM=$FLOW_HOME/platforms/ihp-sg13g2
+TECH_LEF=$PLATFORM/lef/sg13g2_tech.lef
+CELL_LEF=$PLATFORM/lef/sg13g2_stdcell.lef
+SRAM_LEF=$PLATFORM/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+CLUSTER_LEF=$BUILD_ROOT/hbs_cluster/views/hbs_cluster.lef
+
+# A part that cannot run is reported and the others go on. The script
+# then exits with 2, and with 1 if a part that ran failed.
+verdict=PASS
+missing=0
+cannot_run() {
+  echo "cannot run: $1"
+  missing=1
+}
+
+signoff_is_current() {
+  python3 - "$1/report.json" "build/$2/11_final.def" "$BUILD_ROOT/$2/11_final.def" <<'PYTHON'
+import hashlib, json, sys
+report, key, layout = sys.argv[1:]
+inputs = json.load(open(report))["inputs"]
+with open(layout, "rb") as handle:
+    digest = hashlib.sha256(handle.read()).hexdigest()
+sys.exit(0 if inputs.get(key) == digest else 1)
+PYTHON
+}
+
+declare -A SIGNOFF=([cluster]=$CLUSTER_SIGNOFF [top]=$TOP_SIGNOFF)
+declare -A DESIGN=([cluster]=hbs_cluster [top]=hbs_top)
+declare -A CURRENT
+for level in cluster top; do
+  folder=${SIGNOFF[$level]}
+  if [ ! -f "$folder/report.json" ]; then
+    cannot_run "no sign-off report $folder/report.json"
+  elif ! signoff_is_current "$folder" "${DESIGN[$level]}"; then
+    cannot_run "$folder was run on another layout than $BUILD_ROOT/${DESIGN[$level]}/11_final.def"
+  else
+    CURRENT[$level]=1
+  fi
+done
+
+# ------------------------------------------------------------------
+# Static drop of both levels
+# ------------------------------------------------------------------
+
+echo "static drop, sum of both levels"
+if [ -n "${CURRENT[cluster]:-}" ] && [ -n "${CURRENT[top]:-}" ]; then
+  python3 - "$CLUSTER_SIGNOFF/report.json" "$TOP_SIGNOFF/report.json" "$DROP_LIMIT" <<'PYTHON'
+import json, re, sys
+cluster, top, limit = sys.argv[1], sys.argv[2], float(sys.argv[3])
+drops = {}
+for level, path in (("cluster", cluster), ("top", top)):
+    check = json.load(open(path))["checks"].get("ir")
+    if not check or check["status"] not in ("pass", "fail"):
+        print(f"cannot run: the {level} report has no finished ir check")
+        sys.exit(2)
+    for note in check["notes"]:
+        print(f"  {level}: {note}")
+    for item in check["items"]:
+        if item["name"].startswith("drop/"):
+            net = item["name"].split("/", 1)[1]
+            drops.setdefault(net, {})[level] = float(re.match(r"\s*([0-9.eE+-]+) %", item["text"]).group(1))
+if not drops:
+    print("cannot run: no drop item in the reports")
+    sys.exit(2)
+failed = False
+for net, levels in sorted(drops.items()):
+    if set(levels) != {"cluster", "top"}:
+        print(f"{net} has a drop at one level only")
+        failed = True
+        continue
+    total = levels["cluster"] + levels["top"]
+    print(f"FIGURE ir_drop_cluster_{net}_pct {levels['cluster']:.4f}")
+    print(f"FIGURE ir_drop_top_{net}_pct {levels['top']:.4f}")
+    print(f"FIGURE ir_drop_sum_{net}_pct {total:.4f}")
+    if total > limit:
+        print(f"{net} drops {total:.4f}% over both levels, more than {limit}%")
+        failed = True
+sys.exit(1 if failed else 0)
+PYTHON
+  case $? in
+    0) ;;
+    1) verdict=FAIL ;;
+    *) cannot_run "the drop reports could not be read" ;;
+  esac
+else
+  cannot_run "the drop sum needs a current sign-off run of both levels"
+fi
+
+# ------------------------------------------------------------------
+# Current density on straps, vias and taps
+# ------------------------------------------------------------------
+
+for level in cluster top; do
+  [ -n "${CURRENT[$level]:-}" ] || continue
+  folder=${SIGNOFF[$level]}
+  echo "current density, $level"
+  macro_lef=$SRAM_LEF
+  [ "$level" = top ] && macro_lef="$SRAM_LEF $CLUSTER_LEF"
+  shapes=$BUILD_DIR/${level}_shapes.txt
+  TECH_LEF=$TECH_LEF CELL_LEF=$CELL_LEF MACRO_LEF=$macro_lef \
+  LAYOUT_DEF=$folder/layout/final.def OUTPUT=$shapes \
+    "${PINNED[@]}" "$OPENROAD" -no_init -no_splash -exit \
+    tests/grid/supply_shapes.tcl > "$BUILD_DIR/${level}_shapes.log" 2>&1
+  if [ $? -ne 0 ] || [ ! -s "$shapes" ]; then
+    cannot_run "no supply shapes from $folder/layout/final.def, see $BUILD_DIR/${level}_shapes.log"
+    continue
+  fi
+  for net in VDD VSS; do
+    if [ ! -f "$folder/ir/$net.current.csv" ]; then
+      cannot_run "missing file $folder/ir/$net.current.csv"
+      continue
+    fi
+    python3 tests/grid/density.py "$TECH_LEF" "$shapes" "$folder/ir/$net.current.csv" \
+      "$net" "$level" "$DENSITY_SHARE"
+    case $? in
+      0) ;;
+      1) verdict=FAIL ;;
+      *) cannot_run "density of $level $net did not finish" ;;
+    esac
+  done
+done
+
+# ------------------------------------------------------------------
+# TopMetal2 spacing
+# ------------------------------------------------------------------
+
+echo "TopMetal2 spacing on $TOP_DEF"
+if [ ! -f "$TOP_DEF" ]; then
+  cannot_run "missing file $TOP_DEF"
+else
+  shapes=$BUILD_DIR/spacing_shapes.txt
+  TECH_LEF=$TECH_LEF CELL_LEF=$CELL_LEF MACRO_LEF="$SRAM_LEF $CLUSTER_LEF" \
+  LAYOUT_DEF=$TOP_DEF OUTPUT=$shapes \
+    "${PINNED[@]}" "$OPENROAD" -no_init -no_splash -exit \
+    tests/grid/supply_shapes.tcl > "$BUILD_DIR/spacing_shapes.log" 2>&1
+  if [ $? -ne 0 ] || [ ! -s "$shapes" ]; then
+    cannot_run "no shapes from $TOP_DEF, see $BUILD_DIR/spacing_shapes.log"
+  else
+    python3 tests/grid/spacing.py "$shapes"
+    case $? in
+      0) ;;
+      1) verdict=FAIL ;;
+      *) cannot_run "spacing of $TOP_DEF did not finish" ;;
+    esac
+  fi
+fi
+
+if [ "$missing" -ne 0 ]; then
+  echo FAIL
+  exit 2
+fi
+echo "$verdict"
+[ "$verdict" = PASS ]
