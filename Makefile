@@ -257,29 +257,39 @@ function-%:
 # Constraints and taps of each level's stitched placement
 early: hbs_cluster-early hbs_top-early
 
-# The project's own measurements: turnaround and lane interval on the RTL
-# and on the top's placed netlist, the four-state reset run, and a shift
-# through every scan chain of both levels
+# The project's own measurements that need no sign-off output: turnaround
+# and lane interval on the RTL and on the top's placed netlist, the
+# four-state reset run, and a shift through every scan chain of both levels
 measure: $(BUILD_ROOT)/hbs_cluster/6_stitch.odb $(BUILD_ROOT)/hbs_top/7_detail.odb
 	tests/turnaround/run.sh
 	BUILD_DIR=$(CURDIR)/$(BUILD_ROOT)/tests/turnaround_netlist NETLIST=$(BUILD_ROOT)/hbs_top/7_detail.v \
 	  tests/turnaround/run.sh
 	tests/reset_x/run.sh
 	tests/scan_shift/run.sh
+
+# The measurements that read both levels' sign-off outputs: clock insertion
+# and skew flat over both levels, flat timing, and the grid's summed drop,
+# current density and TopMetal2 spacing
+measure-layout:
 	CPUS=$(CPUS) tests/clock_tree/run.sh
 	CPUS=$(CPUS) tests/flat_timing/run.sh
 	CPUS=$(CPUS) tests/grid/run.sh
 
 # Every level from its sources to GDS, the whole sign-off of each, and
-# the project's own measurements
-signoff: hbs_cluster cluster-views hbs_top measure
-	signoff run signoff/hbs_cluster.toml -j $(THREADS) --out $(BUILD_ROOT)/signoff/hbs_cluster
-	signoff run signoff/hbs_top.toml -j $(THREADS) --out $(BUILD_ROOT)/signoff/hbs_top
+# the project's own measurements. Each step runs even when one before it
+# fails, so that every miss is seen, and the target fails if any did.
+signoff: hbs_cluster cluster-views hbs_top
+	status=0; \
+	$(MAKE) measure || status=1; \
+	signoff run signoff/hbs_cluster.toml -j $(THREADS) --out $(BUILD_ROOT)/signoff/hbs_cluster || status=1; \
+	signoff run signoff/hbs_top.toml -j $(THREADS) --out $(BUILD_ROOT)/signoff/hbs_top || status=1; \
+	$(MAKE) measure-layout || status=1; \
+	exit $$status
 
 # What continuous integration runs on every landing
 ci: model-test function-hbs_cluster function-hbs_top ci-flow hbs_top-check early
 
-.PHONY: model-test early ci measure signoff
+.PHONY: model-test early ci measure measure-layout signoff
 
 # ------------------------------------------------------------------
 # Housekeeping
