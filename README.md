@@ -35,8 +35,12 @@ count, and the cluster's sign-off ran on the build of commit bba6b5a.
 | top setup and hold, sign-off timing | 0 or more | -0.452 ns (pending), +0.046 ns | r09 |
 | top static drop | 1.2% | 10.4% VDD, 7.5% VSS (pending) | r09 |
 | top sign-off | SIGNOFF PASS | not run whole (drc, lvs, equivalence and gate runs not reached) | r09 |
-| top insertion, skew across the hierarchy | 5.1 ns, 0.8 ns | 4.17 ns, 0.83 ns (flow's routed estimate) | r09 |
-| IR sum, current density, TM2 spacing, flat timing | see the specification | not run | |
+| clock insertion, flat over both levels | 5.1 ns | 4.689 ns | `tests/clock_tree` on r09 |
+| clock skew, flat over both levels | 0.8 ns (0.6 ns in a cluster) | 0.983 ns (pending); 0.327 ns in a cluster | `tests/clock_tree` on r09 |
+| flat setup and hold | 0 or more | -0.354 ns (pending), +0.025 ns | `tests/flat_timing` on r09 |
+| summed static drop of both levels | 1.6% | 10.51% VDD, 7.61% VSS (pending) | `tests/grid` on r09 |
+| current density | 56% of the LEF limit | top 398% on a Metal1 rail (pending); cluster 12.7% | `tests/grid` on r09 |
+| TopMetal2 spacing (TM2.bR) | 5 um where a line is over 5 um wide and runs 50 um | no violation | `tests/grid` on r09 |
 
 ## Use
 
