@@ -42,6 +42,26 @@ count, and the cluster's sign-off ran on the build of commit bba6b5a.
 | current density | 56% of the LEF limit | top 398% on a Metal1 rail (pending); cluster 12.7% | `tests/grid` on r09 |
 | TopMetal2 spacing (TM2.bR) | 5 um where a line is over 5 um wide and runs 50 um | no violation | `tests/grid` on r09 |
 
+## What is closed and what is open
+
+Closed: the specification, interface specification and review table; the
+reference model; the full RTL at both levels; the top-level and cluster
+testbenches with coverage and mutants; constraints for both modes; the flow
+for both levels to GDS on their designed floorplans; the cluster's views
+and its SIGNOFF PASS on the build of commit bba6b5a; the top routed with
+the clusters merged into its GDS; the turnaround, lane interval, scan
+shift, four-state reset, clock tree, flat timing and grid measurements.
+
+Open: the top's sign-off, which misses setup by 0.452 ns and static drop by
+a factor of eight (a new top grid is needed) and has not run whole; the
+cluster's sign-off on the flow as it now stands, since the routing and ECO
+scripts changed for the top after the cluster's passing run; the misses of
+the project's scripts listed in `signoff/pending` (flat skew, flat setup,
+summed drop, current density); current density on one merged grid of both
+levels (second review case S2); the cluster's control mutants by the
+top-level bench alone, which a release counts; the hand-off views of the
+top. The design is not signed off, and the RTL is not frozen.
+
 ## Use
 
 The test command, which continuous integration runs on every landing, is
@@ -53,8 +73,8 @@ both levels, the cluster's flow through stitched placement with its
 equivalence and floorplan checks, the top's floorplan check, and the early
 sign-off of both levels. `make measure` runs the project's own
 measurements, and `make signoff` builds every level to GDS and runs the
-whole sign-off of each.
-`make hbs_cluster` and `make hbs_top` build each level through placement
+whole sign-off of each, followed by `make measure-layout`.
+`make hbs_cluster` and `make hbs_top` build each level to GDS
 into `build/`. `make model-test` runs the reference model's tests alone.
 
 ## Tools
