@@ -38,3 +38,13 @@ uncertainty_ns = [0.05, 0.22]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# 1.5:1 outline sized for 52% utilization of the routed standard cells
+# and both memories, to the row and site grid
+[[goal]]
+figure = "die_area_um2"
+max    = 1920000

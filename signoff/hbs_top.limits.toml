@@ -88,3 +88,13 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[goal]]
 figure = "bench_keygen_cycles"     # FIGURE keygen_cycles, workload run
 max    = 25000
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+
+# 1.6:1 outline set by the row of four clusters at their 52% outline,
+# channels of 30 um or less between them, and the edge clearances
+[[goal]]
+figure = "die_area_um2"
+max    = 30500000
