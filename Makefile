@@ -309,7 +309,7 @@ measure: $(BUILD_ROOT)/hbs_cluster/6_stitch.odb $(BUILD_ROOT)/hbs_top/7_detail.o
 
 # The measurements that read both levels' sign-off outputs: clock insertion
 # and skew flat over both levels, flat timing, and the grid's summed drop,
-# current density and TopMetal2 spacing
+# current density and TopMetal2 spacing, then the runs on the final netlists
 # Every part runs, and the target fails at the end if one did
 measure-layout:
 	status=0; \
@@ -317,7 +317,19 @@ measure-layout:
 	CPUS=$(CPUS) tests/flat_timing/run.sh || status=1; \
 	CPUS=$(CPUS) tests/grid/run.sh || status=1; \
 	CPUS=$(CPUS) tests/decks/run.sh || status=1; \
+	$(MAKE) measure-netlist || status=1; \
 	exit $$status
+
+# Two key generations back to back, and the turnaround cases, on the final
+# netlists of both levels
+measure-netlist:
+	status=0; \
+	CPUS=$(CPUS) tests/netlist_keygen/run.sh || status=1; \
+	CPUS=$(CPUS) BUILD_DIR=$(CURDIR)/$(BUILD_ROOT)/tests/turnaround_final NETLIST=$(BUILD_ROOT)/hbs_top/11_final.v \
+	  tests/turnaround/run.sh || status=1; \
+	exit $$status
+
+.PHONY: measure-netlist
 
 # Every level from its sources to GDS, the whole sign-off of each, and
 # the project's own measurements. Each step runs even when one before it
