@@ -3,12 +3,24 @@
 # ------------------------------------------------------------------
 
 import csv
-import re
 import sys
 from collections import defaultdict
 
 BUCKET = 20.0
 TOLERANCE = 1e-3
+
+# The SG13G2 Process Specification (section 2.15, Maximum Current
+# Densities) gives the cut layers' limits in mA per via. The LEF carries
+# the same numbers without a unit, and the LEF format would read them per
+# square micron of cut, so they are compared with these before use.
+PER_CUT_MA = {
+    "Via1": 0.4,
+    "Via2": 0.4,
+    "Via3": 0.4,
+    "Via4": 0.4,
+    "TopVia1": 1.4,
+    "TopVia2": 10.0,
+}
 
 
 def read_limits(path):
@@ -69,9 +81,12 @@ def inside(box, x, y):
 
 
 def main():
-    lef, shapes_path, current_path, net, level, share = sys.argv[1:7]
-    share = float(share)
+    lef, shapes_path, current_path, net, level, limit, scale = sys.argv[1:8]
+    limit, scale = float(limit), float(scale)
     order, kinds, limits = read_limits(lef)
+    for layer, value in PER_CUT_MA.items():
+        if limits.get(layer) != value:
+            cannot_run(f"the LEF gives {layer} {limits.get(layer)}, not the {value} mA a via that is read per cut")
     wires, vias, pins = read_shapes(shapes_path, net)
 
     # Worst use of the limit by kind: (ratio, current mA, limit mA, where)
@@ -80,18 +95,19 @@ def main():
     off_grid = 0
     off_grid_current = 0.0
     tap_current = [0.0] * len(pins)
+    array_current = defaultdict(float)
 
-    def judge(kind, current, limit, where):
+    def judge(kind, current, allowed, where):
         counted[kind] += 1
-        ratio = current / limit
+        ratio = current / allowed
         if ratio > worst[kind][0]:
-            worst[kind] = (ratio, current, limit, where)
+            worst[kind] = (ratio, current, allowed, where)
 
     for row in csv.reader(open(current_path)):
         if row[0] == "Node0 Layer":
             continue
         layer0, x0, y0, layer1, x1, y1, amperes = row[0], float(row[1]), float(row[2]), row[3], float(row[4]), float(row[5]), float(row[6])
-        current = abs(amperes) * 1000.0
+        current = abs(amperes) * 1000.0 * scale
 
         # Current that leaves a tap through its boundary or a via below it
         for index, (layer, box) in enumerate(pins):
@@ -111,22 +127,29 @@ def main():
                 continue
             judge("strap", current, limits[layer0] * max(widths),
                   f"{layer0} ({middle_x:.2f}, {middle_y:.2f}), {max(widths):.2f} um wide")
-        else:
-            low, high = sorted((order.index(layer0), order.index(layer1)))
-            cut = [name for name in order[low + 1:high] if kinds.get(name) == "CUT"]
-            if len(cut) != 1:
-                cannot_run(f"cannot tell the via between {layer0} and {layer1}")
-            # The two ends of a large via can sit at different points
-            ends = ((x0, y0), (x1, y1), ((x0 + x1) / 2, (y0 + y1) / 2))
-            cuts = [count for x, y in ends for _, count in vias.at(cut[0], x, y)]
-            if not cuts:
-                off_grid += 1
-                off_grid_current = max(off_grid_current, current)
-                continue
-            # A cut layer's value is taken per cut. Read per square micron
-            # of cut, it would allow a Via1 cut under 15 uA.
-            judge("via", current, limits[cut[0]] * max(cuts),
-                  f"{cut[0]} ({x0:.2f}, {y0:.2f}), {max(cuts)} cuts")
+            continue
+
+        low, high = sorted((order.index(layer0), order.index(layer1)))
+        cut = [name for name in order[low + 1:high] if kinds.get(name) == "CUT"]
+        if len(cut) != 1:
+            cannot_run(f"cannot tell the via between {layer0} and {layer1}")
+
+        # The solver splits a large array into several resistors, whose
+        # ends can lie outside the array's box. Their currents are summed
+        # on the first array found at either end or at the middle.
+        ends = ((x0, y0), (x1, y1), ((x0 + x1) / 2, (y0 + y1) / 2))
+        found = [(box, count) for x, y in ends for box, count in vias.at(cut[0], x, y)]
+        if not found:
+            off_grid += 1
+            off_grid_current = max(off_grid_current, current)
+            continue
+        box, count = found[0]
+        array_current[cut[0], box, count] += current
+
+    for (layer, box, count), current in array_current.items():
+        judge("via", current, limits[layer] * count,
+              f"{layer} ({(box[0] + box[2]) / 2:.2f}, {(box[1] + box[3]) / 2:.2f}), "
+              f"{count} cuts of {limits[layer]:g} mA")
 
     for (layer, box), current in zip(pins, tap_current):
         width = min(box[2] - box[0], box[3] - box[1])
@@ -135,14 +158,14 @@ def main():
 
     failed = False
     for kind in ("strap", "via", "tap"):
-        ratio, current, limit, where = worst[kind]
+        ratio, current, allowed, where = worst[kind]
         print(f"FIGURE em_{level}_{net}_{kind}_pct {100 * ratio:.2f}")
-        print(f"  {counted[kind]} {kind}s, worst {current:.3f} mA of {limit:.3f} mA at {where}")
+        print(f"  {counted[kind]} {kind}s, worst {current:.3f} mA of {allowed:.3f} mA at {where}")
         if counted[kind] == 0 and kind != "tap":
             print(f"no {kind} of {net} was found in the current file")
             failed = True
-        if ratio > share:
-            print(f"{level} {net} {kind} at {100 * ratio:.2f}% is over {100 * share:.0f}% of the LEF limit")
+        if ratio > limit:
+            print(f"{level} {net} {kind} at {100 * ratio:.2f}% is over {100 * limit:.0f}% of the LEF limit")
             failed = True
     print(f"  taps carry {sum(tap_current):.3f} mA in all")
     print(f"  {off_grid} segments on no supply wire or via (cell and macro pins), at most {off_grid_current:.3f} mA")

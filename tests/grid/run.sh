@@ -151,7 +151,7 @@ for level in cluster top; do
       continue
     fi
     python3 tests/grid/density.py "$TECH_LEF" "$shapes" "$folder/ir/$net.current.csv" \
-      "$net" "$level" "$DENSITY_SHARE"
+      "$net" "$level" "$DENSITY_SHARE" 1
     case $? in
       0) ;;
       1) verdict=FAIL ;;
@@ -195,7 +195,7 @@ drop = volts - min(values) if net == "VDD" else max(values)
 print(f"FIGURE ir_drop_merged_{net}_pct {100 * drop / volts:.4f}")
 PYTHON
       python3 tests/grid/density.py "$TECH_LEF" "$merged/shapes.txt" "$merged/$net.current.csv" \
-        "$net" merged "$DENSITY_SHARE"
+        "$net" merged "$DENSITY_SHARE" 1
       case $? in
         0) ;;
         1) verdict=FAIL ;;
