@@ -19,8 +19,9 @@ global_connect
 # Power
 # ------------------------------------------------------------------
 
-# Each level's sign-off gives the power of its own instances. A copied
-# cluster cell is named after its cluster, as u_cluster0/NAME.
+# Each level's sign-off gives the power of its own instances, which is
+# multiplied by SCALE. A copied cluster cell is named after its cluster,
+# as u_cluster0/NAME.
 proc read_power {path} {
   set found {}
   set channel [open $path]
@@ -46,10 +47,11 @@ foreach inst [$block getInsts] {
   } else {
     continue
   }
+  set watts [expr {$watts * $::env(SCALE)}]
   set_pdnsim_inst_power -inst [$inst getName] -power $watts
   set counted [expr {$counted + $watts}]
 }
-puts [format "power counted: %.1f mW" [expr {$counted * 1000}]]
+puts [format "power counted: %.1f mW, %g times the workload" [expr {$counted * 1000}] $::env(SCALE)]
 
 # ------------------------------------------------------------------
 # Analysis

@@ -16,18 +16,25 @@ TOP_CONFIG=${TOP_CONFIG:-signoff/hbs_top.toml}
 CLUSTER_CONFIG=${CLUSTER_CONFIG:-signoff/hbs_cluster.toml}
 OPENROAD=${OPENROAD:-openroad}
 KLAYOUT_PYTHON=${KLAYOUT_PYTHON:-${PYTHON_EXE:-python3}}
+RUN_NAME=${RUN_NAME:-unnamed}
 
 # CPUS pins every tool run to those processors, as in the Makefile
 PINNED=()
 [ -n "${CPUS:-}" ] && PINNED=(taskset -c "$CPUS")
 
-DROP_LIMIT=1.6
-DENSITY_SHARE=0.56
+# Limits hold at SCALE times the workload power
+SCALE=1.25
+DROP_LIMIT=2.0
+DENSITY_LIMIT=0.70
 SUPPLY_VOLTS=1.08
 
 cd "$ROOT" || { echo "no repository root"; echo FAIL; exit 2; }
 mkdir -p "$BUILD_DIR" || { echo "cannot make $BUILD_DIR"; echo FAIL; exit 2; }
 command -v "$OPENROAD" > /dev/null || { echo "no $OPENROAD"; echo FAIL; exit 2; }
+
+# Every figure line is kept for the table at the end
+FIGURES=$BUILD_DIR/figures.log
+: > "$FIGURES"
 
 PLATFORM=$FLOW_HOME/platforms/ihp-sg13g2
 TECH_LEF=$PLATFORM/lef/sg13g2_tech.lef
@@ -79,17 +86,33 @@ for level in cluster top; do
 done
 
 # ------------------------------------------------------------------
-# Static drop of both levels
+# Workload power and static drop of both levels
 # ------------------------------------------------------------------
 
-echo "static drop, sum of both levels"
+# Sign-off analyses the grid at the workload power alone. A static
+# analysis is linear, so its drops are multiplied by SCALE.
+echo "workload power and static drop, each level and their sum"
 if [ -n "${CURRENT[cluster]:-}" ] && [ -n "${CURRENT[top]:-}" ]; then
-  python3 - "$CLUSTER_SIGNOFF/report.json" "$TOP_SIGNOFF/report.json" "$DROP_LIMIT" <<'PYTHON'
+  python3 - "$CLUSTER_SIGNOFF/report.json" "$TOP_SIGNOFF/report.json" "$SCALE" "$DROP_LIMIT" <<'PYTHON' | tee -a "$FIGURES"
 import json, re, sys
-cluster, top, limit = sys.argv[1], sys.argv[2], float(sys.argv[3])
+cluster, top = sys.argv[1], sys.argv[2]
+scale, limit = float(sys.argv[3]), float(sys.argv[4])
 drops = {}
 for level, path in (("cluster", cluster), ("top", top)):
-    check = json.load(open(path))["checks"].get("ir")
+    checks = json.load(open(path))["checks"]
+    power = checks.get("power")
+    if not power or power["status"] not in ("pass", "fail") or "power_mw" not in power["figures"]:
+        print(f"cannot run: the {level} report has no finished power check")
+        sys.exit(2)
+    watts = power["figures"]["power_mw"]["value"]
+    total = [item["text"] for item in power["items"] if item["name"] == "total"]
+    if not total or " mW on the run " not in total[0]:
+        print(f"cannot run: the {level} power check names no run")
+        sys.exit(2)
+    print(f"SOURCE power_{level} {total[0].split(' mW on the run ', 1)[1]}")
+    print(f"FIGURE power_{level}_mw {watts:.2f}")
+    print(f"FIGURE power_{level}_scaled_mw {scale * watts:.2f}")
+    check = checks.get("ir")
     if not check or check["status"] not in ("pass", "fail"):
         print(f"cannot run: the {level} report has no finished ir check")
         sys.exit(2)
@@ -99,8 +122,8 @@ for level, path in (("cluster", cluster), ("top", top)):
         if item["name"].startswith("drop/"):
             net = item["name"].split("/", 1)[1]
             drops.setdefault(net, {})[level] = float(re.match(r"\s*([0-9.eE+-]+) %", item["text"]).group(1))
-if not drops:
-    print("cannot run: no drop item in the reports")
+if set(drops) != {"VDD", "VSS"}:
+    print(f"cannot run: the reports give drops of {', '.join(sorted(drops)) or 'no net'}, not of VDD and VSS")
     sys.exit(2)
 failed = False
 for net, levels in sorted(drops.items()):
@@ -108,19 +131,19 @@ for net, levels in sorted(drops.items()):
         print(f"{net} has a drop at one level only")
         failed = True
         continue
-    total = levels["cluster"] + levels["top"]
-    print(f"FIGURE ir_drop_cluster_{net}_pct {levels['cluster']:.4f}")
-    print(f"FIGURE ir_drop_top_{net}_pct {levels['top']:.4f}")
-    print(f"FIGURE ir_drop_sum_{net}_pct {total:.4f}")
-    if total > limit:
-        print(f"{net} drops {total:.4f}% over both levels, more than {limit}%")
+    levels["sum"] = levels["cluster"] + levels["top"]
+    for level in ("top", "cluster", "sum"):
+        print(f"FIGURE ir_drop_{level}_{net}_pct {levels[level]:.4f}")
+        print(f"FIGURE ir_drop_{level}_{net}_scaled_pct {scale * levels[level]:.4f}")
+    if scale * levels["sum"] > limit:
+        print(f"{net} drops {scale * levels['sum']:.4f}% over both levels at {scale} times the power, more than {limit}%")
         failed = True
 sys.exit(1 if failed else 0)
 PYTHON
   case $? in
     0) ;;
     1) verdict=FAIL ;;
-    *) cannot_run "the drop reports could not be read" ;;
+    *) cannot_run "the power and drop reports could not be read" ;;
   esac
 else
   cannot_run "the drop sum needs a current sign-off run of both levels"
@@ -130,6 +153,7 @@ fi
 # Current density on straps, vias and taps
 # ------------------------------------------------------------------
 
+# Sign-off's currents are at the workload power and are multiplied by SCALE
 for level in cluster top; do
   [ -n "${CURRENT[$level]:-}" ] || continue
   folder=${SIGNOFF[$level]}
@@ -151,7 +175,7 @@ for level in cluster top; do
       continue
     fi
     python3 tests/grid/density.py "$TECH_LEF" "$shapes" "$folder/ir/$net.current.csv" \
-      "$net" "$level" "$DENSITY_SHARE" 1
+      "$net" "$level" "$DENSITY_LIMIT" "$SCALE" | tee -a "$FIGURES"
     case $? in
       0) ;;
       1) verdict=FAIL ;;
@@ -166,7 +190,9 @@ done
 
 # The top's layout with the four clusters' grids and cells in place of
 # their abstracts, fed only at the ten taps, so that current from the
-# north taps to the south half crosses the clusters' own straps
+# north taps to the south half crosses the clusters' own straps. It is
+# analysed at SCALE times the workload power, and its drop at the
+# workload power is the scaled one divided by SCALE.
 echo "merged grid of the top and the clusters"
 if [ -n "${CURRENT[cluster]:-}" ] && [ -n "${CURRENT[top]:-}" ]; then
   merged=$BUILD_DIR/merged
@@ -176,7 +202,7 @@ if [ -n "${CURRENT[cluster]:-}" ] && [ -n "${CURRENT[top]:-}" ]; then
     cannot_run "the levels' layouts could not be merged"
   elif ! TECH_LEF=$TECH_LEF CELL_LEF=$CELL_LEF MACRO_LEF=$SRAM_LEF LAYOUT_DEF=$merged/merged.def \
          TOP_POWER=$TOP_SIGNOFF/power/instances.tsv CLUSTER_POWER=$CLUSTER_SIGNOFF/power/instances.tsv \
-         VOLTS=$SUPPLY_VOLTS OUTPUT=$merged "${PINNED[@]}" "$OPENROAD" -no_init -no_splash -exit \
+         SCALE=$SCALE VOLTS=$SUPPLY_VOLTS OUTPUT=$merged "${PINNED[@]}" "$OPENROAD" -no_init -no_splash -exit \
          tests/grid/merged_grid.tcl > "$merged/analysis.log" 2>&1 \
        || [ ! -s "$merged/VDD.current.csv" ] || [ ! -s "$merged/VSS.current.csv" ]; then
     cannot_run "the merged analysis did not finish, see $merged/analysis.log"
@@ -187,15 +213,28 @@ if [ -n "${CURRENT[cluster]:-}" ] && [ -n "${CURRENT[top]:-}" ]; then
   else
     grep "power counted" "$merged/analysis.log"
     for net in VDD VSS; do
-      python3 - "$merged/$net.voltage.csv" "$net" "$SUPPLY_VOLTS" <<'PYTHON'
+      python3 - "$merged/$net.voltage.csv" "$net" "$SUPPLY_VOLTS" "$SCALE" "$DROP_LIMIT" <<'PYTHON' | tee -a "$FIGURES"
 import csv, sys
-path, net, volts = sys.argv[1], sys.argv[2], float(sys.argv[3])
+path, net = sys.argv[1], sys.argv[2]
+volts, scale, limit = (float(value) for value in sys.argv[3:6])
 values = [float(row[5]) for row in list(csv.reader(open(path)))[1:]]
-drop = volts - min(values) if net == "VDD" else max(values)
-print(f"FIGURE ir_drop_merged_{net}_pct {100 * drop / volts:.4f}")
+if not values:
+    print(f"cannot run: no node in {path}")
+    sys.exit(2)
+drop = 100 * (volts - min(values) if net == "VDD" else max(values)) / volts
+print(f"FIGURE ir_drop_merged_{net}_pct {drop / scale:.4f}")
+print(f"FIGURE ir_drop_merged_{net}_scaled_pct {drop:.4f}")
+if drop > limit:
+    print(f"merged {net} drops {drop:.4f}% at {scale} times the power, more than {limit}%")
+    sys.exit(1)
 PYTHON
+      case $? in
+        0) ;;
+        1) verdict=FAIL ;;
+        *) cannot_run "the merged $net voltages could not be read" ;;
+      esac
       python3 tests/grid/density.py "$TECH_LEF" "$merged/shapes.txt" "$merged/$net.current.csv" \
-        "$net" merged "$DENSITY_SHARE" 1
+        "$net" merged "$DENSITY_LIMIT" 1 | tee -a "$FIGURES"
       case $? in
         0) ;;
         1) verdict=FAIL ;;
@@ -237,6 +276,13 @@ else
   python3 tests/grid/feed_points.py "$shapes" "$TOP_CONFIG" "$CLUSTER_CONFIG"
   judge $? "source check"
 fi
+
+# ------------------------------------------------------------------
+# Figures
+# ------------------------------------------------------------------
+
+python3 tests/grid/figures.py "$FIGURES" "$RUN_NAME" "$SCALE" "$DROP_LIMIT" "$DENSITY_LIMIT" "$BUILD_DIR/figures.csv"
+[ $? -eq 0 ] || cannot_run "the table of figures is incomplete"
 
 if [ "$missing" -ne 0 ]; then
   echo FAIL
