@@ -77,9 +77,36 @@ at 1.08 V, which the taps share.
    VSS     south  5,227.58         5,252.58
    ======  =====  ===============  ===============
 
-The block's own static drop is held to 1.6% of the supply at the
-workload power, measured from these taps, so the core ring's own drop
-comes on top of it.
+The block's own static drop is held to 2% of the supply at 1.25 times
+the peak workload power, measured from these taps, so the core ring's own
+drop comes on top of it. Current is held under 70% of the kit's DC limit
+at the same power, on every strap, via array and tap. The kit's
+technology LEF gives these limits without a unit. They are read as the
+SG13G2 Process Specification, Rev. 1.2, section 2.15 (Maximum Current
+Densities) gives them, per micron of line width for the metals and per
+via for the cut layers (10 mA a TopVia2 cut), and hold for 11 years at
+105 C. The ring's stubs and vias at the taps must carry the tap currents
+below within the same limits.
+
+The figures below come from run r12. Sign-off's drops and currents at
+the workload power are multiplied by 1.25, since a static analysis is
+linear, and the grid of the top and the four clusters merged into one is
+analysed at 1.25 times the power, fed at the ten taps alone.
+
+.. table:: Supply figures at 1.25 times the workload power, run r12
+
+   ==================================  ===========  ===========
+   Figure                              VDD          VSS
+   ==================================  ===========  ===========
+   block power                         288.3 mW     288.3 mW
+   current through the taps            267 mA       267 mA
+   worst tap                           60.7 mA      59.2 mA
+   static drop, merged grid            0.701%       0.728%
+   static drop, sum of both levels     0.821%       0.824%
+   ==================================  ===========  ===========
+
+A tap's 25 um of TopMetal2 is allowed 400 mA, so the worst tap uses
+15.2% of it.
 
 4 Clocks and test
 =================

@@ -681,31 +681,86 @@ third of each layer in the open areas, so both top layers stay under their
 for slits. TopMetal2 lines wider than 5 um keep 5 um apart where they run
 side by side for over 50 um, in straps and rings alike.
 
-Static drop is linear in current, so the limit of 2% per rail at 1.25 times
-the workload power is 1.6% at the workload power. The levels' drops add, and
-the 1.6% is shared as below. The cluster's own analysis is fed at every
-TopVia2 array that the top places on its TopMetal1 pins, at strap crossings
-and along the spines.
+The grid must hold two limits at 1.25 times the workload power, on each
+rail: a static drop of 2% of the supply, and a current under 70% of the
+kit's DC limit on every strap, via array and tap. The workload is the
+sustained key generation with all twelve lanes busy and the store
+streaming, analysed at the slow corner with the activity of the workload
+run. Static drop and current are linear in power, so the limits are 1.6%
+and 56% at the workload power. The levels' drops add, and the drop is
+shared between them as below.
 
-.. table:: Static drop per rail at workload power
+.. table:: Static drop per rail
 
-   ==========  =========  =========
-   Level       Share      At 1.08 V
-   ==========  =========  =========
-   top         1.2%       13.0 mV
-   cluster     0.4%       4.3 mV
-   sum         1.6%       17.3 mV
-   ==========  =========  =========
+   ==========  ==============  ==============  ===================
+   Level       Workload power  1.25 times it   1.25 times it (mV)
+   ==========  ==============  ==============  ===================
+   top         1.2%            1.5%            16.2
+   cluster     0.4%            0.5%            5.4
+   sum         1.6%            2.0%            21.6
+   ==========  ==============  ==============  ===================
 
-Current density must stay under 70% of the LEF's DC limit at 125 C, on every
-strap, via and tap, at 1.25 times the power, which is 56% at the workload
-power. Current from the north taps to the south half passes through the
-clusters' TopMetal1 straps and the spines over them, which an analysis of
-either level alone does not see in full. Current density is therefore also
-analysed on one grid that merges the top and the four clusters, fed at the
-ten taps. Drop and current density are both analysed at the slow corner on
-the sustained key generation with all lanes busy and the store streaming,
-with the activity of the workload run.
+The kit's technology LEF gives each layer's DC limit
+(``DCCURRENTDENSITY AVERAGE``) without a unit, and the LEF format would
+read a cut layer's value per square micron of cut. The SG13G2 Process
+Specification, Rev. 1.2, section 2.15 (Maximum Current Densities) gives
+the same values per micron of line width for the metals and per via for
+the cut layers, so a via array is allowed its layer's value once for each
+cut. Read per square micron, a Via1 cut of 0.19 um would be allowed
+14 uA. The values are listed below.
+
+.. table:: DC current limits of the kit
+
+   ====================  ==============
+   Layer                 Limit
+   ====================  ==============
+   Metal1                1 mA/um
+   Metal2 to Metal5      2 mA/um
+   TopMetal1             15 mA/um
+   TopMetal2             16 mA/um
+   Via1 to Via4          0.4 mA a via
+   TopVia1               1.4 mA a via
+   TopVia2               10 mA a via
+   ====================  ==============
+
+The process specification gives these limits for 11 years at 105 C and
+none for 125 C. They are applied as given to the currents of the slow
+corner at 125 C, and the kit gives no derating for the higher
+temperature.
+
+The cluster's own analysis is fed at every TopVia2 array that the top
+places on its TopMetal1 pins, at strap crossings and along the spines, and
+the top's analysis at the ten taps. Current from the north taps to the
+south half passes through the clusters' TopMetal1 straps and the spines
+over them, which an analysis of either level alone does not see in full.
+Drop and current density are therefore also analysed on one grid that
+merges the top and the four clusters, fed only at the ten taps.
+
+Sign-off analyses each level at the workload power, and its drops and
+currents are multiplied by 1.25. The merged grid is analysed at 1.25 times
+the workload power. In run r12 the workload power is sign-off's power of
+the bench run ``test=workload``, 230.6 mW for the whole block, in which
+each cluster counts with the 47.0 mW of the cluster bench's own workload
+run. The top's figure is averaged over the whole run of two key
+generations back to back (344.7 us) and not over its sustained part alone
+(7.7 to 165.4 us), so the start and end of the run are in it. The table
+below gives the figures of that run, with the worst strap, via array and
+tap over the top, the cluster and the merged grid.
+
+.. table:: Grid figures at 1.25 times the workload power, run r12
+
+   ================================  =========  =========  ========
+   Figure                            VDD        VSS        Limit
+   ================================  =========  =========  ========
+   power, whole block                288.3 mW   288.3 mW
+   drop, top                         0.714%     0.737%     1.5%
+   drop, cluster                     0.108%     0.087%     0.5%
+   drop, sum of both levels          0.821%     0.824%     2.0%
+   drop, merged grid                 0.701%     0.728%     2.0%
+   worst strap                       21.0%      18.0%      70%
+   worst via array                   9.6%       6.1%       70%
+   worst tap                         15.2%      14.8%      70%
+   ================================  =========  =========  ========
 
 10 Scan
 =======
