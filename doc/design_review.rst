@@ -328,8 +328,14 @@ costs margin eats into a budget without breaking it.
    * - G6
      - The technology LEF gives cut layers a DC limit without a unit. Read
        per cut, the worst Metal1 to Metal2 array at the top carries 3.4% of
-       the limit; read per square micron of cut, 96%.
+       the limit, and read per square micron of cut, 96%. The solver also
+       splits a large array into several resistors, each of which was
+       judged against the whole array's limit.
      - minor
-     - ``tests/grid`` reads the limit per cut and says so. Read per area,
-       doubling the rail vias at strap crossings would be needed.
-     - current-density part of ``tests/grid``
+     - The SG13G2 Process Specification, section 2.15, gives the LEF's cut
+       values in mA per via, so ``tests/grid`` reads them per cut and stops
+       if the LEF's values differ. It sums each array's resistors before
+       judging it. In run r12 the worst array at 1.25 times the workload
+       power is a TopVia1 array of two cuts at 9.6% of its limit, and no
+       via needs to be added.
+     - current-density part of ``tests/grid`` (run r12)
