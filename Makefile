@@ -315,7 +315,8 @@ HANDOFF_TEXT = $(foreach level,$(LEVELS),$(level)/$(level).lef \
                  $(foreach mode,$(MODES),$(level)/$(level)_$(mode).sdc))
 
 handoff-commit: handoff
-	$(foreach file,$(HANDOFF_TEXT),mkdir -p handoff/$(dir $(file)) && cp $(HANDOFF)/$(file) handoff/$(file) &&) true
+	mkdir -p $(addprefix handoff/,$(LEVELS))
+	$(foreach file,$(HANDOFF_TEXT),cp $(HANDOFF)/$(file) handoff/$(file);)
 	git status --short handoff
 
 .PHONY: handoff handoff-check handoff-commit

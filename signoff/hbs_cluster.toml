@@ -54,6 +54,24 @@ from   = ["rst_n"]
 to     = ["u_reset_sync.first_stage", "u_reset_sync.second_stage"]
 reason = "the core reset is asserted asynchronously and released through the partition's own two-flop synchronizer"
 
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+# The committed text views, which make handoff-commit copies from the
+# views that make handoff wrote
+[[rebuilt]]
+committed = "handoff/hbs_cluster/*.lef"
+built     = "build/handoff/hbs_cluster/*.lef"
+
+[[rebuilt]]
+committed = "handoff/hbs_cluster/*.lib"
+built     = "build/handoff/hbs_cluster/*.lib"
+
+[[rebuilt]]
+committed = "handoff/hbs_cluster/*.sdc"
+built     = "build/handoff/hbs_cluster/*.sdc"
+
 # Supply sources, written by flow/power_sources.tcl
 # the top's TopVia2 arrays on the TopMetal1 straps that every copy shares
 [power]

@@ -153,6 +153,24 @@ what   = "unread_input"
 names  = ["reg_addr[0]", "reg_addr[1]"]
 reason = "registers are 32-bit words at word addresses, so the two low address bits are not decoded"
 
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+
+# The committed text views, which make handoff-commit copies from the
+# views that make handoff wrote
+[[rebuilt]]
+committed = "handoff/hbs_top/*.lef"
+built     = "build/handoff/hbs_top/*.lef"
+
+[[rebuilt]]
+committed = "handoff/hbs_top/*.lib"
+built     = "build/handoff/hbs_top/*.lib"
+
+[[rebuilt]]
+committed = "handoff/hbs_top/*.sdc"
+built     = "build/handoff/hbs_top/*.sdc"
+
 # Supply sources, written by flow/power_sources.tcl
 # the TopMetal2 taps from the chip's core ring
 [power]
