@@ -17,38 +17,91 @@ grid. Ports, formats, registers and resets are given in the Pastorale-HBS
 interface specification, and the design, clocks, floorplan and grid in the
 Pastorale-HBS specification.
 
+Unless another run is named, the figures below come from run r12, which
+rebuilt both levels from their RTL on a clean clone of commit 04a2c7e and
+signed them off. They will be renewed from the release run.
+
 2 Views
 =======
 
+2.1 Files
+---------
+
 ``make handoff`` writes the views below for each level into
-``build/handoff/LEVEL``, after ``make signoff`` has built and signed off
-both levels. The top's views stand alone for chip timing. The cluster's
-are needed only to read the top's GDS, netlist or parasitics below the top
-level.
+``build/handoff/LEVEL``, all from the final layout of one rebuild, and
+then checks the constraints as described in section 2.2. The text views
+are also committed under ``handoff/LEVEL``, and each level's sign-off
+fails when a committed view differs from the one just rebuilt. The top's
+views stand alone for chip timing. The cluster's are needed only to read
+the top's GDS, netlist or parasitics below the top level.
 
 .. table:: Hand-off views of each level
 
-   ===========================  ================================================================
-   File                         Content
-   ===========================  ================================================================
-   ``LEVEL.gds``                layout, with the clusters and SRAMs merged into the top's
-   ``LEVEL.lef``                abstract: outline, pins, obstructions and supply taps
-   ``LEVEL_slow.lib``           timing view at 1.08 V, 125 C
-   ``LEVEL_typ.lib``            timing view at 1.20 V, 25 C
-   ``LEVEL_fast.lib``           timing view at 1.32 V, -40 C
-   ``LEVEL.v``                  routed netlist, with scan
-   ``LEVEL.spef``               parasitics of the routed nets
-   ``LEVEL_func.sdc``           constraints of the function mode
-   ``LEVEL_shift.sdc``          constraints of the scan shift mode
-   ``boundary.sdc``             the function constraints without driving cells, from which the
-                                timing views are written
-   ===========================  ================================================================
+   ===================  =========  ============================================================
+   File                 Committed  Content and origin
+   ===================  =========  ============================================================
+   ``LEVEL.lef``        yes        abstract (outline, pins, obstructions and supply taps),
+                                   written from the final database
+   ``LEVEL_slow.lib``   yes        timing view at 1.08 V, 125 C
+   ``LEVEL_typ.lib``    yes        timing view at 1.20 V, 25 C
+   ``LEVEL_fast.lib``   yes        timing view at 1.32 V, -40 C
+   ``LEVEL_func.sdc``   yes        constraints of the function mode, stand-alone
+   ``LEVEL_shift.sdc``  yes        constraints of the scan shift mode, stand-alone
+   ``LEVEL.gds``        no         layout, the final DEF merged with the layouts of the kit's
+                                   cells, the SRAMs and, in the top, the clusters
+   ``LEVEL.v``          no         routed netlist, with scan
+   ``LEVEL.spef``       no         parasitics of the routed nets, extracted with the kit's
+                                   rules at nominal wire values
+   ===================  =========  ============================================================
 
-Each timing view is written in a session of its own corner, from
-constraints without driving cells, so that its clock-to-output and port
-arcs are that corner's alone. The port budgets that the views assume are
-those of the function constraints: 3.3 ns on ``job_`` ports, 2.9 ns on
-``end_`` ports and 10 ns on ``reg_`` ports, each at both ends of a path.
+Each timing view is written in a session of its own corner, from the
+function constraints without their driving cells, so that its
+clock-to-output and port arcs are that corner's alone. The cluster's views
+also leave out the hold exception on ``rst_n``, so that the top's own
+exception acts on the pin. The timing views and the abstract begin with a
+line that names their generator. The size and SHA-256 of each GDS, netlist
+and parasitics file of the release are given in the release notes.
+
+2.2 Constraints
+---------------
+
+The hand-off constraints of each mode are read from the level's committed
+constraints on the final layout, with the clock tree built, and written
+again with every value resolved. The result sources no file, sets no
+variable and contains no loop, so that any timer reads it alone. Its
+comments are those of the committed constraints. Clocks are propagated.
+
+The port budgets count from the mean clock arrival at the level's
+registers. In the hand-off constraints each port delay therefore refers
+to one register clock pin (``-reference_pin``), the one whose arrival
+lies nearest the mean at all three corners. The header of each file names
+that pin and gives its arrival next to the mean. Note that a timer reading
+these constraints with the timing views alone has no such pin: at chip
+level the views' port arcs already include the block's clock insertion,
+and the budgets of section 8 apply at the pins.
+
+``make handoff`` checks each hand-off constraint file in a fresh timer
+session on the level's netlist, parasitics and Liberty files of the three
+corners. The file must read without a warning, name no sourced file and
+no installed path, and give exactly the constraints of the committed file
+(ports, delays, clocks, case settings and exceptions, compared as the
+timer writes them back), with the reference pin's arrival within 1 ps of
+the one that the committed file picks in the same session. The check in
+r12's build gave the counts below, equal for the committed constraints.
+
+.. table:: Hand-off constraints as checked on r12's views
+
+   =====================  ============  =============  ==========  ===========
+   File                   Input delays  Output delays  Exceptions  Case values
+   =====================  ============  =============  ==========  ===========
+   ``hbs_top_func.sdc``   394           376            7           2
+   ``hbs_top_shift.sdc``  394           376            6           2
+   ``hbs_cluster_*.sdc``  332           590            2           2
+   =====================  ============  =============  ==========  ===========
+
+Delays and exceptions are counted as the timer writes them, one delay per
+port and bound, and with exceptions of one kind merged where they share
+their points.
 
 3 Supply
 ========
@@ -81,12 +134,221 @@ The block's own static drop is held to 1.6% of the supply at the
 workload power, measured from these taps, so the core ring's own drop
 comes on top of it.
 
-4 Clocks and test
-=================
+4 Pins
+======
+
+The signal pins of ``hbs_top`` are listed below by port. Buses alternate
+between the two layers named, bit by bit. Positions are those of the pin
+centres along their edge, measured from the die's west edge on the north
+and south edges and from its south edge on the west and east edges, from
+bit 0 to the highest bit. The pin shapes are in the abstract.
+
+.. Pin map generated by doc/pin_table.py from build/hbs_top/11_final.def; do not edit by hand.
+
+.. table:: Pin map of hbs_top
+
+   ===============  ======  =====  ==============  ====================
+   Port             Dir     Edge   Layers          Position (um)
+   ===============  ======  =====  ==============  ====================
+   clk              input   west   Metal3          60.06
+   host_clk         input   west   Metal3          1,187.34
+   host_rst_n       input   west   Metal5          1,194.06
+   reg_req          input   west   Metal3          1,200.78
+   reg_write        input   west   Metal5          1,207.50
+   reg_addr[7:0]    input   west   Metal3, Metal5  1,214.64 to 1,262.10
+   reg_wdata[31:0]  input   west   Metal3, Metal5  1,268.82 to 1,480.08
+   reg_ack          output  west   Metal3          1,487.22
+   reg_rdata[31:0]  output  west   Metal3, Metal5  1,493.94 to 1,705.20
+   job_valid        input   west   Metal5          1,711.92
+   job_last         input   west   Metal3          1,718.64
+   job_data[63:0]   input   west   Metal3, Metal5  1,725.36 to 2,155.02
+   job_ready        output  west   Metal5          2,161.74
+   end_valid        output  east   Metal3          1,187.34
+   end_last         output  east   Metal5          1,202.04
+   end_data[63:0]   output  east   Metal3, Metal5  1,216.74 to 2,147.04
+   end_ready        input   east   Metal3          2,161.74
+   rst_n            input   south  Metal2          60.00
+   test_mode        input   south  Metal4          61.92
+   scan_en          input   south  Metal2          63.84
+   scan_in[87:0]    input   south  Metal4          66.24 to 416.16
+   scan_out[87:0]   output  south  Metal2          68.16 to 418.08
+   ===============  ======  =====  ==============  ====================
+
+.. End of the generated pin map.
+
+The map is generated from the top's final DEF by
+``doc/pin_table.py build/hbs_top/11_final.def doc/integration.rst``.
+
+5 Clocks
+========
+
+5.1 Pins and trees
+------------------
 
 ``clk`` enters on the west edge as its lowest pin and drives a scripted
-trunk from the south-west corner, and ``host_clk`` enters beside the
-register port with a small tree of its own. The insertion from each pin to
-the registers is in the timing views. In shift mode ``test_mode`` and
-``scan_en`` are 1 and both clocks run at 40 ns; the 88 chains are driven
-from ``scan_in`` and read at ``scan_out`` on the south edge.
+trunk from the south-west corner to the four clusters' clock pins and the
+top's own registers. ``host_clk`` enters beside the register port with a
+small tree of its own. Both clocks are propagated in every hand-off
+constraint file. The table gives the insertion of ``clk`` from its pin, at
+the slow corner in the function mode, measured flat over both levels.
+
+.. table:: Insertion of clk, flat over both levels (tests/clock_tree, r12)
+
+   ===============================  ===========  =========================================
+   Sinks                            Insertion    First and last sink
+   ===============================  ===========  =========================================
+   all                              4.353 to     SRAM clock pin in ``u_cluster1``,
+                                    5.218 ns     ``u_builder.g_out[0]`` register
+   top's own registers and SRAMs    4.366 to
+                                    5.218 ns
+   clusters' registers and SRAMs    4.353 to
+                                    4.711 ns
+   clusters' clock pins             3.029 to
+                                    3.042 ns
+   ===============================  ===========  =========================================
+
+The last sink lies 0.118 ns beyond the specification's 5.1 ns, and the
+flat skew is 0.864 ns against 0.8 ns (section 10).
+
+5.2 Latency seen by the chip
+----------------------------
+
+The chip's clock tree sees each clock pin of the block as one sink. Its
+latency is the mean arrival at the block's registers, from which the port
+budgets count. The table gives it as sign-off measured it, beside the
+clock tree paths that the timing views carry for the top's own registers
+(rising edge, with an ideal edge at the pin).
+
+.. table:: Clock latency of hbs_top (sign-off and timing views, r12)
+
+   ============  ======  ============  ===================
+   Clock         Corner  Mean arrival  Views' tree paths
+   ============  ======  ============  ===================
+   ``clk``       slow    4.381 ns      3.746 to 4.494 ns
+   ``clk``       typ     2.867 ns      2.432 to 2.966 ns
+   ``clk``       fast    1.996 ns      1.679 to 2.097 ns
+   ``host_clk``  slow    0.514 ns      0.400 to 0.410 ns
+   ``host_clk``  typ     0.319 ns      0.256 to 0.263 ns
+   ``host_clk``  fast    0.212 ns      0.177 to 0.181 ns
+   ============  ======  ============  ===================
+
+The block's port registers lie within 0.419 ns of this mean on ``clk`` at
+the slow corner (sign-off's port skew, against a limit of 0.5 ns). The hand-off
+constraints' headers give a slightly lower mean (4.035 ns at the slow
+corner for ``clk``), because the layout's own extraction is at nominal
+wire values and sign-off's at the slow corner's.
+
+6 Resets
+========
+
+Both resets are asserted asynchronously and released through two-flop
+synchronizers, ``rst_n`` in the top and in each cluster and
+``host_rst_n`` in the register port. Both clocks must run during a reset.
+The core leaves reset two ``clk`` cycles after ``rst_n`` rises. The
+resets may be asserted together from any state and released in either
+order, with the minimum lengths below.
+
+.. table:: Minimum reset lengths
+
+   ================  =====================================================
+   Reset             Minimum low time
+   ================  =====================================================
+   ``rst_n``         4 ``clk`` cycles and 3 ``host_clk`` cycles (60 ns)
+   ``host_rst_n``    4 ``host_clk`` cycles (80 ns)
+   ================  =====================================================
+
+At power-up the chip holds both resets low with both clocks running for
+at least these times and then releases them. Every control output is
+known after the resets (``tests/reset_x``, r12, for each reset alone and
+both). In the constraints each reset pin is bounded to one period of the
+clock it resets, with ``-ignore_clock_latency``, and has no hold check.
+In the shift mode ``test_mode`` bypasses the synchronizers, so each reset
+pin drives its own domain's flip-flops directly, bounded to one shift
+period. What each reset does at the ports is given in the Pastorale-HBS
+interface specification, section 6.
+
+7 Test
+======
+
+In the shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run
+at 40 ns. The 88 chains are driven from ``scan_in`` and read at
+``scan_out`` on the south edge. Every chain of both levels shifted
+through in ``tests/scan_shift`` on r12's netlists after scan stitching.
+
+.. table:: Scan chains of hbs_top (r12)
+
+   ===========  ==========  ===============  ================================
+   Chains       Clock       Flip-flops       Path
+   ===========  ==========  ===============  ================================
+   0 to 79      ``clk``     438 or 439 each  through one cluster chain, 0 to
+                                             19 in ``u_cluster0``, 20 to 39
+                                             in ``u_cluster1`` and so on
+   80 to 86     ``clk``     438 each         top only
+   87           host_clk    81               top only
+   ===========  ==========  ===============  ================================
+
+Seventeen chains hold 439 flip-flops and seventy 438, against the limit of
+450. Each cluster has 20 chains of 393 or 394 flip-flops, which the top's
+chains 0 to 79 enter and leave through a top flip-flop beside the
+cluster's pin strip. In the function mode ``test_mode`` and ``scan_en``
+are held at 0 by case analysis.
+
+8 Port budgets
+==============
+
+The budgets below are those of the hand-off constraints. Minimum delays
+are 0, inputs are driven by sg13g2_buf_4 and outputs drive 10 fF. Every
+budget counts from the mean clock arrival of section 5.2 and applies at
+both ends of a path.
+
+.. table:: Port budgets of hbs_top
+
+   ============  =====  ==================  ==================
+   Ports         Mode   Input delay         Output delay
+   ============  =====  ==================  ==================
+   ``job_``      both   3.3 ns of clk       3.3 ns of clk
+   ``end_``      both   2.9 ns of clk       2.9 ns of clk
+   ``reg_``      both   10 ns of host_clk   10 ns of host_clk
+   ``scan_``     func   1.0 ns              1.0 ns
+   ``scan_``     shift  10 ns               10 ns
+   ============  =====  ==================  ==================
+
+Scan ports are timed on their chain's clock, ``host_clk`` for chain 87
+and ``clk`` for the others. The register port crossing is bounded to one
+period of the receiving clock in each direction and has no hold check.
+
+9 Power
+=======
+
+The block draws 230.6 mW at the slow corner (1.08 V, 125 C) on the top
+testbench's workload run (``+test=workload``, sustained key generation
+with all lanes busy), in the function mode, with the activity of that run
+annotated on every one of the 185,342 pins (sign-off, r12). Of this
+195.6 mW is in the SRAMs and the four clusters, each cluster counted with
+its own workload run, and 8.9 mW in the top's clock network. The static
+drop at this power is given in section 3.
+
+10 Open items
+=============
+
+The items below are open at r12.
+
+.. table:: Open items
+
+   ===============================  ===================================================
+   Item                             State
+   ===============================  ===================================================
+   flat clock insertion             5.218 ns against 5.1 ns, the trunk at about 2.7 ns
+                                    against its 2.0 ns share (listed in sign-off)
+   flat clock skew                  0.864 ns against 0.8 ns (listed in sign-off)
+   top sign-off in one run          r12 failed four configuration checks that pass
+                                    when run again on its netlists with the later
+                                    configuration
+   GDS written twice                differs in its time stamps alone, so a rebuild
+                                    gives another SHA-256 for the same layout
+   ===============================  ===================================================
+
+A change that spaces the trunk's repeaters and moves the top's sinks into
+the clusters' window gave 3.2 ns of insertion in the layout flow but
+failed sign-off's port skew, so it is not in this release. The figures of
+sections 5 and 9 will move with it.
