@@ -319,7 +319,11 @@ handoff-commit: handoff
 	$(foreach file,$(HANDOFF_TEXT),cp $(HANDOFF)/$(file) handoff/$(file);)
 	git status --short handoff
 
-.PHONY: handoff handoff-check handoff-commit
+# The pin map of the integration notes, from the top's final DEF
+pin-map: $(BUILD_ROOT)/hbs_top/11_final.odb
+	python3 doc/pin_table.py $(BUILD_ROOT)/hbs_top/11_final.def doc/integration.rst
+
+.PHONY: handoff handoff-check handoff-commit pin-map
 
 # ------------------------------------------------------------------
 # Supply sources
