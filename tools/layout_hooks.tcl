@@ -26,3 +26,19 @@ proc repair_routed_database {setup_margin hold_margin limit_margin extract_args 
 proc keep_net_layers {net layers} {
   set_net_routing -layers $layers [get_nets $net]
 }
+
+# Bounds a net's routed length in microns, which also has the detailed
+# router take it early
+proc keep_net_short {net length} {
+  set_net_routing -max_length $length [get_nets $net]
+}
+
+# ------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------
+
+# Builds the trees of every clock from its source, with leaf clusters of
+# at most the given fanout and a bound on skew in ns
+proc build_clock_tree {leaf_fanout max_skew} {
+  clock_tree_synthesis -sink_clustering_size $leaf_fanout -max_skew $max_skew
+}
