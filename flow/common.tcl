@@ -37,9 +37,21 @@ proc read_libraries {{corners slow}} {
   }
 }
 
+# The platform's estimates give each via a tenth of the resistance that
+# the kit's LEF states, and sign-off reads the LEF's. A via stack from
+# Metal1 to TopMetal1 is 84 ohm there, so routed clock and long data nets
+# came out up to 0.6 ns slower at sign-off than in the flow. Estimates and
+# extraction both take the LEF's via values.
 proc read_wire_values {} {
   source $::env(WIRE_RC)
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
+      set_layer_rc -via [$layer getName] -resistance [expr {[$layer getResistance] / 1000.0}]
+    }
+  }
 }
+
+set extraction_args [list -ext_model_file $::env(RCX_RULES) -lef_res]
 
 # ------------------------------------------------------------------
 # Constraints

@@ -13,7 +13,7 @@ read_wire_values
 set_routing_layers -signal $global_route_layers
 lassign [split $global_route_layers -] bottom_layer top_layer
 
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_parasitics {*}$extraction_args -for_timing
 set clock_report $build/10_eco_clock.rpt
 file delete $clock_report
 foreach clock [get_clocks *] {
@@ -22,6 +22,11 @@ foreach clock [get_clocks *] {
   }
 }
 report_slacks "routed" $clock_report
+
+# A level's own steps on the routed clock tree
+if {[file exists flow/$level/routed_clock.tcl]} {
+  source flow/$level/routed_clock.tcl
+}
 
 # ------------------------------------------------------------------
 # Repair
@@ -39,13 +44,13 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
 repair_routed_database [expr {[info exists routed_setup_margin] ? $routed_setup_margin : 0}] \
-  $hold_margin $limit_margin [list -ext_model_file $::env(RCX_RULES)] $bottom_layer $top_layer
+  $hold_margin $limit_margin $extraction_args $bottom_layer $top_layer
 
 if {[llength $memory_clocks]} {
   unset_clock_uncertainty -hold $memory_clocks
 }
 read_constraints $::env(SDC)
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_parasitics {*}$extraction_args -for_timing
 report_slacks "repaired" $clock_report
 
 # Extraction drops the router's patches, so the route is checked and

@@ -30,7 +30,7 @@ write_verilog $build/11_final.v
 
 # Extraction comes after the database is written, because it drops the
 # router's patches.
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_parasitics {*}$extraction_args -for_timing
 write_spef $build/11_final.spef
 
 set report $build/11_final.rpt
