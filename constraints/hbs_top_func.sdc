@@ -14,6 +14,13 @@ create_clock -name clk      -period  7.35 [get_ports clk]
 create_clock -name host_clk -period 20.00 [get_ports host_clk]
 set_clock_uncertainty -setup 0.22 [get_clocks {clk host_clk}]
 set_clock_uncertainty -hold  0.05 [get_clocks {clk host_clk}]
+
+# Clock edges of 0.30 ns at most on every clock net, buffers and gates
+# included. At the slow corner this is about 1.5 times the typical edge,
+# so clock pins stay near the 150 ps that sign-off allows at typical, and
+# it is the edge that the trunk's 2 mm repeater spacing gives at the slow
+# corner with its largest extraction.
+set_max_transition -clock_path 0.30 [get_clocks {clk host_clk}]
 if {$::clock_tree_built} {
   set_propagated_clock [get_clocks {clk host_clk}]
 }
