@@ -80,6 +80,7 @@ MACRO_GDS_hbs_top          := $(SRAM_GDS) $(CLUSTER_VIEWS)/hbs_cluster.gds
 BLACKBOX_hbs_top           := hbs_cluster
 STITCH_INPUTS_hbs_top      := $(BUILD_ROOT)/hbs_cluster/scan_chains.rpt
 CLOCKS_hbs_top             := clk host_clk
+CLOCK_STEPS_hbs_top        := flow/hbs_top/clock_windows.tcl flow/hbs_top/routed_clock.tcl
 
 # ------------------------------------------------------------------
 # Stages
@@ -137,13 +138,15 @@ $(call stage,$(1),7_detail,$(BUILD_ROOT)/$(1)/6_stitch.odb flow/detail.tcl $(cal
   constraints/$(1)_func.sdc,7_detail.odb,\
 	$(call layout,$(1),flow/detail.tcl,7_detail))
 
-$(call stage,$(1),8_clock,$(BUILD_ROOT)/$(1)/7_detail.odb flow/$(1)/clock.tcl tools/layout_hooks.tcl $(call timed,$(1)),8_clock.odb,\
+$(call stage,$(1),8_clock,$(BUILD_ROOT)/$(1)/7_detail.odb flow/$(1)/clock.tcl tools/layout_hooks.tcl $(call timed,$(1)) \
+  $(CLOCK_STEPS_$(1)),8_clock.odb,\
 	$(call layout,$(1),flow/$(1)/clock.tcl,8_clock))
 
 $(call stage,$(1),9_route,$(BUILD_ROOT)/$(1)/8_clock.odb flow/route.tcl $(call timed,$(1)),9_route.odb,\
 	$(call layout,$(1),flow/route.tcl,9_route))
 
-$(call stage,$(1),10_eco,$(BUILD_ROOT)/$(1)/9_route.odb flow/eco.tcl tools/layout_hooks.tcl $(call timed,$(1)) $(RCX_RULES),10_eco.odb,\
+$(call stage,$(1),10_eco,$(BUILD_ROOT)/$(1)/9_route.odb flow/eco.tcl tools/layout_hooks.tcl $(call timed,$(1)) $(RCX_RULES) \
+  $(CLOCK_STEPS_$(1)),10_eco.odb,\
 	$(call layout,$(1),flow/eco.tcl,10_eco))
 
 $(call stage,$(1),11_final,$(BUILD_ROOT)/$(1)/10_eco.odb flow/final.tcl $(call timed,$(1)) $(RCX_RULES),11_final.odb,\

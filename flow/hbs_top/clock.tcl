@@ -11,9 +11,7 @@ read_constraints $::env(SDC)
 read_wire_values
 set_routing_layers -signal $global_route_layers
 
-proc center {box} {
-  list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+source flow/hbs_top/clock_windows.tcl
 
 # ------------------------------------------------------------------
 # Trunk plan
@@ -25,15 +23,7 @@ proc center {box} {
 set clock_net [[block] findNet clk]
 lassign [center [[lindex [[[block] findBTerm clk] getBPins] 0] getBBox]] pin_x pin_y
 
-set cluster_pins {}
-foreach inst [macros] {
-  if {[[$inst getMaster] getName] ne "hbs_cluster"} continue
-  lappend cluster_pins [list {*}[center [[$inst findITerm clk] getBBox]] $inst]
-}
-set cluster_pins [lsort -real -index 0 $cluster_pins]
-if {[llength $cluster_pins] != 4} {
-  error "expected four cluster clock pins, found [llength $cluster_pins]"
-}
+set cluster_pins [find_cluster_pins]
 set pin_xs [lmap entry $cluster_pins {lindex $entry 0}]
 set cluster_pin_y [lindex $cluster_pins 0 1]
 
@@ -97,7 +87,84 @@ foreach iterm $cluster_clocks {
 unset_clock_latency [get_clocks clk]
 unset_clock_latency [get_pins {u_cluster*/clk}]
 
-clock_tree_synthesis -sink_clustering_size $clock_leaf_fanout -max_skew $clock_tree_skew
+# ------------------------------------------------------------------
+# Clock gates beside their registers
+# ------------------------------------------------------------------
+
+# Each clock gate of the RTL drives up to 265 registers spread over 1.5 mm
+# of the logic area. Its subtree then carried the clock across that span
+# below the gate, where it was 0.6 ns later after routing than estimated,
+# and the tree builder could not balance it. The gate's registers are
+# split by place into groups, and each group gets its own copy of the
+# gate at its centre, with the same enable and test inputs, so that the
+# long wires lie above the gates in the balanced tree.
+proc split_by_place {loads} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] <= $::gate_group_size && $width + $height <= $::gate_group_span} {
+    return [list $loads]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]]] \
+         [split_by_place [lrange $sorted $half end]]
+}
+
+set gate_copies 0
+foreach gate [[block] getInsts] {
+  set output [$gate findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set gated_net [$output getNet]
+  set loads {}
+  foreach iterm [$gated_net getITerms] {
+    if {$iterm ne $output} {
+      lappend loads [list $iterm {*}[center [$iterm getBBox]]]
+    }
+  }
+  set groups [split_by_place $loads]
+  set index 0
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create [block] [$gate getMaster] [$gate getName]_copy$index]
+      foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      set copy_net [odb::dbNet_create [block] [$gated_net getName]_copy$index]
+      $copy_net setSigType CLOCK
+      [$copy findITerm GCLK] connect $copy_net
+      foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      incr gate_copies
+    }
+    $copy setLocation [dbu $x] [dbu $y]
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "clock gates: $gate_copies copies placed beside their registers"
+global_connect
+detailed_placement
+
+# ------------------------------------------------------------------
+# Top tree
+# ------------------------------------------------------------------
+
+# The tree is built to sharper edges than the constraints' limit, because
+# routed wires and sign-off's extraction slow them: weak cells inside
+# gated subtrees built to the limit itself read 0.34 ns at sign-off.
+set_max_transition -clock_path $clock_slew_aim [all_clocks]
+build_clock_tree $clock_leaf_fanout $clock_tree_skew
 detailed_placement
 
 # The tree leads from the port to its root, the first cell whose output
@@ -166,14 +233,20 @@ foreach half_x [list $west_x $east_x] pair [list [lrange $cluster_pins 0 1] [lra
   incr branch
 }
 
-# The top's own tree hangs on the centre
-set top_root [repeat_along $centre_net [list [list $centre_x [expr {$midline - $trunk_leaf_drop}]]] trunk_top]
+# The top's own tree hangs on the centre. Its branch runs on the trunk's
+# layers to a repeater beside the tree's root, where the tree builder put
+# it, so that the branch is estimated as it will be routed.
+lassign [center [$tree_root getBBox]] root_x root_y
+set top_root [repeat_along $centre_net [concat \
+  [run_points $centre_x $midline $root_x $midline $trunk_step] \
+  [run_points $root_x $midline $root_x $root_y $trunk_step] \
+  [list [list $root_x $root_y]]] trunk_top]
 [$tree_root findITerm A] connect $top_root
 set top_root [$top_root getName]
 set trunk_nets [lrange $trunk_nets 0 end-1]
 
 detailed_placement
-create_ndr -name trunk_rule -width *2 -spacing *2
+create_ndr -name trunk_rule -width $trunk_widths -spacing $trunk_spacings
 foreach name $trunk_nets {
   assign_ndr -ndr trunk_rule -net $name
   keep_net_layers $name $trunk_layers
@@ -184,93 +257,63 @@ read_constraints $::env(SDC)
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------
-# Match the clusters' insertion
+# Top sinks into the clusters' window
 # ------------------------------------------------------------------
 
-# A cluster's registers see its clock pin's arrival plus the insertion of
-# its own tree, which its slow Liberty view gives as the midpoint of the
-# shortest and longest clock tree path. The top's tree is delayed at its
-# root by repeaters until its registers' mean arrival is within one
-# repeater's delay of that.
-proc liberty_clock_tree {path} {
-  set text [read [set channel [open $path]]][close $channel]
-  set found {}
-  foreach kind {min max} {
-    set at [string first "timing_type : ${kind}_clock_tree_path;" $text]
-    set at [string first "values(\"" $text $at]
-    if {$at < 0 || [scan [string range $text [expr {$at + 8}] end] %f value] != 1} {
-      error "no ${kind}_clock_tree_path in $path"
-    }
-    lappend found $value
+# The top's registers and memories are set inside the window of the
+# clusters' sinks, centre on centre. A top that is early is delayed at
+# its tree's root, and one that is late delays the clusters instead, at
+# the centre of the trunk ahead of both halves of the H. Only one side is
+# delayed in a run, since a repeater moves a window by more than the
+# tolerance and the two sides could otherwise take turns.
+#
+# The tree clocks the memories ahead of the registers. A memory more than
+# the planned lead ahead of the registers' mean, or earlier than every
+# register and cluster sink, is delayed, so that it keeps some lead for
+# its read path and does not widen the window.
+set cluster_loads [list trunk_half0_0/A trunk_half1_0/A]
+set delay_cells {}
+set delayed none
+for {set step 0} {$step < $window_delay_limit} {incr step} {
+  set windows [clock_windows]
+  lassign [dict get $windows clusters] cluster_low cluster_high
+  lassign [dict get $windows top] top_low top_high
+  set floor [expr {max(min($cluster_low, [lindex [dict get $windows registers] 0]) - $memory_tolerance,
+                       [dict get $windows mean] - $memory_lead)}]
+  set offset [expr {($cluster_low + $cluster_high - $top_low - $top_high) / 2.0}]
+  puts [format "top sinks %.3f to %.3f ns, cluster sinks %.3f to %.3f ns" \
+    $top_low $top_high $cluster_low $cluster_high]
+  if {max($top_high, $cluster_high) > $window_latest_sink} {
+    puts "windows left as they are: the latest sink is past $window_latest_sink ns"
+    break
   }
-  return $found
-}
 
-set cluster_library [lsearch -inline $::env(MACRO_LIB_SLOW) *hbs_cluster_slow.lib]
-lassign [liberty_clock_tree $cluster_library] cluster_shortest cluster_longest
-set cluster_insertion [expr {($cluster_shortest + $cluster_longest) / 2.0}]
-
-proc cluster_pin_arrival {} {
-  set times {}
-  foreach entry $::cluster_pins {
-    set inst [lindex $entry 2]
-    with_output_to_variable text { report_arrival -scene slow -digits 4 [get_pins [$inst getName]/clk] }
-    if {[regexp {\(clk \^\) r ([0-9.]+):([0-9.]+)} $text -> early late]} {
-      lappend times [expr {($early + $late) / 2.0}]
-    }
-  }
-  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
-}
-
-proc top_mean_arrival {} {
-  set times {}
-  dict for {pin time} [clock_arrivals clk slow] {
-    set inst [[block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {![[$inst getMaster] isBlock]} {
-      lappend times $time
+  set early {}
+  dict for {pin time} [dict get $windows memories] {
+    if {$time < $floor} {
+      lappend early $pin
     }
   }
-  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
-}
-
-set target [expr {[cluster_pin_arrival] + $cluster_insertion}]
-for {set step 0} {$step < $root_delay_limit} {incr step} {
-  set late [expr {$target - [top_mean_arrival]}]
-  puts [format "top registers %.3f ns before the clusters' mean" $late]
-  if {$late < $root_delay_tolerance} break
-  set cell [insert_buffer -buffer_cell $root_delay_cell -net $top_root \
-    -buffer_name trunk_delay -net_name trunk_delay]
-  lappend trunk_cells [get_full_name $cell]
+  if {[llength $early]} {
+    foreach pin $early {
+      lappend delay_cells [get_full_name [insert_buffer -buffer_cell $memory_delay_cell \
+        -load_pins [get_pins $pin] -buffer_name memory_clock_delay -net_name memory_clock_delay]]
+    }
+  } elseif {$offset > $window_tolerance && $delayed ne "clusters"} {
+    set delayed top
+    lappend delay_cells [get_full_name [insert_buffer -buffer_cell $trunk_buffer \
+      -net $top_root -buffer_name trunk_delay -net_name trunk_delay]]
+  } elseif {$offset < -$window_tolerance && $delayed ne "top"} {
+    set delayed clusters
+    lappend delay_cells [get_full_name [insert_buffer -buffer_cell $trunk_buffer \
+      -load_pins [get_pins $cluster_loads] -buffer_name cluster_delay -net_name cluster_delay]]
+  } else {
+    break
+  }
   detailed_placement
   estimate_parasitics -placement
 }
-set_dont_touch [concat $trunk_cells $trunk_nets]
-
-# Insertion and skew across the hierarchy, with each cluster's registers
-# and memories between its pin's arrival plus the shortest and longest
-# clock tree path of its view
-proc report_hierarchy {file} {
-  set pins [cluster_pin_arrival]
-  set top {}
-  dict for {pin time} [clock_arrivals clk slow] {
-    set inst [[block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {[[$inst getMaster] getName] ne "hbs_cluster"} {
-      lappend top $time
-    }
-  }
-  set earliest [expr {min([tcl::mathfunc::min {*}$top], $pins + $::cluster_shortest)}]
-  set latest   [expr {max([tcl::mathfunc::max {*}$top], $pins + $::cluster_longest)}]
-  set lines [list \
-    "clock clk across the hierarchy at slow" \
-    [format "  cluster clock pins %8.3f ns, cluster sinks %.3f to %.3f ns" \
-      $pins [expr {$pins + $::cluster_shortest}] [expr {$pins + $::cluster_longest}]] \
-    [format "  skew               %8.3f ns" [expr {$latest - $earliest}]] \
-    [format "  insertion          %8.3f ns" $latest]]
-  puts [join $lines "\n"]
-  set out [open $file a]
-  puts $out [join $lines "\n"]
-  close $out
-}
+set_dont_touch [concat $trunk_cells $trunk_nets $delay_cells]
 
 set clock_report $build/8_clock.rpt
 file delete $clock_report
@@ -371,8 +414,8 @@ set load_x [expr {[tcl::mathop::+ {*}[lmap iterm $local_loads {lindex [center [$
 set load_y [expr {[tcl::mathop::+ {*}[lmap iterm $local_loads {lindex [center [$iterm getBBox]] 1}]] / [llength $local_loads]}]
 set branch_y [expr {$reset_y + $trunk_riser_offset}]
 set branch_net [repeat_along $reset_net [concat \
-  [run_points $reset_x $branch_y $load_x $branch_y $trunk_step] \
-  [run_points $load_x $branch_y $load_x $load_y $trunk_step]] reset_local reset]
+  [run_points $reset_x $branch_y $load_x $branch_y $reset_step] \
+  [run_points $load_x $branch_y $load_x $load_y $reset_step]] reset_local reset]
 foreach iterm $local_loads {
   $iterm disconnect
   $iterm connect $branch_net
@@ -380,13 +423,13 @@ foreach iterm $local_loads {
 
 set spine_y [expr {$midline - $reset_spine_drop}]
 set spine_net [repeat_along $reset_net \
-  [run_points $reset_x $branch_y $reset_x $spine_y $trunk_step] reset_riser reset]
+  [run_points $reset_x $branch_y $reset_x $spine_y $reset_step] reset_riser reset]
 set spine_x $reset_x
 foreach entry $cluster_pins {
   set inst [lindex $entry 2]
   set iterm [$inst findITerm rst_n]
   lassign [center [$iterm getBBox]] x y
-  set spine_net [repeat_along $spine_net [run_points $spine_x $spine_y $x $spine_y $trunk_step] \
+  set spine_net [repeat_along $spine_net [run_points $spine_x $spine_y $x $spine_y $reset_step] \
     reset_spine_[$inst getName] reset]
   set leaf_net [repeat_along $spine_net [list [list $x [expr {$midline - $trunk_leaf_drop}]]] \
     reset_[$inst getName] reset]
@@ -430,7 +473,7 @@ proc build_tree {net x y loads name} {
   foreach group $groups {
     set group_x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
     set group_y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
-    set points [lrange [run_points $x $y $group_x $group_y $::trunk_step] 1 end]
+    set points [lrange [run_points $x $y $group_x $group_y $::reset_step] 1 end]
     lappend points [list $group_x $group_y]
     set group_net [repeat_along $net $points ${name}_$index tree]
     build_tree $group_net $group_x $group_y $group ${name}_$index
@@ -488,6 +531,23 @@ report_clock_arrivals clk slow $clock_report
 report_clock_arrivals clk fast $clock_report
 report_hierarchy $clock_report
 report_slacks "clock tree" $clock_report
+
+# ------------------------------------------------------------------
+# Clock nets routed first
+# ------------------------------------------------------------------
+
+# Leaf clock nets in the crowded logic came out of the detailed route up
+# to three times their half perimeter, and their edges reached 200 ps at
+# typical. Every clock net below the trunk is given a length bound, which
+# also has the router take it first.
+set bounded 0
+foreach net [[block] getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch] || [llength [$net getITerms]] < 2} continue
+  set box [$net getTermBBox]
+  keep_net_short [$net getName] [expr {$clock_route_stretch * [microns [expr {[$box dx] + [$box dy]}]] + 20.0}]
+  incr bounded
+}
+puts "clock nets with a length bound: $bounded"
 
 global_connect
 check_placement

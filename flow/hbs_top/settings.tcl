@@ -115,25 +115,38 @@ set routed_setup_margin 0.50
 # Clock trunk and trees
 # ------------------------------------------------------------------
 
-# The trunk's repeaters stand one step apart on double-width Metal5 and
-# TopMetal1, the riser just inside the west edge and each leaf repeater
-# just under its cluster's clock pin
+# The trunk's repeaters stand one step apart on Metal5 at four times and
+# TopMetal1 at twice their width, the riser just inside the west edge and
+# each leaf repeater just under its cluster's clock pin. Steps of 500 um
+# gave a trunk of 2.7 ns, mostly the repeaters' own delay, and steps of
+# 2 mm on double-width Metal5 gave edges of 0.47 ns at sign-off.
 set trunk_buffer         sg13g2_buf_16
-set trunk_step           500.0
+set trunk_step           1500.0
+set trunk_widths         {Metal5 0.80 TopMetal1 3.28}
+set trunk_spacings       {Metal5 0.42 TopMetal1 3.28}
 set trunk_layers         Metal5-TopMetal1
 set trunk_riser_offset   20.0
 set trunk_leaf_drop      10.0
 
 # The reset spine runs this far under the midline, clear of the trunk
 set reset_spine_drop     30.0
+set reset_step           500.0
 
-set root_delay_cell      sg13g2_buf_4
-set root_delay_tolerance 0.10
-set root_delay_limit     40
+# Top sinks into the clusters' window
+set window_tolerance     0.10
+set window_delay_limit   20
+set window_latest_sink   4.8
+set memory_delay_cell    sg13g2_buf_4
+set memory_tolerance     0.05
+set memory_lead          0.30
 
 set clock_gate_cell      sg13g2_slgcp_1
+set gate_group_size      48
+set gate_group_span      400.0
 set clock_leaf_fanout    8
 set clock_tree_skew      0.30
+set clock_route_stretch  2.0
+set clock_slew_aim       0.22
 
 # The fast corner's extraction at sign-off takes 12% off the flow's wire
 # capacitance, which took 0.09 ns of hold from short scan paths
