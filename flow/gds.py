@@ -53,5 +53,8 @@ if empty:
 for index in [cell.cell_index() for cell in layout.top_cells() if cell.name != design]:
     layout.delete_cell_rec(index)
 
-layout.write(output)
+# No time stamps, so that the same layout always gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(output, save_options)
 print(f"gds: wrote {output} with {len(placeholders)} cells")

@@ -13,3 +13,13 @@ save_image -width 800 \
   -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} \
   $::env(BUILD)/11_final.png
+
+# Clock nets alone, over the macros and cells
+save_image -width 800 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} \
+  -display_option {Nets/Reset false} \
+  -display_option {Nets/Clock true} \
+  -display_option {Instances/StdCells false} \
+  $::env(BUILD)/11_final_clock.png
