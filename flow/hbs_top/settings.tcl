@@ -144,6 +144,7 @@ set clock_gate_cell      sg13g2_slgcp_1
 set gate_group_size      48
 set gate_group_span      400.0
 set clock_leaf_fanout    8
+set clock_leaf_span      300.0
 set clock_tree_skew      0.30
 set clock_route_stretch  2.0
 set clock_slew_aim       0.22
