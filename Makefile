@@ -203,7 +203,8 @@ view_session = $(call level_env,hbs_cluster) SDC=$(CLUSTER_VIEWS)/boundary.sdc \
                $(LAYOUT) flow/views.tcl 2>&1 | tee $(BUILD_ROOT)/hbs_cluster/logs/views_$(1).log
 
 $(eval $(call stage,hbs_cluster,views,$(BUILD_ROOT)/hbs_cluster/11_final.odb $(BUILD_ROOT)/hbs_cluster/hbs_cluster.gds \
-  flow/views.tcl $(call flow_base,hbs_cluster) $(RCX_RULES) constraints/hbs_cluster_func.sdc,views/hbs_cluster.lef,\
+  flow/views.tcl $(call flow_base,hbs_cluster) $(RCX_RULES) $(foreach corner,$(CORNERS),$(CORNER_LIBS_$(corner))) \
+  constraints/hbs_cluster_func.sdc,views/hbs_cluster.lef,\
 	mkdir -p $(CLUSTER_VIEWS); \
 	grep -v -e '^ *set_driving_cell' -e '^ *set_false_path -hold -from \[get_ports rst_n\]' \
 	  constraints/hbs_cluster_func.sdc > $(CLUSTER_VIEWS)/boundary.sdc; \
@@ -281,7 +282,7 @@ handoff_header = sed -e '1{/generated-by/d}' $(2) | \
 # from the one rebuild that the prerequisites bring up to date. Each
 # level's folder is emptied first, so that no file of an earlier build is
 # left in it.
-handoff: $(foreach level,$(LEVELS),$(handoff_inputs_$(level)))
+handoff-files: $(foreach level,$(LEVELS),$(handoff_inputs_$(level)))
 	$(foreach level,$(LEVELS), \
 	  rm -rf $(HANDOFF)/$(level) && mkdir -p $(HANDOFF)/$(level) && \
 	  cp $(BUILD_ROOT)/$(level)/$(level).gds $(HANDOFF)/$(level)/ && \
@@ -293,9 +294,11 @@ handoff: $(foreach level,$(LEVELS),$(handoff_inputs_$(level)))
 	    $(call handoff_header,$(level),$(BUILD_ROOT)/$(level)/views/$(level)_$(corner).lib,/*, */) \
 	      > $(HANDOFF)/$(level)/$(level)_$(corner).lib &&) \
 	  cp $(foreach mode,$(MODES),$(BUILD_ROOT)/$(level)/views/$(level)_$(mode).sdc) $(HANDOFF)/$(level)/ && ) true
-	$(MAKE) handoff-check
 	cd $(HANDOFF) && sha256sum $(foreach level,$(LEVELS),$(addprefix $(level)/$(level),.gds .v .spef)) > SHA256SUMS
 	cd $(HANDOFF) && ls -l $(LEVELS)
+
+handoff: handoff-files
+	$(MAKE) handoff-check
 
 # Each hand-off constraint file must read alone in a fresh timer session on
 # the level's netlist and parasitics, and give the committed constraints'
@@ -326,7 +329,7 @@ handoff-commit: handoff
 pin-map: $(BUILD_ROOT)/hbs_top/11_final.odb
 	python3 doc/pin_table.py $(BUILD_ROOT)/hbs_top/11_final.def doc/integration.rst
 
-.PHONY: handoff handoff-check handoff-commit pin-map
+.PHONY: handoff handoff-files handoff-check handoff-commit pin-map
 
 # ------------------------------------------------------------------
 # Supply sources
@@ -413,10 +416,11 @@ measure-netlist:
 # The supply sources in both configurations are written from the top's
 # final grid. A rebuild that would write others stops here, since the
 # committed sources would then not be the layout's.
-signoff: hbs_cluster cluster-views hbs_top handoff
+signoff: hbs_cluster cluster-views hbs_top handoff-files
 	$(MAKE) power-sources
 	git diff --exit-code --stat signoff/hbs_cluster.toml signoff/hbs_top.toml
 	status=0; \
+	$(MAKE) handoff-check || status=1; \
 	$(MAKE) measure || status=1; \
 	signoff run signoff/hbs_cluster.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD_ROOT)/signoff/hbs_cluster || status=1; \
 	signoff run signoff/hbs_top.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD_ROOT)/signoff/hbs_top || status=1; \

@@ -16,7 +16,7 @@ foreach corner $corners {
 }
 read_db $build/11_final.odb
 read_wire_values
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_parasitics {*}$extraction_args -for_timing
 
 # ------------------------------------------------------------------
 # Recording

@@ -14,7 +14,7 @@ read_db $build/11_final.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 read_wire_values
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+extract_parasitics {*}$extraction_args -for_timing
 
 set corner $::env(CORNER)
 set views  [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : "$build/views"}]
