@@ -9,8 +9,9 @@ Pastorale-HBS design review
 The plan was reviewed before design work (R1 to R13), the plan again by
 cases worked through it (S1 to S4), and the changes that the
 microarchitecture made to the plan (C1 to C7) and the layout made to it
-(L1 to L6), and the change of the top grid to TopMetal2 spines and
-open-area meshes (G1 to G6), and the table below
+(L1 to L8), the change of the top grid to TopMetal2 spines and
+open-area meshes (G1 to G6), and the redesign of the top's clock tree
+(K1 to K8), and the table below
 keeps each failing case with its severity, its fix and the test or run that
 covers it. A case that blocks breaks a function or a target, and one that
 costs margin eats into a budget without breaking it.
@@ -239,12 +240,10 @@ costs margin eats into a budget without breaking it.
        buffers' own delay. It gives 2.52 ns against the trunk's 2.0 ns share,
        although the 5.1 ns cap is met (3.99 ns with the cluster's 1.47 ns).
      - costs margin
-     - Open. Repeaters 2 mm apart gave a routed trunk of 1.55 ns in a trial
-       that also set the top's sinks inside the clusters' window, but that
-       trial missed sign-off's port skew (0.594 ns against 0.5 ns). Flat
-       insertion (5.218 ns) and skew (0.864 ns) stand in the pending list.
-     - top clock report (insertion and skew), sign-off clocks,
-       ``tests/clock_tree`` (run r12)
+     - The trunk runs on 0.80 um Metal5 and 3.28 um TopMetal1 with a buf_16
+       every 1.5 mm (specification, section 8.2). The cluster clock pins are
+       reached in 1.93 ns at sign-off's slow extraction.
+     - top clock report, sign-off clocks, ``tests/clock_tree`` (run r15)
    * - L2
      - A clock latency before the tree on every sink, cluster clock pins
        included, would cancel on the paths between clusters and store and
@@ -282,6 +281,29 @@ costs margin eats into a budget without breaking it.
      - minor
      - None: every chain stays within 450.
      - floorplan check (chain lengths), scan shift simulation
+   * - L7
+     - Each RTL clock gate of the top drove 32 to 265 registers over up to
+       1.5 mm, so its subtree carried the clock across that span below the
+       gate. Routed, those nets came out up to 4.7 times their estimated
+       capacitance, the late end of the tree (``u_builder.g_out[0]``, then
+       ``u_intake.g_context[0]``) carried a 0.73 ns edge, and the top's own
+       sinks spread over 0.85 ns (run r12) and 1.0 ns (trial of run r15).
+     - blocks
+     - Each gate is copied beside its registers (groups of at most 48 within
+       400 um), the tree is built to 0.22 ns edges with leaf clusters within
+       300 um, and every top clock net has a routed length bound.
+     - ``tests/clock_tree``, sign-off clocks and electrical (run r15)
+   * - L8
+     - The platform's estimate values give each via 2 ohm, and the flow's
+       extraction used the rules file's, while sign-off reads the kit LEF's
+       20 ohm a cut. One cluster-to-top path read +0.52 ns in the flow and
+       -0.19 ns at sign-off, and clock arrivals were 0.3 ns later at
+       sign-off than in the flow.
+     - blocks
+     - Estimates and extraction of both levels take the LEF's via values.
+       The same layout then read +0.33 ns in the flow, and the routed repair
+       closes such paths.
+     - top sign-off slack against the flow's final report (run r15)
    * - G1
      - The committed supply sources of both configurations came from the old
        grid: half of the cluster's feed points lay on no TopVia2 array of the
@@ -339,3 +361,79 @@ costs margin eats into a budget without breaking it.
        power is a TopVia1 array of two cuts at 9.6% of its limit, and no
        via needs to be added.
      - current-density part of ``tests/grid`` (run r12)
+   * - K1
+     - A trunk stage that drives a fork carries the wire of every branch
+       after it, about 2.9 mm against 2 mm for a straight stage, and its
+       edge reaches 0.35 to 0.44 ns at the slow corner, over the 0.30 ns
+       clock-path limit.
+     - blocks
+     - Every branch starts with its own buf_16 at the fork, and stages are
+       1.5 mm on 0.80 um Metal5. The trunk's worst edge at sign-off's slow
+       extraction is under 0.20 ns.
+     - clock slew part of ``tests/clock_tree`` at every corner and mode
+       (run r15)
+   * - K2
+     - A straight 2 mm stage on double-width Metal5 gives its 0.30 ns edge
+       with no margin, and the via stacks at the pins (80 ohm from Metal1 to
+       Metal5) push it over. Measured, stages of 2 mm gave 0.47 ns at
+       sign-off.
+     - blocks
+     - As K1: wider wire and 1.5 mm stages.
+     - ``tests/clock_tree`` (run r15)
+   * - K3
+     - Centring the top's window on the clusters' window delays every
+       cluster launch. With the routed H delays of a trial (0.27 ns) a path
+       from ``u_cluster3/ret_tag[5]`` to ``u_scheduler.fast_valid`` missed
+       setup by 0.186 ns at sign-off.
+     - blocks
+     - The cause was the flow's optimistic via resistance (L8), which put
+       the clusters 0.3 ns early after routing. With the LEF's values the
+       routed windows need no H delay, and the routed repair sees such
+       paths. Slack stays sign-off's to judge in both directions.
+     - top sign-off slack (run r15)
+   * - K4
+     - A 0.30 ns clock-path limit at the slow corner does not by itself keep
+       register clock pins under sign-off's 150 ps at typical. A trial with
+       leaf nets detoured to three times their half perimeter read 204 ps
+       at typical at eight registers.
+     - blocks
+     - The tree is built to 0.22 ns, leaf clusters stay within 300 um, and
+       clock nets have a routed length bound of twice their half perimeter.
+       Clock-pin slew at typical is sign-off's clocks check.
+     - sign-off clocks (run r15)
+   * - K5
+     - The trunk stage delay used the buffer's delay at a 0.1 ns input
+       edge. At the planned 0.30 ns edge each stage is about 0.08 ns longer,
+       and the trunk comes to 1.55 to 1.85 ns, with the window delays
+       possibly over the 2.0 ns share.
+     - costs margin
+     - The stage table now uses the delay at the edge the trunk keeps
+       (0.2 ns) and includes the via stacks. Measured at sign-off, the
+       cluster clock pins are reached in 1.93 ns without window delays.
+     - ``tests/clock_tree`` (run r15)
+   * - K6
+     - The SRAM lead is set against the mean of all the top's registers,
+       not against the registers that launch into and capture from each
+       SRAM, so the lead actually seen by an SRAM's own paths can be 0 to
+       0.5 ns.
+     - costs margin
+     - None in the tree: the read path and the SRAM inputs' hold are timed
+       by sign-off at every corner with the real arrivals, and repaired by
+       the flow.
+     - sign-off slack, setup at slow and hold at fast (run r15)
+   * - K7
+     - The routed window loop can take up to 20 steps of a buf_16 (0.13 to
+       0.21 ns each) and alternate sides, which could carry insertion past
+       5.1 ns.
+     - minor
+     - One side is delayed in a run, and no delay is added once the latest
+       sink is past 4.8 ns.
+     - clock and ECO stage logs (run r15)
+   * - K8
+     - The budget gave the top's trees 2.0 ns from the trunk's centre, while
+       centring them on the clusters' window needs about 2.2 to 2.4 ns.
+     - minor
+     - The budget is set by route (specification, section 8.2): 2.6 ns from
+       the centre to the top's sinks, with the 5.1 ns cap on the later
+       route.
+     - ``tests/clock_tree`` (run r15)

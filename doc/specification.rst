@@ -607,33 +607,95 @@ destination period. No multicycle or false path inside one clock is used.
 8.2 Clock tree
 --------------
 
-``clk`` enters at the south-west corner. A scripted trunk on wide upper-metal
-wire rises to the midline, runs to the centre of the four cluster clock pins
-and splits twice into an H to them, so every cluster sees the same trunk
-delay. The top's own registers hang on the trunk's centre, delayed to match
-the clusters' internal insertion from their Liberty views. ``host_clk`` has
-its own small tree at the west edge. Every tree keeps to the library's
-fanout limit of 8.
+``clk`` enters at the south-west corner pin. A scripted trunk carries it to
+the centre of the four cluster clock pins, where it splits into an H to the
+clusters and a branch to the root of the top's own tree. Each route from the
+corner pin has its own share of the 5.1 ns insertion limit, and the limit
+applies to the later of the two routes.
 
-Insertion from the corner pin to any flip-flop or SRAM clock pin must be 5.1
-ns or less at the slow corner, shared as below.
+.. table:: Insertion budget at the slow corner
 
-.. table:: Insertion budget
+   ===========================================  ========
+   Part                                         Budget
+   ===========================================  ========
+   corner pin to the trunk's centre             1.2 ns
+   trunk's centre to each cluster clock pin     0.8 ns
+   inside a cluster, its own tree               1.5 ns
+   trunk's centre to the top's sinks            2.6 ns
+   insertion to any flip-flop or SRAM pin       5.1 ns
+   ===========================================  ========
 
-   ==========================  ========
-   Part                        Budget
-   ==========================  ========
-   top trunk and H             2.0 ns
-   inside a cluster            2.0 ns
-   margin                      1.1 ns
-   total                       5.1 ns
-   ==========================  ========
+The trunk, from the corner pin to a cluster clock pin, has 2.0 ns in all.
+Skew is measured over every register and SRAM clock pin of both levels. It
+must be 0.6 ns or less within a cluster and 0.8 ns or less across the
+hierarchy.
 
-With the cluster pitch of 1,670 um the farthest trunk path is about 8.4 mm
-(2.1 mm up, 3.8 mm east and 2.5 mm of H), so the trunk must average 0.24 ns
-per mm. Skew is measured over every register and SRAM clock pin, with the
-SRAM offset of section 5.1 included. It must be 0.6 ns or less within a
-cluster and 0.8 ns or less across the hierarchy.
+**Trunk.** The trunk rises 20 um inside the west edge to the midline, runs
+east to the centre of the cluster clock pins and splits twice into an H, so
+every cluster sees the same trunk. Its east-west runs are on Metal5 at
+0.80 um, four times the minimum width, and its north-south runs on
+TopMetal1 at 3.28 um, both at double spacing. A sg13g2_buf_16 stands every
+1.5 mm along it, at every fork on each branch, and 10 um under each cluster
+clock pin. The spacing follows from the wire's RC and the buffer's
+slow-corner figures below.
+
+.. table:: Trunk stage at the slow corner
+
+   ===========================================  ====================
+   Quantity                                     Value
+   ===========================================  ====================
+   Metal5 at 0.80 um, resistance r              0.13 ohm/um
+   capacitance c, as extracted                  0.16 fF/um
+   sg13g2_buf_16 delay t0 at 0.2 ns input edge  0.16 ns
+   drive resistance Rd, input capacitance Ci    274 ohm, 16 fF
+   via stack at each pin, Metal1 to Metal5      80 ohm
+   ===========================================  ====================
+
+A stage of length L takes t0 + (Rd + Rv)(cL + Ci) + rL (cL/2 + Ci), where
+Rv is the via stack. The buffer's own delay dominates, so delay per unit
+length is nearly flat from 1.5 mm to 2.6 mm (about 0.18 ns/mm). The edge
+is what sets the spacing: on double-width Metal5, stages of 2 mm gave edges
+of 0.47 ns at sign-off, over the limit below, and the wider wire with 1.5 mm
+stages keeps them under 0.20 ns. At the 0.5 mm spacing of the first layout
+the trunk took 0.32 ns/mm, 2.7 ns in all.
+
+**Top trees.** The top's registers, SRAMs and clock gates get a tree from
+the tree builder, whose root is then driven from the trunk's centre. The
+tree has leaf clusters of at most 8 sinks (the library's fanout limit)
+within 300 um, a skew bound of 0.3 ns and edges of 0.22 ns on estimated
+wires, and each of its nets has a routed length bound of twice its half
+perimeter plus 20 um. Each clock gate of the RTL is copied beside its
+registers before the tree is built: a gate's registers are split by place
+into groups of at most 48 within 400 um (width plus height), and each group
+gets a copy of the gate at its centre with the same enable and test inputs.
+A gate ahead of up to 265 registers over 1.5 mm had put the long wires
+below the gate, where they came out 0.6 ns later after routing than
+estimated.
+
+**Windows.** A cluster's sinks lie between its clock pin's arrival plus the
+shortest and the longest clock tree path of its Liberty view. The top's
+registers and SRAMs are set inside that window, centre on centre within
+0.1 ns, by sg13g2_buf_16 delays at the root of the top's tree or ahead of
+both halves of the H, and no delay is added once the latest sink is past
+4.8 ns. An SRAM clock pin more than 0.3 ns ahead of the registers' mean
+arrival, or earlier than every register and cluster sink, gets a
+sg13g2_buf_4 delay, so that the SRAMs keep a lead of at most 0.3 ns on the
+mean (section 5.1). This is done at the clock stage on estimated wires and
+again on the routed tree with extracted parasitics, before timing is
+repaired. The flow's estimates and extraction take the kit's via resistance
+(20 ohm a cut on Via1 to Via4), as sign-off does. The registers on port
+paths (``job_``, ``end_``, ``reg_`` and those facing the clusters' ports)
+then lie within 0.5 ns of the mean arrival, the window that sign-off allows
+with macros.
+
+**Edges.** Every clock net of both levels, in both modes, is held to a
+transition of 0.30 ns (``set_max_transition -clock_path``). A clock edge
+that slow lets the buffers' delay follow their input edge strongly, and it
+is 4% of the period. The limit is met at the slow corner with the largest
+extraction, where the trees are built to 0.22 ns. Register clock pins are
+held separately to the 150 ps at typical that sign-off allows. ``host_clk``
+has its own small tree at the west edge. The shift clock is ``clk`` at
+25 MHz on the same trees.
 
 9 Power grid
 ============
