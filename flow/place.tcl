@@ -11,14 +11,24 @@ read_wire_values
 set_routing_layers -signal $global_route_layers
 
 # ------------------------------------------------------------------
+# Memory ties
+# ------------------------------------------------------------------
+
+source flow/memory_ties.tcl
+if {[info exists memory_tie_span]} {
+  place_memory_ties $memory_tie_span
+}
+
+# ------------------------------------------------------------------
 # Memory read registers
 # ------------------------------------------------------------------
 
 # Read data leave a memory 5.22 ns after its clock at the slow corner, so
 # the registers that capture them, those that drive its inputs and the
-# ties of its held inputs are moved into the channel before its pin edge,
-# each beside its own pin, once global placement is done. A fence there
-# kept repair buffers out of the channel and cost more than it held.
+# ties of its held inputs, where they are not fixed already, are moved
+# into the channel before its pin edge, each beside its own pin, once
+# global placement is done. A fence there kept repair buffers out of the
+# channel and cost more than it held.
 proc pin_side {inst} {
   set box [$inst getBBox]
   set x 0.0
@@ -75,7 +85,7 @@ foreach memory [macros] {
       if {$inst eq $memory || [dict exists $members [$inst getName]]} continue
       set name [[$other getMTerm] getName]
       if {([is_flop $inst] && (([$iterm isOutputSignal] && $name eq "D") || (![$iterm isOutputSignal] && $name eq "Q")))
-          || [is_tie $inst]} {
+          || ([is_tie $inst] && ![$inst isFixed])} {
         dict set members [$inst getName] $inst
         if {$side in {north south}} {
           lappend seeds $inst $pin_x [expr {($bottom + $top) / 2}]
