@@ -125,7 +125,7 @@ $(call stage,$(1),3_scan,$(BUILD_ROOT)/$(1)/2_floorplan.odb flow/scan_swap.tcl $
 $(call stage,$(1),4_grid,$(BUILD_ROOT)/$(1)/3_scan.odb flow/$(1)/grid.tcl $(call flow_base,$(1)),4_grid.odb,\
 	$(call layout,$(1),flow/$(1)/grid.tcl,4_grid))
 
-$(call stage,$(1),5_place,$(BUILD_ROOT)/$(1)/4_grid.odb flow/place.tcl $(call flow_base,$(1)) \
+$(call stage,$(1),5_place,$(BUILD_ROOT)/$(1)/4_grid.odb flow/place.tcl flow/memory_ties.tcl $(call flow_base,$(1)) \
   constraints/$(1)_func.sdc,5_place.odb,\
 	$(call layout,$(1),flow/place.tcl,5_place))
 
