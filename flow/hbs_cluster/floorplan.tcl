@@ -88,8 +88,8 @@ check_macros
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Global placement keeps other logic out of the channel, whose east mouth
-# has too few tracks for its wires. Only the memories' own registers and
-# ties are moved in after it.
+# has too few tracks for its wires. Only the memories' own registers are
+# moved in after it, beside the tie cells fixed at their held pins.
 create_blockage -soft -region [list $left [expr {$bottom + $memory_height}] \
   [expr {$left + $memory_width + $macro_halo}] [expr {$bottom + $memory_height + $sram_channel}]]
 

@@ -72,6 +72,10 @@ set scan_out_buffer     sg13g2_buf_2
 # read registers
 set read_register_depth 35.0
 
+# Every held memory pin gets a tie cell of its own, because the design
+# repair splits a tie shared by two pins 5.6 um apart once more.
+set memory_tie_span     0.0
+
 set placement_density   0.62
 set setup_margin        0.05
 
