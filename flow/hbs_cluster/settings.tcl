@@ -15,9 +15,10 @@ set layout_growth       0.12
 
 set core_margin         {7.56 7.56 7.68 7.68}
 set macro_halo          5.0
-# The memory channel is twice the 80 um that its registers need, because
-# about 570 wires leave it through its east mouth on Metal3 and Metal5.
-set sram_channel        160.0
+# The memory channel is 40 um wider than the 80 um that its registers
+# need, because about 540 wires leave it through its east mouth on Metal3
+# and Metal5. At 100 um the global route runs short of free tracks there.
+set sram_channel        120.0
 set pin_strip_gap       20.0
 set pin_corner_gap      10.0
 set pin_layers          {Metal2 Metal4}
