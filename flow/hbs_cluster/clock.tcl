@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 source flow/common.tcl
+source tools/layout_hooks.tcl
 
 read_libraries {slow fast}
 read_db $build/7_detail.odb
@@ -17,8 +18,11 @@ set_routing_layers -signal $global_route_layers
 # The memories' clock pins end up about a quarter of a nanosecond ahead
 # of the registers on their own, which is the lead that their read path
 # and input hold want, so the tree needs no offset of its own for them.
-clock_tree_synthesis -sink_clustering_size $clock_leaf_fanout \
-  -max_skew $clock_tree_skew
+#
+# The tree is built to sharper edges than the constraints' 0.30 ns, which
+# routed wires and sign-off's extraction slow.
+set_max_transition -clock_path $clock_slew_aim [all_clocks]
+build_clock_tree $clock_leaf_fanout $clock_leaf_span $clock_tree_skew
 detailed_placement
 
 # Port budgets count from the mean arrival of the built tree

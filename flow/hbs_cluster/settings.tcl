@@ -85,7 +85,9 @@ set setup_margin        0.05
 # ------------------------------------------------------------------
 
 set clock_leaf_fanout   8
+set clock_leaf_span     300.0
 set clock_tree_skew     0.30
+set clock_slew_aim      0.22
 
 # Hold slack left at register inputs, and the further margin at the
 # memories' inputs for their 1 ns hold time
