@@ -21,5 +21,4 @@ save_image -width 800 \
   -display_option {Nets/Signal false} \
   -display_option {Nets/Reset false} \
   -display_option {Nets/Clock true} \
-  -display_option {Instances/StdCells false} \
   $::env(BUILD)/11_final_clock.png
