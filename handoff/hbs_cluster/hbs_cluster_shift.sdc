@@ -10,7 +10,7 @@
 # the level's registers at every corner (slow, typical, fast, in ns).
 #
 #   clock     pin                                      arrival            mean
-#   clk       g_lane[0].u_lane.h0[59]$_DFF_P_/CLK      1.386 0.890 0.601  1.386 0.890 0.602
+#   clk       u_queue.g_tag[39].stored[6]$_DFF_P_/CLK  1.684 1.085 0.733  1.685 1.085 0.733
 
 # ------------------------------------------------------------------
 # Clock clk
@@ -19,6 +19,13 @@
 create_clock -name clk -period 40.0 [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# Clock edges of 0.30 ns at most on every clock net, buffers and gates
+# included. At the slow corner this is about 1.5 times the typical edge,
+# so clock pins stay near the 150 ps that sign-off allows at typical, and
+# it is the edge that the trunk's 2 mm repeater spacing gives at the slow
+# corner with its largest extraction.
+set_max_transition -clock_path 0.30 [get_clocks clk]
 set_propagated_clock [get_clocks clk]
 
 set_timing_derate -early 0.95 -cell_delay -net_delay
@@ -43,41 +50,41 @@ set_load 0.010 [all_outputs]
 # Dispatch port
 # ------------------------------------------------------------------
 
-set_input_delay -clock clk -reference_pin [get_pins {g_lane[0].u_lane.h0[59]$_DFF_P_/CLK}] \
+set_input_delay -clock clk -reference_pin [get_pins {u_queue.g_tag[39].stored[6]$_DFF_P_/CLK}] \
     -max 4.0 [get_ports {disp_valid disp_tag[*] disp_data[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {g_lane[0].u_lane.h0[59]$_DFF_P_/CLK}] \
+set_input_delay -clock clk -reference_pin [get_pins {u_queue.g_tag[39].stored[6]$_DFF_P_/CLK}] \
     -min 0.0 [get_ports {disp_valid disp_tag[*] disp_data[*]}]
 
-set_output_delay -clock clk -reference_pin [get_pins {g_lane[0].u_lane.h0[59]$_DFF_P_/CLK}] \
+set_output_delay -clock clk -reference_pin [get_pins {u_queue.g_tag[39].stored[6]$_DFF_P_/CLK}] \
     -max 4.0 [get_ports {disp_credit disp_buffer_credit}]
-set_output_delay -clock clk -reference_pin [get_pins {g_lane[0].u_lane.h0[59]$_DFF_P_/CLK}] \
+set_output_delay -clock clk -reference_pin [get_pins {u_queue.g_tag[39].stored[6]$_DFF_P_/CLK}] \
     -min 0.0 [get_ports {disp_credit disp_buffer_credit}]
 
 # ------------------------------------------------------------------
 # Return port
 # ------------------------------------------------------------------
 
-set_output_delay -clock clk -reference_pin [get_pins {g_lane[0].u_lane.h0[59]$_DFF_P_/CLK}] \
+set_output_delay -clock clk -reference_pin [get_pins {u_queue.g_tag[39].stored[6]$_DFF_P_/CLK}] \
     -max 4.0 [get_ports {ret_valid ret_tag[*] ret_data[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {g_lane[0].u_lane.h0[59]$_DFF_P_/CLK}] \
+set_output_delay -clock clk -reference_pin [get_pins {u_queue.g_tag[39].stored[6]$_DFF_P_/CLK}] \
     -min 0.0 [get_ports {ret_valid ret_tag[*] ret_data[*]}]
 
-set_input_delay -clock clk -reference_pin [get_pins {g_lane[0].u_lane.h0[59]$_DFF_P_/CLK}] \
+set_input_delay -clock clk -reference_pin [get_pins {u_queue.g_tag[39].stored[6]$_DFF_P_/CLK}] \
     -max 4.0 [get_ports ret_credit]
-set_input_delay -clock clk -reference_pin [get_pins {g_lane[0].u_lane.h0[59]$_DFF_P_/CLK}] \
+set_input_delay -clock clk -reference_pin [get_pins {u_queue.g_tag[39].stored[6]$_DFF_P_/CLK}] \
     -min 0.0 [get_ports ret_credit]
 
 # ------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------
 
-set_input_delay -clock clk -reference_pin [get_pins {g_lane[0].u_lane.h0[59]$_DFF_P_/CLK}] \
+set_input_delay -clock clk -reference_pin [get_pins {u_queue.g_tag[39].stored[6]$_DFF_P_/CLK}] \
     -max 4.0 [get_ports {scan_in[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {g_lane[0].u_lane.h0[59]$_DFF_P_/CLK}] \
+set_input_delay -clock clk -reference_pin [get_pins {u_queue.g_tag[39].stored[6]$_DFF_P_/CLK}] \
     -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {g_lane[0].u_lane.h0[59]$_DFF_P_/CLK}] \
+set_output_delay -clock clk -reference_pin [get_pins {u_queue.g_tag[39].stored[6]$_DFF_P_/CLK}] \
     -max 4.0 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {g_lane[0].u_lane.h0[59]$_DFF_P_/CLK}] \
+set_output_delay -clock clk -reference_pin [get_pins {u_queue.g_tag[39].stored[6]$_DFF_P_/CLK}] \
     -min 0.0 [get_ports {scan_out[*]}]
 
 # ------------------------------------------------------------------

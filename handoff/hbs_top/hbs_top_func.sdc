@@ -10,8 +10,8 @@
 # the level's registers at every corner (slow, typical, fast, in ns).
 #
 #   clock     pin                                      arrival            mean
-#   clk       u_intake.assembly[101]$_DFF_PP0_/CLK     4.035 2.623 1.805  4.035 2.624 1.806
-#   host_clk  u_regport.command_word[1]$_DFFE_PP_/CLK  0.500 0.316 0.212  0.501 0.316 0.212
+#   clk       u_store.read_data[216]$_DFF_PP0_/CLK     3.331 2.175 1.506  3.332 2.175 1.505
+#   host_clk  u_regport.u_host_reset_sync.first_stage$_DFF_PN0_/CLK 0.377 0.243 0.163  0.377 0.243 0.163
 
 # ------------------------------------------------------------------
 # Clocks
@@ -21,6 +21,13 @@ create_clock -name clk -period 7.35 [get_ports clk]
 create_clock -name host_clk -period 20.00 [get_ports host_clk]
 set_clock_uncertainty -setup 0.22 [get_clocks {clk host_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk host_clk}]
+
+# Clock edges of 0.30 ns at most on every clock net, buffers and gates
+# included. At the slow corner this is about 1.5 times the typical edge,
+# so clock pins stay near the 150 ps that sign-off allows at typical, and
+# it is the edge that the trunk's 2 mm repeater spacing gives at the slow
+# corner with its largest extraction.
+set_max_transition -clock_path 0.30 [get_clocks {clk host_clk}]
 set_propagated_clock [get_clocks {clk host_clk}]
 
 set_timing_derate -early 0.95 -cell_delay -net_delay
@@ -45,26 +52,26 @@ set_load 0.010 [all_outputs]
 # Job stream
 # ------------------------------------------------------------------
 
-set_input_delay -clock clk -reference_pin [get_pins {u_intake.assembly[101]$_DFF_PP0_/CLK}] \
+set_input_delay -clock clk -reference_pin [get_pins {u_store.read_data[216]$_DFF_PP0_/CLK}] \
     -max 3.3 [get_ports {job_valid job_last job_data[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_intake.assembly[101]$_DFF_PP0_/CLK}] \
+set_input_delay -clock clk -reference_pin [get_pins {u_store.read_data[216]$_DFF_PP0_/CLK}] \
     -min 0.0 [get_ports {job_valid job_last job_data[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_intake.assembly[101]$_DFF_PP0_/CLK}] \
+set_output_delay -clock clk -reference_pin [get_pins {u_store.read_data[216]$_DFF_PP0_/CLK}] \
     -max 3.3 [get_ports job_ready]
-set_output_delay -clock clk -reference_pin [get_pins {u_intake.assembly[101]$_DFF_PP0_/CLK}] \
+set_output_delay -clock clk -reference_pin [get_pins {u_store.read_data[216]$_DFF_PP0_/CLK}] \
     -min 0.0 [get_ports job_ready]
 
 # ------------------------------------------------------------------
 # Chain-end stream
 # ------------------------------------------------------------------
 
-set_output_delay -clock clk -reference_pin [get_pins {u_intake.assembly[101]$_DFF_PP0_/CLK}] \
+set_output_delay -clock clk -reference_pin [get_pins {u_store.read_data[216]$_DFF_PP0_/CLK}] \
     -max 2.9 [get_ports {end_valid end_last end_data[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_intake.assembly[101]$_DFF_PP0_/CLK}] \
+set_output_delay -clock clk -reference_pin [get_pins {u_store.read_data[216]$_DFF_PP0_/CLK}] \
     -min 0.0 [get_ports {end_valid end_last end_data[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_intake.assembly[101]$_DFF_PP0_/CLK}] \
+set_input_delay -clock clk -reference_pin [get_pins {u_store.read_data[216]$_DFF_PP0_/CLK}] \
     -max 2.9 [get_ports end_ready]
-set_input_delay -clock clk -reference_pin [get_pins {u_intake.assembly[101]$_DFF_PP0_/CLK}] \
+set_input_delay -clock clk -reference_pin [get_pins {u_store.read_data[216]$_DFF_PP0_/CLK}] \
     -min 0.0 [get_ports end_ready]
 
 # ------------------------------------------------------------------
@@ -72,16 +79,16 @@ set_input_delay -clock clk -reference_pin [get_pins {u_intake.assembly[101]$_DFF
 # ------------------------------------------------------------------
 
 set_input_delay -clock host_clk \
-    -reference_pin [get_pins {u_regport.command_word[1]$_DFFE_PP_/CLK}] -max 10.0 \
+    -reference_pin [get_pins {u_regport.u_host_reset_sync.first_stage$_DFF_PN0_/CLK}] -max 10.0 \
     [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set_input_delay -clock host_clk \
-    -reference_pin [get_pins {u_regport.command_word[1]$_DFFE_PP_/CLK}] -min 0.0 \
+    -reference_pin [get_pins {u_regport.u_host_reset_sync.first_stage$_DFF_PN0_/CLK}] -min 0.0 \
     [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set_output_delay -clock host_clk \
-    -reference_pin [get_pins {u_regport.command_word[1]$_DFFE_PP_/CLK}] -max 10.0 \
+    -reference_pin [get_pins {u_regport.u_host_reset_sync.first_stage$_DFF_PN0_/CLK}] -max 10.0 \
     [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay -clock host_clk \
-    -reference_pin [get_pins {u_regport.command_word[1]$_DFFE_PP_/CLK}] -min 0.0 \
+    -reference_pin [get_pins {u_regport.u_host_reset_sync.first_stage$_DFF_PN0_/CLK}] -min 0.0 \
     [get_ports {reg_ack reg_rdata[*]}]
 
 # ------------------------------------------------------------------
@@ -92,7 +99,7 @@ set_output_delay -clock host_clk \
 # clk. The chains do not shift in function, where their ports get 1 ns of
 # their clock outside, which leaves time for the wire from the south-west
 # corner and covers them without an exception.
-set_input_delay -clock clk -reference_pin [get_pins {u_intake.assembly[101]$_DFF_PP0_/CLK}] \
+set_input_delay -clock clk -reference_pin [get_pins {u_store.read_data[216]$_DFF_PP0_/CLK}] \
     -max 1.0 \
     [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] \
         scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] \
@@ -107,7 +114,7 @@ set_input_delay -clock clk -reference_pin [get_pins {u_intake.assembly[101]$_DFF
         scan_in[70] scan_in[71] scan_in[72] scan_in[73] scan_in[74] scan_in[75] scan_in[76] \
         scan_in[77] scan_in[78] scan_in[79] scan_in[80] scan_in[81] scan_in[82] scan_in[83] \
         scan_in[84] scan_in[85] scan_in[86]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_intake.assembly[101]$_DFF_PP0_/CLK}] \
+set_input_delay -clock clk -reference_pin [get_pins {u_store.read_data[216]$_DFF_PP0_/CLK}] \
     -min 0.0 \
     [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] \
         scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] \
@@ -122,7 +129,7 @@ set_input_delay -clock clk -reference_pin [get_pins {u_intake.assembly[101]$_DFF
         scan_in[70] scan_in[71] scan_in[72] scan_in[73] scan_in[74] scan_in[75] scan_in[76] \
         scan_in[77] scan_in[78] scan_in[79] scan_in[80] scan_in[81] scan_in[82] scan_in[83] \
         scan_in[84] scan_in[85] scan_in[86]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_intake.assembly[101]$_DFF_PP0_/CLK}] \
+set_output_delay -clock clk -reference_pin [get_pins {u_store.read_data[216]$_DFF_PP0_/CLK}] \
     -max 1.0 \
     [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] \
         scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] \
@@ -139,7 +146,7 @@ set_output_delay -clock clk -reference_pin [get_pins {u_intake.assembly[101]$_DF
         scan_out[73] scan_out[74] scan_out[75] scan_out[76] scan_out[77] scan_out[78] \
         scan_out[79] scan_out[80] scan_out[81] scan_out[82] scan_out[83] scan_out[84] \
         scan_out[85] scan_out[86]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_intake.assembly[101]$_DFF_PP0_/CLK}] \
+set_output_delay -clock clk -reference_pin [get_pins {u_store.read_data[216]$_DFF_PP0_/CLK}] \
     -min 0.0 \
     [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] \
         scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] \
@@ -157,16 +164,16 @@ set_output_delay -clock clk -reference_pin [get_pins {u_intake.assembly[101]$_DF
         scan_out[79] scan_out[80] scan_out[81] scan_out[82] scan_out[83] scan_out[84] \
         scan_out[85] scan_out[86]}]
 set_input_delay -clock host_clk \
-    -reference_pin [get_pins {u_regport.command_word[1]$_DFFE_PP_/CLK}] -max 1.0 \
+    -reference_pin [get_pins {u_regport.u_host_reset_sync.first_stage$_DFF_PN0_/CLK}] -max 1.0 \
     [get_ports {scan_in[87]}]
 set_input_delay -clock host_clk \
-    -reference_pin [get_pins {u_regport.command_word[1]$_DFFE_PP_/CLK}] -min 0.0 \
+    -reference_pin [get_pins {u_regport.u_host_reset_sync.first_stage$_DFF_PN0_/CLK}] -min 0.0 \
     [get_ports {scan_in[87]}]
 set_output_delay -clock host_clk \
-    -reference_pin [get_pins {u_regport.command_word[1]$_DFFE_PP_/CLK}] -max 1.0 \
+    -reference_pin [get_pins {u_regport.u_host_reset_sync.first_stage$_DFF_PN0_/CLK}] -max 1.0 \
     [get_ports {scan_out[87]}]
 set_output_delay -clock host_clk \
-    -reference_pin [get_pins {u_regport.command_word[1]$_DFFE_PP_/CLK}] -min 0.0 \
+    -reference_pin [get_pins {u_regport.u_host_reset_sync.first_stage$_DFF_PN0_/CLK}] -min 0.0 \
     [get_ports {scan_out[87]}]
 
 # ------------------------------------------------------------------
