@@ -30,6 +30,7 @@ global route stopped. Slack and DRC of a routed run are sign-off's.
    r10   hbs_cluster  GDS, whole sign-off            4792511             +0.456    0          +0.043  0         0      778,200
    r11   hbs_top      GDS, sign-off timing (E)       2488403             +0.078    0          +0.022  0         n/a    933,498
    r12   both         make signoff, clean clone      04a2c7e             +0.078    0          +0.022  0         0      939,986 (top)
+   r13   hbs_cluster  GDS, whole sign-off            bb95700             +0.706    0          +0.061  0         0      777,485
    ====  ===========  =============================  ==================  ========  =========  ======  ========  =====  ====================
 
 Each run's record in this folder carries its number and a short name.
