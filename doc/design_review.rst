@@ -258,9 +258,15 @@ costs margin eats into a budget without breaking it.
        for about 570 wires, many of them ties of the macros' constant pins
        (bit mask, BIST, delay select) placed outside the channel.
      - costs margin
-     - Open. Tie cells for the constant pins inside the channel would cut the
-       wires through the mouth to about 270.
-     - cluster global route overflow (run r05, r06)
+     - Every held memory pin gets its own tie cell, fixed beside it before
+       global placement (412 in a cluster), so no tie wire crosses the
+       mouth. The ties had already been moved beside the pins by the repair
+       at detailed placement, and the mouth is filled by about 500 register,
+       reset and buffer wires. The fixed ties halve the global route's
+       excess over the adjusted capacity at 120 um, where every gcell edge
+       keeps free tracks, so the channel is now 120 um. At 100 um edges run
+       short of tracks, and the plan's 80 um is not reached.
+     - cluster global route at 80 to 160 um and whole sign-off (run r13)
    * - L4
      - The row of four 1,698 um clusters with 30 um channels and 50 um edges
        needs 6,982 um, one more than the outline; routed utilization of 51.5%
