@@ -534,10 +534,14 @@ of it.
 Two SRAMs side by side would take 1,570 of the 1,640 um and leave no room for
 the pin strip. They are therefore stacked in the south-west corner, the lower
 one mirrored (MX) and the upper one in R0, so that both pin edges face a
-shared channel of 160 um that holds the queue's SRAM registers and no other
-logic. The plan's 80 um overflowed at the channel's east mouth, where about
-570 wires met 306 tracks (run r05). The stack is 784 um wide and about 398 um
-tall. The channel opens east into a pin strip
+shared channel of 120 um that holds the queue's SRAM registers, a fixed tie
+cell beside each held SRAM pin and no other logic. The plan's 80 um
+overflowed at the channel's east mouth, where about 570 wires met 306
+tracks (run r05). The mouth carries the SRAMs' read and write registers,
+resets and buffers, 507 wires at 120 um, and 120 um is the narrowest width
+at which every gcell edge of the channel keeps free tracks at global route
+(run r13). The stack is 784 um wide and about 358 um tall. The channel
+opens east into a pin strip
 on the south edge, about 850 um long, which holds the queue controller, the
 return arbiter and every signal pin on Metal2 and Metal4. The lanes sit side
 by side across the north part, about 545 um wide each. Cluster signals use
