@@ -10,29 +10,31 @@ Each run that decided something has a record in this folder. The table
 gives the stage each run reached and its main figures. Slack is at the
 slow corner (1.08 V, 125 C) with 5% derates and 0.22 ns setup uncertainty,
 with ideal clocks before the clock tree and propagated clocks after it.
-Hold is at the fast corner. Overflow gives nets against tracks where the
-global route stopped. Slack and DRC of a routed run are sign-off's.
+Hold is at the fast corner. Skew and insertion are those of ``clk`` at
+the slow corner, of the level itself or, marked f, flat over both levels.
+Overflow gives nets against tracks where the global route stopped. Slack
+and DRC of a routed run are sign-off's.
 
 .. table:: Runs
 
-   ====  ===========  =============================  ==================  ========  =========  ======  ========  =====  ====================
-   Run   Level        Stage reached                  Commit              WNS (ns)  TNS (ns)   Hold    Overflow  DRC    Cell area (um2)
-   ====  ===========  =============================  ==================  ========  =========  ======  ========  =====  ====================
-   r01   hbs_cluster  detailed placement             f14a809             +0.608    0          n/a     n/a       n/a    743,737
-   r02   hbs_top      scan stitch (failed)           before 84 -> 88     n/a       n/a        n/a     n/a       n/a    n/a
-   r03   hbs_top      detailed placement             f14a809             +0.165    0          n/a     n/a       n/a    775,768
-   r04   both         bench, coverage, mutants       034ba62             n/a       n/a        n/a     n/a       n/a    n/a
-   r05   hbs_cluster  global route (failed)          after 30af77f       +0.621    0          +0.006  571/306   n/a    n/a
-   r06   hbs_cluster  GDS, sign-off runs 1 and 2     after 30af77f       +0.254    0          +0.046  0         0      779,118
-   r07   hbs_top      clock tree (failed)            after 30af77f       -0.711    -6.394     +0.065  n/a       n/a    n/a
-   r08   hbs_cluster  sign-off run 3: SIGNOFF PASS   bba6b5a             +0.254    0          +0.046  0         0      779,118
-   r09   hbs_top      GDS, sign-off timing, layout   after 10afc9a       -0.452    -15.8      +0.046  0         n/a    789,113
-   r10   hbs_cluster  GDS, whole sign-off            4792511             +0.456    0          +0.043  0         0      778,200
-   r11   hbs_top      GDS, sign-off timing (E)       2488403             +0.078    0          +0.022  0         n/a    933,498
-   r12   both         make signoff, clean clone      04a2c7e             +0.078    0          +0.022  0         0      939,986 (top)
-   r13   hbs_cluster  GDS, whole sign-off            bb95700             +0.706    0          +0.061  0         0      777,485
-   r14   both         key generation on netlists     986defe on r12      n/a       n/a        n/a     n/a       n/a    n/a
-   ====  ===========  =============================  ==================  ========  =========  ======  ========  =====  ====================
+   ====  ===========  =============================  ==================  ========  =========  ======  ========  =========  ========  =====  ====================
+   Run   Level        Stage reached                  Commit              WNS (ns)  TNS (ns)   Hold    Skew      Insertion  Overflow  DRC    Cell area (um2)
+   ====  ===========  =============================  ==================  ========  =========  ======  ========  =========  ========  =====  ====================
+   r01   hbs_cluster  detailed placement             f14a809             +0.608    0          n/a     n/a       n/a        n/a       n/a    743,737
+   r02   hbs_top      scan stitch (failed)           before 84 -> 88     n/a       n/a        n/a     n/a       n/a        n/a       n/a    n/a
+   r03   hbs_top      detailed placement             f14a809             +0.165    0          n/a     n/a       n/a        n/a       n/a    775,768
+   r04   both         bench, coverage, mutants       034ba62             n/a       n/a        n/a     n/a       n/a        n/a       n/a    n/a
+   r05   hbs_cluster  global route (failed)          after 30af77f       +0.621    0          +0.006  n/a       n/a        571/306   n/a    n/a
+   r06   hbs_cluster  GDS, sign-off runs 1 and 2     after 30af77f       +0.254    0          +0.046  n/a       n/a        0         0      779,118
+   r07   hbs_top      clock tree (failed)            after 30af77f       -0.711    -6.394     +0.065  n/a       n/a        n/a       n/a    n/a
+   r08   hbs_cluster  sign-off run 3: SIGNOFF PASS   bba6b5a             +0.254    0          +0.046  n/a       n/a        0         0      779,118
+   r09   hbs_top      GDS, sign-off timing, layout   after 10afc9a       -0.452    -15.8      +0.046  n/a       n/a        0         n/a    789,113
+   r10   hbs_cluster  GDS, whole sign-off            4792511             +0.456    0          +0.043  0.231     1.474      0         0      778,200
+   r11   hbs_top      GDS, sign-off timing (E)       2488403             +0.078    0          +0.022  n/a       n/a        0         n/a    933,498
+   r12   both         make signoff, clean clone      04a2c7e             +0.078    0          +0.022  0.864 f   5.218 f    0         0      939,986 (top)
+   r13   hbs_cluster  GDS, whole sign-off            bb95700             +0.706    0          +0.061  0.178     1.472      0         0      777,485
+   r14   both         key generation on netlists     986defe on r12      n/a       n/a        n/a     n/a       n/a        n/a       n/a    n/a
+   ====  ===========  =============================  ==================  ========  =========  ======  ========  =========  ========  =====  ====================
 
 Each run's record in this folder carries its number and a short name.
 Pictures of the layouts are in ``pictures/``.
