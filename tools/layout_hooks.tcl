@@ -38,8 +38,13 @@ proc keep_net_short {net length} {
 # ------------------------------------------------------------------
 
 # Builds the trees of every clock from its source, with leaf clusters of
-# at most the given fanout and span in microns, and a bound on skew in ns
-proc build_clock_tree {leaf_fanout leaf_span max_skew} {
-  clock_tree_synthesis -sink_clustering_size $leaf_fanout -sink_clustering_max_diameter $leaf_span \
-    -max_skew $max_skew
+# at most the given fanout and span in microns, a bound on skew in ns and,
+# if given, only the listed buffers
+proc build_clock_tree {leaf_fanout leaf_span max_skew {buffers {}}} {
+  set options [list -sink_clustering_size $leaf_fanout -sink_clustering_max_diameter $leaf_span \
+    -max_skew $max_skew]
+  if {[llength $buffers]} {
+    lappend options -buf_list $buffers
+  }
+  clock_tree_synthesis {*}$options
 }
