@@ -163,9 +163,11 @@ detailed_placement
 # The tree is built to sharper edges than the constraints' limit, because
 # routed wires and sign-off's extraction slow them: weak cells inside
 # gated subtrees built to the limit itself read 0.34 ns at sign-off, and a
-# leaf net over 1.2 mm of gate copies 0.32 ns.
+# leaf net over 1.2 mm of gate copies 0.32 ns. The weakest buffers are left
+# out, since a sg13g2_buf_2 on 330 um of leaf wire gave a register clock
+# pin 161 ps at typical, over sign-off's 150 ps.
 set_max_transition -clock_path $clock_slew_aim [all_clocks]
-build_clock_tree $clock_leaf_fanout $clock_leaf_span $clock_tree_skew
+build_clock_tree $clock_leaf_fanout $clock_leaf_span $clock_tree_skew $clock_buffers
 detailed_placement
 
 # The tree leads from the port to its root, the first cell whose output

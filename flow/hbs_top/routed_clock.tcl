@@ -67,4 +67,61 @@ for {set step 0} {$step < $window_delay_limit} {incr step} {
   detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
   extract_parasitics {*}$extraction_args -for_timing
 }
+
+# ------------------------------------------------------------------
+# Clock drivers of slow edges
+# ------------------------------------------------------------------
+
+# Routing can leave a leaf net longer than its estimate, and its driver too
+# weak for it. Such drivers of buffers and inverters are made one size
+# stronger, up to three times, and the nets routed again.
+set stronger {
+  sg13g2_buf_1 sg13g2_buf_2  sg13g2_buf_2 sg13g2_buf_4  sg13g2_buf_4 sg13g2_buf_8  sg13g2_buf_8 sg13g2_buf_16
+  sg13g2_inv_1 sg13g2_inv_2  sg13g2_inv_2 sg13g2_inv_4  sg13g2_inv_4 sg13g2_inv_8  sg13g2_inv_8 sg13g2_inv_16
+}
+
+proc slow_clock_drivers {limit} {
+  set found {}
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} continue
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {[get_property $pin slew_max_rise] > $limit || [get_property $pin slew_max_fall] > $limit} {
+        lappend found [$driver getInst]
+        break
+      }
+    }
+  }
+  return $found
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  set resized {}
+  set left {}
+  foreach inst [slow_clock_drivers $routed_clock_slew] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $stronger $master] && ![$inst isDoNotTouch]} {
+      lappend resized [$inst getName] $master
+    } else {
+      lappend left [$inst getName]
+    }
+  }
+  puts "routed clock drivers: [expr {[llength $resized] / 2}] made stronger, [llength $left] left as they are"
+  if {![llength $resized]} break
+  global_route -start_incremental
+  foreach {name master} $resized {
+    replace_cell [get_cells $name] [dict get $stronger $master]
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+  extract_parasitics {*}$extraction_args -for_timing
+}
+if {[llength $left]} {
+  puts "clock drivers that cannot be made stronger: $left"
+}
+
 report_hierarchy $clock_report

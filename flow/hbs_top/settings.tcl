@@ -148,6 +148,11 @@ set clock_leaf_span      300.0
 set clock_tree_skew      0.30
 set clock_route_stretch  2.0
 set clock_slew_aim       0.22
+set clock_buffers        {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Clock nets whose loads see a slower edge on the routed tree get a
+# stronger driver
+set routed_clock_slew    0.20
 
 # The fast corner's extraction at sign-off takes 12% off the flow's wire
 # capacitance, which took 0.09 ns of hold from short scan paths
