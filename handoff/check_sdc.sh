@@ -55,8 +55,8 @@ fi
 
 # The timer writes both sets in one order, so any difference is one. The
 # register that the port delays refer to is compared by its clock arrival
-# instead of its name, since registers within 0.1 ps of each other change
-# places between extractions.
+# instead of its name, since registers within a few picoseconds of each
+# other change places between sessions.
 for role in committed handoff; do
   sed -E 's/-reference_pin \[get_pins \{[^}]*\}\]/-reference_pin REFERENCE/' "$work/$role.sdc" > "$work/$role.compared"
 done
@@ -68,7 +68,10 @@ if ! diff "$work/committed.sdc.endpoints" "$work/handoff.sdc.endpoints" > "$work
   fail "the unconstrained endpoints differ, see $work/endpoints.diff"
 fi
 
-tolerance=0.001
+# The two sessions time the clock tree with different delay calculators,
+# which put the reference registers up to 2 ps apart on the same layout.
+# Port budgets are given to 0.1 ns, so 5 ps is far inside them.
+tolerance=0.005
 if ! awk -v tolerance=$tolerance '
   NR == FNR { committed[$1 " " $2] = $4; pin[$1 " " $2] = $3; next }
   { key = $1 " " $2; seen[key] = 1
