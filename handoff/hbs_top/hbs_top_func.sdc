@@ -10,8 +10,8 @@
 # the level's registers at every corner (slow, typical, fast, in ns).
 #
 #   clock     pin                                      arrival            mean
-#   clk       u_store.read_data[216]$_DFF_PP0_/CLK     3.331 2.175 1.506  3.332 2.175 1.505
-#   host_clk  u_regport.u_host_reset_sync.first_stage$_DFF_PN0_/CLK 0.377 0.243 0.163  0.377 0.243 0.163
+#   clk       u_builder.g_stream[0].block[243]$_DFF_PP0_/CLK 3.392 2.195 1.513  3.391 2.196 1.513
+#   host_clk  u_regport.u_host_reset_sync.first_stage$_DFF_PN0_/CLK 0.379 0.244 0.164  0.378 0.245 0.164
 
 # ------------------------------------------------------------------
 # Clocks
@@ -52,27 +52,35 @@ set_load 0.010 [all_outputs]
 # Job stream
 # ------------------------------------------------------------------
 
-set_input_delay -clock clk -reference_pin [get_pins {u_store.read_data[216]$_DFF_PP0_/CLK}] \
-    -max 3.3 [get_ports {job_valid job_last job_data[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_store.read_data[216]$_DFF_PP0_/CLK}] \
-    -min 0.0 [get_ports {job_valid job_last job_data[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_store.read_data[216]$_DFF_PP0_/CLK}] \
-    -max 3.3 [get_ports job_ready]
-set_output_delay -clock clk -reference_pin [get_pins {u_store.read_data[216]$_DFF_PP0_/CLK}] \
-    -min 0.0 [get_ports job_ready]
+set_input_delay -clock clk \
+    -reference_pin [get_pins {u_builder.g_stream[0].block[243]$_DFF_PP0_/CLK}] -max 3.3 \
+    [get_ports {job_valid job_last job_data[*]}]
+set_input_delay -clock clk \
+    -reference_pin [get_pins {u_builder.g_stream[0].block[243]$_DFF_PP0_/CLK}] -min 0.0 \
+    [get_ports {job_valid job_last job_data[*]}]
+set_output_delay -clock clk \
+    -reference_pin [get_pins {u_builder.g_stream[0].block[243]$_DFF_PP0_/CLK}] -max 3.3 \
+    [get_ports job_ready]
+set_output_delay -clock clk \
+    -reference_pin [get_pins {u_builder.g_stream[0].block[243]$_DFF_PP0_/CLK}] -min 0.0 \
+    [get_ports job_ready]
 
 # ------------------------------------------------------------------
 # Chain-end stream
 # ------------------------------------------------------------------
 
-set_output_delay -clock clk -reference_pin [get_pins {u_store.read_data[216]$_DFF_PP0_/CLK}] \
-    -max 2.9 [get_ports {end_valid end_last end_data[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_store.read_data[216]$_DFF_PP0_/CLK}] \
-    -min 0.0 [get_ports {end_valid end_last end_data[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_store.read_data[216]$_DFF_PP0_/CLK}] \
-    -max 2.9 [get_ports end_ready]
-set_input_delay -clock clk -reference_pin [get_pins {u_store.read_data[216]$_DFF_PP0_/CLK}] \
-    -min 0.0 [get_ports end_ready]
+set_output_delay -clock clk \
+    -reference_pin [get_pins {u_builder.g_stream[0].block[243]$_DFF_PP0_/CLK}] -max 2.9 \
+    [get_ports {end_valid end_last end_data[*]}]
+set_output_delay -clock clk \
+    -reference_pin [get_pins {u_builder.g_stream[0].block[243]$_DFF_PP0_/CLK}] -min 0.0 \
+    [get_ports {end_valid end_last end_data[*]}]
+set_input_delay -clock clk \
+    -reference_pin [get_pins {u_builder.g_stream[0].block[243]$_DFF_PP0_/CLK}] -max 2.9 \
+    [get_ports end_ready]
+set_input_delay -clock clk \
+    -reference_pin [get_pins {u_builder.g_stream[0].block[243]$_DFF_PP0_/CLK}] -min 0.0 \
+    [get_ports end_ready]
 
 # ------------------------------------------------------------------
 # Register port
@@ -99,8 +107,8 @@ set_output_delay -clock host_clk \
 # clk. The chains do not shift in function, where their ports get 1 ns of
 # their clock outside, which leaves time for the wire from the south-west
 # corner and covers them without an exception.
-set_input_delay -clock clk -reference_pin [get_pins {u_store.read_data[216]$_DFF_PP0_/CLK}] \
-    -max 1.0 \
+set_input_delay -clock clk \
+    -reference_pin [get_pins {u_builder.g_stream[0].block[243]$_DFF_PP0_/CLK}] -max 1.0 \
     [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] \
         scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] \
         scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] \
@@ -114,8 +122,8 @@ set_input_delay -clock clk -reference_pin [get_pins {u_store.read_data[216]$_DFF
         scan_in[70] scan_in[71] scan_in[72] scan_in[73] scan_in[74] scan_in[75] scan_in[76] \
         scan_in[77] scan_in[78] scan_in[79] scan_in[80] scan_in[81] scan_in[82] scan_in[83] \
         scan_in[84] scan_in[85] scan_in[86]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_store.read_data[216]$_DFF_PP0_/CLK}] \
-    -min 0.0 \
+set_input_delay -clock clk \
+    -reference_pin [get_pins {u_builder.g_stream[0].block[243]$_DFF_PP0_/CLK}] -min 0.0 \
     [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] \
         scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] \
         scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] \
@@ -129,8 +137,8 @@ set_input_delay -clock clk -reference_pin [get_pins {u_store.read_data[216]$_DFF
         scan_in[70] scan_in[71] scan_in[72] scan_in[73] scan_in[74] scan_in[75] scan_in[76] \
         scan_in[77] scan_in[78] scan_in[79] scan_in[80] scan_in[81] scan_in[82] scan_in[83] \
         scan_in[84] scan_in[85] scan_in[86]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_store.read_data[216]$_DFF_PP0_/CLK}] \
-    -max 1.0 \
+set_output_delay -clock clk \
+    -reference_pin [get_pins {u_builder.g_stream[0].block[243]$_DFF_PP0_/CLK}] -max 1.0 \
     [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] \
         scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] \
         scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] \
@@ -146,8 +154,8 @@ set_output_delay -clock clk -reference_pin [get_pins {u_store.read_data[216]$_DF
         scan_out[73] scan_out[74] scan_out[75] scan_out[76] scan_out[77] scan_out[78] \
         scan_out[79] scan_out[80] scan_out[81] scan_out[82] scan_out[83] scan_out[84] \
         scan_out[85] scan_out[86]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_store.read_data[216]$_DFF_PP0_/CLK}] \
-    -min 0.0 \
+set_output_delay -clock clk \
+    -reference_pin [get_pins {u_builder.g_stream[0].block[243]$_DFF_PP0_/CLK}] -min 0.0 \
     [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] \
         scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] \
         scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] \
