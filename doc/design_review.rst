@@ -242,8 +242,8 @@ costs margin eats into a budget without breaking it.
      - costs margin
      - The trunk runs on 0.80 um Metal5 and 3.28 um TopMetal1 with a buf_16
        every 1.5 mm (specification, section 8.2). The cluster clock pins are
-       reached in 1.93 ns at sign-off's slow extraction.
-     - top clock report, sign-off clocks, ``tests/clock_tree`` (run r15)
+       reached in 1.92 ns at sign-off's slow extraction.
+     - top clock report, sign-off clocks, ``tests/clock_tree`` (runs r15 and r16)
    * - L2
      - A clock latency before the tree on every sink, cluster clock pins
        included, would cancel on the paths between clusters and store and
@@ -298,7 +298,7 @@ costs margin eats into a budget without breaking it.
      - Each gate is copied beside its registers (groups of at most 48 within
        400 um), the tree is built to 0.22 ns edges with leaf clusters within
        300 um, and every top clock net has a routed length bound.
-     - ``tests/clock_tree``, sign-off clocks and electrical (run r15)
+     - ``tests/clock_tree``, sign-off clocks and electrical (runs r15 and r16)
    * - L8
      - The platform's estimate values give each via 2 ohm, and the flow's
        extraction used the rules file's, while sign-off reads the kit LEF's
@@ -309,7 +309,7 @@ costs margin eats into a budget without breaking it.
      - Estimates and extraction of both levels take the LEF's via values.
        The same layout then read +0.33 ns in the flow, and the routed repair
        closes such paths.
-     - top sign-off slack against the flow's final report (run r15)
+     - top sign-off slack against the flow's final report (runs r15 and r16)
    * - G1
      - The committed supply sources of both configurations came from the old
        grid: half of the cluster's feed points lay on no TopVia2 array of the
@@ -375,9 +375,9 @@ costs margin eats into a budget without breaking it.
      - blocks
      - Every branch starts with its own buf_16 at the fork, and stages are
        1.5 mm on 0.80 um Metal5. The trunk's worst edge at sign-off's slow
-       extraction is under 0.20 ns.
+       extraction is 0.24 ns, at the first repeater of the top's branch.
      - clock slew part of ``tests/clock_tree`` at every corner and mode
-       (run r15)
+       (runs r15 and r16)
    * - K2
      - A straight 2 mm stage on double-width Metal5 gives its 0.30 ns edge
        with no margin, and the via stacks at the pins (80 ohm from Metal1 to
@@ -385,7 +385,7 @@ costs margin eats into a budget without breaking it.
        sign-off.
      - blocks
      - As K1: wider wire and 1.5 mm stages.
-     - ``tests/clock_tree`` (run r15)
+     - ``tests/clock_tree`` (runs r15 and r16)
    * - K3
      - Centring the top's window on the clusters' window delays every
        cluster launch. With the routed H delays of a trial (0.27 ns) a path
@@ -396,7 +396,7 @@ costs margin eats into a budget without breaking it.
        the clusters 0.3 ns early after routing. With the LEF's values the
        routed windows need no H delay, and the routed repair sees such
        paths. Slack stays sign-off's to judge in both directions.
-     - top sign-off slack (run r15)
+     - top sign-off slack (runs r15 and r16)
    * - K4
      - A 0.30 ns clock-path limit at the slow corner does not by itself keep
        register clock pins under sign-off's 150 ps at typical. A trial with
@@ -406,7 +406,7 @@ costs margin eats into a budget without breaking it.
      - The tree is built to 0.22 ns, leaf clusters stay within 300 um, and
        clock nets have a routed length bound of twice their half perimeter.
        Clock-pin slew at typical is sign-off's clocks check.
-     - sign-off clocks (run r15)
+     - sign-off clocks (runs r15 and r16)
    * - K5
      - The trunk stage delay used the buffer's delay at a 0.1 ns input
        edge. At the planned 0.30 ns edge each stage is about 0.08 ns longer,
@@ -415,8 +415,8 @@ costs margin eats into a budget without breaking it.
      - costs margin
      - The stage table now uses the delay at the edge the trunk keeps
        (0.2 ns) and includes the via stacks. Measured at sign-off, the
-       cluster clock pins are reached in 1.93 ns without window delays.
-     - ``tests/clock_tree`` (run r15)
+       cluster clock pins are reached in 1.92 ns without window delays.
+     - ``tests/clock_tree`` (runs r15 and r16)
    * - K6
      - The SRAM lead is set against the mean of all the top's registers,
        not against the registers that launch into and capture from each
@@ -426,7 +426,7 @@ costs margin eats into a budget without breaking it.
      - None in the tree: the read path and the SRAM inputs' hold are timed
        by sign-off at every corner with the real arrivals, and repaired by
        the flow.
-     - sign-off slack, setup at slow and hold at fast (run r15)
+     - sign-off slack, setup at slow and hold at fast (runs r15 and r16)
    * - K7
      - The routed window loop can take up to 20 steps of a buf_16 (0.13 to
        0.21 ns each) and alternate sides, which could carry insertion past
@@ -434,12 +434,13 @@ costs margin eats into a budget without breaking it.
      - minor
      - One side is delayed in a run, and no delay is added once the latest
        sink is past 4.8 ns.
-     - clock and ECO stage logs (run r15)
+     - clock and ECO stage logs (runs r15 and r16)
    * - K8
      - The budget gave the top's trees 2.0 ns from the trunk's centre, while
        centring them on the clusters' window needs about 2.2 to 2.4 ns.
      - minor
-     - The budget is set by route (specification, section 8.2): 2.6 ns from
+     - The budget is set by route (specification, section 8.2): 2.9 ns from
        the centre to the top's sinks, with the 5.1 ns cap on the later
-       route.
-     - ``tests/clock_tree`` (run r15)
+       route. The top's sinks were reached in 3.80 ns and the latest sink
+       of both levels in 3.89 ns.
+     - ``tests/clock_tree`` (run r16)

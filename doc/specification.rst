@@ -624,15 +624,20 @@ applies to the later of the two routes.
    ===========================================  ========
    corner pin to the trunk's centre             1.2 ns
    trunk's centre to each cluster clock pin     0.8 ns
-   inside a cluster, its own tree               1.5 ns
-   trunk's centre to the top's sinks            2.6 ns
+   inside a cluster, its own tree               2.1 ns
+   trunk's centre to the top's sinks            2.9 ns
    insertion to any flip-flop or SRAM pin       5.1 ns
    ===========================================  ========
 
-The trunk, from the corner pin to a cluster clock pin, has 2.0 ns in all.
-Skew is measured over every register and SRAM clock pin of both levels. It
-must be 0.6 ns or less within a cluster and 0.8 ns or less across the
-hierarchy.
+The trunk, from the corner pin to a cluster clock pin, has 2.0 ns in all,
+which leaves 1.0 ns of the limit on the route through a cluster and 1.0 ns
+on the route to the top's own sinks. Skew is measured over every register
+and SRAM clock pin of both levels. It must be 0.6 ns or less within a
+cluster and 0.8 ns or less across the hierarchy. In the release run (r16)
+the cluster clock pins were reached in 1.92 ns, a cluster's own tree took
+up to 2.01 ns, the top's sinks were reached in 3.80 ns and the latest sink
+of both levels in 3.89 ns, with a skew of 0.47 ns over both levels and
+0.45 ns within a cluster, at the slow corner with sign-off's extraction.
 
 **Trunk.** The trunk rises 20 um inside the west edge to the midline, runs
 east to the centre of the cluster clock pins and splits twice into an H, so
@@ -660,7 +665,7 @@ Rv is the via stack. The buffer's own delay dominates, so delay per unit
 length is nearly flat from 1.5 mm to 2.6 mm (about 0.18 ns/mm). The edge
 is what sets the spacing: on double-width Metal5, stages of 2 mm gave edges
 of 0.47 ns at sign-off, over the limit below, and the wider wire with 1.5 mm
-stages keeps them under 0.20 ns. At the 0.5 mm spacing of the first layout
+stages keeps them at 0.24 ns or less. At the 0.5 mm spacing of the first layout
 the trunk took 0.32 ns/mm, 2.7 ns in all.
 
 **Top trees.** The top's registers, SRAMs and clock gates get a tree from
