@@ -18,74 +18,80 @@ as one hardened block of 6,981.12 x 4,363.38 um, with the views of the
 cluster ``hbs_cluster`` that it contains. Its ports, clocks, resets, scan,
 budgets and power are given in the Pastorale-HBS integration notes.
 
-The figures of these notes come from run r12 and name it. They will be
-renewed from the release run, which rebuilds both levels as section 6
-describes.
+The figures of these notes come from the release run r16 and name it.
 
 2 Sign-off
 ==========
 
-Run r12 was ``make signoff`` on a clean clone of commit 04a2c7e. It built
-both levels from the frozen RTL (commit 4b75107) to GDS, wrote the
-hand-off views, ran the project's own measurements and the whole sign-off
-of each level. The later commits change sign-off configuration, the
-target of the project's layout measurements, the hand-off step, documents
-and records. None changes the RTL, the constraints or a layout stage.
+Run r16 was ``make signoff THREADS=7 CPUS=4-7,12-14 SIGNOFF_ARGS=--record``
+on a clean clone of commit 3f5625b with an empty ``HOME``. It built both
+levels from the frozen RTL (commit 4b75107, unchanged since) to GDS, wrote
+and checked the hand-off views, wrote the supply sources again and found
+them equal to the committed ones, and ran the project's measurements, the
+whole sign-off of each level with ``--record`` and the measurements on the
+final layouts and netlists.
 
-.. table:: Sign-off verdicts of r12
+.. table:: Sign-off verdicts of release 1.0
 
-   ===============  =========================================================
-   Level            Verdict
-   ===============  =========================================================
-   ``hbs_cluster``  SIGNOFF PASS, 28 checks passed
-   ``hbs_top``      SIGNOFF FAIL on four configuration checks (equiv, rtl,
-                    structure, crossings), 26 passed with DRC and LVS clean
-   ===============  =========================================================
+   =================================  ===================================================
+   Run                                Verdict
+   =================================  ===================================================
+   ``hbs_cluster``, r16               SIGNOFF PASS hbs_cluster: 29 passed; not
+                                      applicable: lock, frozen, levels, faults, record
+   ``hbs_top``, r16                   SIGNOFF PASS hbs_top: 30 passed; not applicable:
+                                      lock, frozen, faults, record
+   ``hbs_top``, ``--release``         not yet run
+   =================================  ===================================================
 
-The four checks of the top failed for want of the listed crossings, the
-allowed unread address bits and the held cluster scan inputs. With the
-configuration of commits 849bd47 and fc576a7 each passed when run again on
-r12's netlists. The top has therefore not yet passed sign-off in one run,
-and release 1.0 is not signed off until the release run does.
+Both levels passed every check that applies, DRC and LVS among them, and
+the top took the clusters as black boxes on the strength of the cluster's
+passing run in the same build. The checks that did not apply compare
+with a lock file, which does not exist, with frozen files, of which the
+configuration names none, with listed faults, of which there are none,
+and with recorded figures, which ``--record`` wrote to the table of runs
+without comparing them. In the cluster the check of contained levels has
+no hardened block to judge.
 
-The hand-off constraints and the committed text views were written by
-``make handoff`` of this release's flow on r12's build. The abstracts and
-timing views came out byte for byte as r12 wrote them, apart from their
-first line, which now names the project's generator. The stand-alone
-constraints are new, and ``make handoff`` found each of them equal to the
-committed constraints on r12's netlists and parasitics. The
-``rebuilt`` check of each level's sign-off passed on r12's build, 6 of 6
-views each, and was seen to fail on a committed abstract and a constraint
-file that were changed.
+``make handoff`` of r16 wrote the views, and its check found each
+stand-alone constraint file equal to the committed constraints on r16's
+netlists and parasitics. The ``rebuilt`` check of each level passed, 6 of
+6 views each, so the text views committed at 3f5625b are exactly those of
+this rebuild.
 
 3 Targets
 =========
 
-The figures of r12 against each target of the specification are given
-below. Slack is sign-off's, over both modes and the three corners.
+The figures of r16 against each target of the specification are given
+below. Slack is sign-off's, over both modes and the three corners, unless
+the flat timing over both levels is named.
 
-.. table:: Figures against the specification's targets (r12)
+.. table:: Figures against the specification's targets (r16)
 
    ====================================  ======================  ==================================
-   Target                                Required                Measured in r12
+   Target                                Required                Measured in r16
    ====================================  ======================  ==================================
    key generation, two back to back      25,000 cycles or fewer  23,743 cycles
    turnaround to the dependent job       11 port cycles          9 in every case
    lane interval                         68 cycles               68 in all 8,681 intervals
-   cluster setup and hold slack          0 or more               +0.456 ns, +0.043 ns
-   top setup and hold slack              0 or more               +0.078 ns, +0.022 ns
-   flat setup and hold slack             0 or more               +0.042 ns, +0.022 ns
-   cluster clock insertion and skew      2.0 ns, 0.6 ns          1.474 ns, 0.231 ns
-   clock insertion, flat                 5.1 ns                  5.218 ns (open)
-   clock skew, flat                      0.8 ns                  0.864 ns (open)
-   clock skew in a cluster, flat         0.6 ns                  0.346 ns
-   cluster static drop, VDD and VSS      0.4%                    0.086%, 0.070%
-   top static drop, VDD and VSS          1.2%                    0.571%, 0.590%
-   summed static drop, VDD and VSS       1.6%                    0.657%, 0.660%
-   merged grid drop, VDD and VSS         1.6%                    0.561%, 0.582%
-   current density, worst of any level   56% of the LEF limit    16.8% (a top strap)
+   cluster setup and hold slack          0 or more               +0.483 ns, +0.071 ns
+   top setup and hold slack              0 or more               +0.214 ns, +0.078 ns
+   flat setup and hold slack             0 or more               +0.254 ns, +0.094 ns
+   clock insertion, flat                 5.1 ns                  3.894 ns
+   trunk to the cluster clock pins       2.0 ns                  1.919 ns
+   cluster's own tree, from its pin      1.5 ns share            2.009 ns (over its share, the
+                                                                 limit is on the sum)
+   clock skew, flat                      0.8 ns                  0.471 ns
+   clock skew in a cluster, flat         0.6 ns                  0.449 ns
+   clock transition, every clock net     0.30 ns                 0.241 ns
+   register clock pins, typical          150 ps                  108 ps top, 106 ps cluster
+   port skew, slow corner                0.5 ns                  0.099 ns top, 0.135 ns cluster
+   cluster static drop, VDD and VSS      0.4%                    0.115%, 0.102%
+   top static drop, VDD and VSS          1.2%                    0.660%, 0.656%
+   summed static drop, VDD and VSS       1.6%                    0.775%, 0.759%
+   merged grid drop, VDD and VSS         1.6%                    0.653%, 0.650%
+   current density at 1.25 times power   70% of the LEF limit    32.4% (a top Metal1 rail)
    TopMetal2 spacing, plates, edges      no violation            none
-   cluster utilization                   52%                     51.4%
+   cluster utilization                   52%                     50.8%
    scan chain length                     450 flip-flops          394 cluster, 439 top
    control outputs after reset           none unknown            none
    coverage, lines and branches          90%                     cluster 100%, 99.1%;
@@ -94,73 +100,103 @@ below. Slack is sign-off's, over both modes and the three corners.
    DRC and LVS                           clean                   clean at both levels
    ====================================  ======================  ==================================
 
-The top draws 230.6 mW at the slow corner on its workload run, and a
-cluster 47.0 mW on its own (sign-off, r12).
+The key generation figure is that of sign-off's workload run and of the
+final netlists alike. On the final netlists of both levels
+(``tests/netlist_keygen``, r16) the second key generation ended 46,647
+cycles after its first descriptor beat, all 538 chain-end beats equalled
+the model's, every one of the 7,909 saturated lane intervals took 68
+cycles, and no control output was unknown after reset. Its 143 free
+F1-last jobs turned around in 9 port cycles. Two F1-last jobs that the
+younger context's queue rule held took up to 19 cycles and are not
+judged (Pastorale-HBS specification, section 3.4), and the chain value
+and MASK cases did not occur there. The turnaround cases, run on the RTL,
+on the netlist after detailed placement and on the final netlist, gave
+9 port cycles in each of their 1, 2 and 203 free jobs of the chain value,
+MASK and F1 cases, and 68 cycles in all 8,681 lane intervals.
+
+The top draws 225.4 mW at the slow corner on its workload run, and a
+cluster 45.6 mW on its own (sign-off, r16).
 
 4 Deliverables
 ==============
 
 The text views of both levels are committed under ``handoff/``. The GDS,
 routed netlists and parasitics are delivered from ``make handoff`` and
-not committed. The table gives r12's files, which ``make handoff`` also
+not committed. The table gives r16's files, which ``make handoff`` also
 lists in ``build/handoff/SHA256SUMS``.
 
-.. table:: Built hand-off files of r12
+.. table:: Built hand-off files of r16
 
    ================================  ===========  ================================================================
    File                              Bytes        SHA-256
    ================================  ===========  ================================================================
-   ``hbs_top/hbs_top.gds``           166,198,230  da415f43867b0d88167061b8358e943e641de4415534b8dff868a101bd8232be
-   ``hbs_top/hbs_top.v``             21,362,707   31be244b639ad245ad37c6e1eb02b27f4bb40b898b89eb71003894941a6abbcb
-   ``hbs_top/hbs_top.spef``          26,458,283   a91edeae41aa774458d4285b7515ec55343a13cd947bb95d3cfbf0b8b63b943b
-   ``hbs_cluster/hbs_cluster.gds``   51,002,576   56e61285f0fc13269e7a21e77b0ed699f68b59a7673f06699fe6da5f2aaa0908
-   ``hbs_cluster/hbs_cluster.v``     8,153,243    db094912798fd1ab73c165688bb80ba1dd23f16e1ce394ef948f43e5e912fab0
-   ``hbs_cluster/hbs_cluster.spef``  17,833,158   7b4902345bc7b3ab0522b239d7e54575e832029b6bcfd17d8a527482cca799c0
+   ``hbs_top/hbs_top.gds``           166,732,460  5c3540a3a4f976f1948ef0246bae1caacac619f453c43d27fdca695e0e5c35ef
+   ``hbs_top/hbs_top.v``             21,445,460   45ac060e70ec0d92d05084ee112c9efa0f72454ca511e11f78206e3c77193d25
+   ``hbs_top/hbs_top.spef``          32,766,645   6c6f336d606df4ed102072f38fc17aeb28358386bd2cbf6d902fd57c212a8657
+   ``hbs_cluster/hbs_cluster.gds``   51,874,594   647daddde5575ec340da65b948fc114d22e8dda5b4e5a93d75d2840c223e74a8
+   ``hbs_cluster/hbs_cluster.v``     8,148,924    ada930176fa2d3b87b684d13ae6b9aecb9d69ce2c78cfe080e9ca798e03dd3ec
+   ``hbs_cluster/hbs_cluster.spef``  19,585,897   e2e653a3fde50cb32f0f5b3190f048c68550a7ca6454e8213be5306ac23fbb12
    ================================  ===========  ================================================================
 
-The final stage and the GDS merge were run twice more from r12's
-databases to see whether the build writes these files identically. The
-netlists, parasitics and final DEFs came out byte for byte as r12's. The
-GDS files did not: each write stamps the time into the library and into
-every cell's header record (207 in the cluster, 427 in the top), so the
-SHA-256 of a GDS changes on every build. With those time stamps set to
-zero the three writes of each level were equal. A GDS is therefore
-identified by the release run's SHA-256 only, and not by rebuilding it.
+The GDS is written without time stamps. The top's final DEF, netlist,
+parasitics and GDS of r16 are byte for byte those of the build of run
+r15's last fix, whose layout sources are those of 3f5625b. The cluster's
+final DEF, netlist and GDS are byte for byte those of r15's whole build
+at commit a2760ba, whose cluster layout sources differ from 3f5625b's
+only in an option of the clock tree step that the cluster does not use.
+Two clean clones of one commit have not been built and compared.
 
 5 Open items
 ============
 
-The items below are open in release 1.0. The first two are listed in
-sign-off as not yet met.
+Both levels passed sign-off in r16, and every project check of the run
+passed. Nothing is open beyond the weaknesses below, whose figures the
+integration notes give in section 10:
 
-- Clock insertion flat over both levels is 5.218 ns against 5.1 ns, and
-  flat skew 0.864 ns against 0.8 ns (``tests/clock_tree``, r12). The trunk
-  takes about 2.7 ns against its 2.0 ns share. A change that spaces its
-  repeaters and sets the top's sinks inside the clusters' window gave
-  3.2 ns of insertion in the layout flow but failed sign-off's port skew
-  (0.594 ns against 0.5 ns), so it is not in this release.
-- The top has not passed sign-off in one run (section 2).
-- The GDS is not written byte for byte alike from the same database
-  (section 4).
+- The cut layers' DC limits are read per via, since the kit's LEF gives
+  them without a unit.
+- The kit's DC limits hold at 105 C and are applied unchanged at 125 C.
+- The workload power is averaged over the whole bench run, start and
+  drain included.
+- The hold slack at sign-off is a few tens of picoseconds in both
+  levels.
+
+``signoff run --release`` has not yet been run on the top. Sign-off noted
+what it did not check, as listed below.
+
+- DRC did not check density, and at the top, with over 10,000 cells, the
+  kit's extra rules were not run.
+- The top's comparison with the RTL rests 7 of its 23,100 compare points
+  (``u_digits.part_sum`` among them) on 20,000 random cycles instead of a
+  proof.
+- Power leaves out glitches, since the activity comes from a run without
+  cell delays.
+- Four of the top's 30 mutants and one of each level's 20 control mutants
+  survived, within the targets.
 
 6 Rebuild
 =========
 
-A release is rebuilt from a clean clone with the commands below. The
-first builds both levels from the RTL, writes and checks the hand-off
-views, and signs both levels off. The run whose figures become the record
-passes ``--record`` to sign-off.
+A release is rebuilt from a clean clone with the command below. It builds
+both levels from the RTL, writes and checks the hand-off views, signs both
+levels off and runs the project's measurements, and it fails if any step
+does. The run whose figures become the record passes ``--record`` to
+sign-off, and ``THREADS`` and ``CPUS`` set the threads and processors.
 
 ::
 
    make signoff SIGNOFF_ARGS=--record
+
+Sign-off's ``rebuilt`` check holds the committed text views to every
+rebuild, so a change that alters the layout fails that check until its
+views are committed. After such a change the command below copies the
+rebuilt text views into ``handoff/``, where they are committed with the
+run's record, and the ``rebuilt`` check is run again.
+
+::
+
    make handoff-commit
 
-``make handoff-commit`` copies the text views of that rebuild into
-``handoff/``, where they are committed with the run's record. Sign-off's
-``rebuilt`` check then holds the committed views to every later rebuild.
-A rebuild that changes the layout therefore fails that check until its
-views are committed, and its ``rebuilt`` check is run again. The figures
-of these notes and of the integration notes are renewed from the same
-run, the table of section 4 from ``build/handoff/SHA256SUMS`` and the pin
-map of the integration notes by ``make pin-map``.
+The figures of these notes and of the integration notes are renewed from
+the same run, the table of section 4 from ``build/handoff/SHA256SUMS``
+and the pin map of the integration notes by ``make pin-map``.
