@@ -40,13 +40,20 @@ final layouts and netlists.
                                       applicable: lock, frozen, levels, faults, record
    ``hbs_top``, r16                   SIGNOFF PASS hbs_top: 30 passed; not applicable:
                                       lock, frozen, faults, record
-   ``hbs_top``, ``--release``         not yet run
+   ``hbs_cluster``, ``--release``     SIGNOFF PASS hbs_cluster: 30 passed; not
+                                      applicable: lock, frozen, levels, faults
+   ``hbs_top``, ``--release``         SIGNOFF PASS hbs_top: 31 passed; not applicable:
+                                      lock, frozen, faults
    =================================  ===================================================
 
 Both levels passed every check that applies, DRC and LVS among them, and
 the top took the clusters as black boxes on the strength of the cluster's
-passing run in the same build. The checks that did not apply compare
-with a lock file, which does not exist, with frozen files, of which the
+passing run in the same build. ``signoff run --release`` then ran on each
+level in the same clone, after the recorded run, and passed with the
+recorded figures compared. The checks that did not apply compare with the
+locked limits, which a clone outside the project's workspace cannot
+reach (the limits files are the locked ones, and continuous integration
+compares them), with frozen files, of which the
 configuration names none, with listed faults, of which there are none,
 and with recorded figures, which ``--record`` wrote to the table of runs
 without comparing them. In the cluster the check of contained levels has
@@ -78,8 +85,7 @@ the flat timing over both levels is named.
    flat setup and hold slack             0 or more               +0.254 ns, +0.094 ns
    clock insertion, flat                 5.1 ns                  3.894 ns
    trunk to the cluster clock pins       2.0 ns                  1.919 ns
-   cluster's own tree, from its pin      1.5 ns share            2.009 ns (over its share, the
-                                                                 limit is on the sum)
+   cluster's own tree, from its pin      2.1 ns share            2.009 ns
    clock skew, flat                      0.8 ns                  0.471 ns
    clock skew in a cluster, flat         0.6 ns                  0.449 ns
    clock transition, every clock net     0.30 ns                 0.241 ns

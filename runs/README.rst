@@ -35,6 +35,7 @@ and DRC of a routed run are sign-off's.
    r13   hbs_cluster  GDS, whole sign-off            bb95700             +0.706    0          +0.061  0.178     1.472      0         0      777,485
    r14   both         key generation on netlists     986defe on r12      n/a       n/a        n/a     n/a       n/a        n/a       n/a    n/a
    r15   hbs_top      whole sign-off (failed)        a2760ba, 3f5625b    +0.045    0          +0.092  0.551     n/a        0         n/a    913,850
+   r16   both         make signoff, clean clone      3f5625b             +0.214    0          +0.078  0.471 f   3.894 f    0         0      934,079 (top)
    ====  ===========  =============================  ==================  ========  =========  ======  ========  =========  ========  =====  ====================
 
 Each run's record in this folder carries its number and a short name.

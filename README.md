@@ -9,67 +9,79 @@ host controls the engine through a 32-bit register port on its own clock.
 
 ![Top level after routing](runs/pictures/hbs_top_final.png)
 
+## Release 1.0
+
+Release 1.0 is commit 3f5625b. Run r16, `make signoff` on a clean clone of
+that commit with an empty `HOME`, rebuilt both levels from the frozen RTL
+(commit 4b75107) to GDS and gave SIGNOFF PASS at both levels, and every
+project check of `make measure` and `make measure-layout` passed. The
+figures below are r16's unless another run is named. Later commits change
+only documents, records, pictures and `runs/signoff.csv`, which r16
+recorded. The release notes (`doc/release_notes.rst`) give the figures
+against every target, and `handoff/` holds the committed text views.
+
 ## Targets and results
 
-Unless another run is named, the figures come from run r12: `make signoff`
-on a clean clone of commit 04a2c7e, which rebuilt both levels from their
-RTL to GDS and signed them off. Runs are recorded in `runs/`. The RTL is
-frozen at commit 4b75107. Commits after 04a2c7e change only sign-off
-configuration (listed crossings, an allowed input, a held scan input), the
-`measure-layout` target (every part now runs before it fails), documents
-and records; the checks they affect were run again on r12's netlists and
-layouts.
+| Target | Required | Measured (r16) |
+|---|---|---|
+| cluster sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, recorded; DRC and LVS clean |
+| key generation, two back to back | 25,000 cycles or fewer for the first | 23,743 on the RTL and on the final netlists of both levels (46,647 for both) |
+| turnaround, last result to the dependent job | 11 port cycles (14 lane to queue) | 9 in every case, on the final netlists |
+| lane interval | 68 cycles | 68 in all 8,681 saturated intervals |
+| cluster setup and hold | 0 or more | +0.483 ns, +0.071 ns |
+| top setup and hold | 0 or more | +0.214 ns, +0.078 ns |
+| flat setup and hold, both modes and corners | 0 or more | +0.254 ns, +0.094 ns |
+| clock insertion, flat over both levels | 5.1 ns | 3.894 ns |
+| clock skew, flat over both levels | 0.8 ns | 0.471 ns |
+| clock skew within a cluster | 0.6 ns | 0.449 ns |
+| clock-path transition, every clock net, both modes, slow and fast | 0.30 ns (constraints) | 0.241 ns slow, 0.180 ns fast |
+| register clock-pin slew at typical | 150 ps (sign-off) | cluster 106 ps, top 108 ps |
+| port skew | 0.5 ns (sign-off, with macros) | cluster 0.135 ns, top 0.099 ns |
+| static drop, summed over both levels, at 1.25 times the workload power | 2% per rail | 0.968% VDD, 0.948% VSS (0.775% and 0.759% at the workload power) |
+| both levels merged, fed only at the ten taps, at 1.25 times the power | 2% drop, 70% of the LEF's DC limit | 0.816% VDD, 0.813% VSS; worst strap 32.4%, via array 9.0%, tap 14.6% |
+| current density of each level at 1.25 times the power | 70% of the LEF's DC limit | top 32.4% strap, 7.8% via, 14.8% tap; cluster 16.5% strap, 4.2% via, 9.2% tap |
+| TopMetal2 spacing (TM2.bR), plates, edges, feed points, drawing grid | none | none; closest wide TopMetal2 pair 14 um apart; no shape off the 5 nm grid outside the kit's SRAM models |
+| cluster utilization | 52% | 50.8% |
+| outlines | 1.92 mm2 cluster, 30.5 mm2 top | 1.919 mm2, 30.46 mm2 |
+| coverage | 90% lines and branches | cluster 100% and 99.1%, top 99.8% and 99.4% |
+| mutants | 26 of 30, 14 of 20 control | cluster 30 and 19, top 26 and 19, each by its own bench |
+| scan chains | 450 flip-flops or fewer, shift through each | cluster 394, top 439; all 20 and 88 chains shift |
+| no control output unknown after reset | none | none, each reset and both |
+| hand-off constraints stand alone | no source of a tool's file | all four read alone and equal the constraints |
 
-| Target | Required | Measured | Run |
-|---|---|---|---|
-| key generation, two back to back | 25,000 cycles or fewer for the first | 23,743 | bench workload, r12 |
-| turnaround, last result to the dependent job | 11 port cycles in every case | 9 in each of the F2-last, MASK-last and F1-last cases | `tests/turnaround`, RTL and final netlists, r12 |
-| lane interval | 68 cycles | 68 in all 8,681 saturated intervals | `tests/turnaround`, r12 |
-| cluster sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded | r12 |
-| cluster setup and hold | 0 or more | +0.456 ns, +0.043 ns | r12 |
-| cluster static drop | 0.4% | 0.086% VDD, 0.070% VSS, fed at the top's TopVia2 arrays | r12 |
-| cluster clock insertion and skew | 2.0 ns share, 0.6 ns | 1.474 ns, 0.231 ns | r12 |
-| cluster utilization | 52% | 51.4% | r12 |
-| coverage | 90% lines and branches | cluster 100% and 99.1% (own bench), top 99.8% and 99.4% | r12 |
-| mutants | 26 of 30, 14 of 20 control | cluster 30 and 19, top 26 and 19, each by its own bench | r12 |
-| top setup and hold | 0 or more | +0.078 ns, +0.022 ns | r12 |
-| top static drop | 1.2% | 0.571% VDD, 0.590% VSS at 230.6 mW, fed at the ten taps | r12 |
-| top sign-off | SIGNOFF PASS | SIGNOFF FAIL on four configuration checks, each passing when run again on r12's netlists with commits 849bd47 and fc576a7; DRC and LVS clean | r12 |
-| scan chains | 450 flip-flops or fewer, shift through each | cluster 394, top 439; all 20 and 88 chains shift | `tests/scan_shift`, r12 |
-| no control output unknown after reset | none | none, each reset and both | `tests/reset_x`, r12 |
-| clock insertion, flat over both levels | 5.1 ns | 5.218 ns (pending) | `tests/clock_tree`, r12 |
-| clock skew, flat over both levels | 0.8 ns (0.6 ns in a cluster) | 0.864 ns (pending); 0.346 ns in a cluster | `tests/clock_tree`, r12 |
-| flat setup and hold, both modes and corners | 0 or more | +0.042 ns, +0.022 ns | `tests/flat_timing`, r12 |
-| summed static drop of both levels | 1.6% | 0.657% VDD, 0.660% VSS | `tests/grid`, r12 |
-| current density, each level | 56% of the LEF limit | top 16.8%, cluster 12.7% (straps) | `tests/grid`, r12 |
-| both levels merged, fed only at the ten taps | 1.6% drop, 56% density | 0.561% VDD, 0.582% VSS; 16.8% strap, 7.7% via, 12.0% tap | `tests/grid`, r12 |
-| TopMetal2 spacing (TM2.bR), plates, edges, feed points | none | none; closest wide pair 14 um apart | `tests/grid`, r12 |
+The workload power is 225.4 mW for the block (each cluster 45.6 mW from
+its own bench run), from the sign-off power checks of r16.
 
 ## What is closed and what is open
 
-Closed: the specification, interface specification, integration notes and
-review table; the reference model; the RTL, frozen; the top-level and
-cluster testbenches, each its level's own sign-off bench, with coverage
-and mutants in CI; constraints for both modes; the flow for both levels
-from RTL to GDS on their designed floorplans, with the top grid fed
-through TopMetal2 spines; the hand-off views of both levels
-(`make handoff`); the cluster's SIGNOFF PASS in a clean rebuild; the
-project's own measurements, run by `make signoff`; the top's setup, hold,
-static drop, current density (also on one merged grid of both levels,
-second review case S2), flat timing, DRC and LVS.
+Closed: both levels are signed off in one clean rebuild. The top's clock
+tree meets the flat insertion and skew targets with a trunk on wide Metal5
+and TopMetal1, clock gates copied beside their registers and a 0.30 ns
+clock-path limit (specification, section 8.2, runs r15 and r16). The flow
+reads the kit's via resistance, as sign-off does. The cluster's memory ties
+stand beside their pins, and its memory channel is 120 um (run r13). The
+cut-layer current limit is read per via, as the kit's process
+specification gives it. The hand-off views are committed, and sign-off's
+`rebuilt` check compares them with every rebuild. Key generation,
+turnaround and lane interval are measured on the final netlists of both
+levels (`make measure-netlist`, part of `make measure-layout`).
 
-Open, each listed in `signoff/pending` with its figure:
+Open: `signoff/pending` lists nothing. Weaknesses that stay listed:
 
-- The top's clock tree: flat insertion 5.218 ns against 5.1 ns and flat
-  skew 0.864 ns against 0.8 ns, with the trunk at about 2.7 ns against its
-  2.0 ns share (review finding L1). A change that spaces the trunk's
-  repeaters 2 mm apart and sets the top's sinks inside the clusters'
-  window, kept on the branch `top-clock-window`, gave 3.2 ns of insertion
-  and 0.43 to 0.53 ns of skew in the flow, but failed sign-off's port skew
-  (0.594 ns against 0.5 ns), so it is not on `main`.
-- The top has not yet passed sign-off in one run: r12 failed on four
-  configuration checks that pass when run again on its netlists with the
-  later configuration.
+- The kit gives its DC current limits for 105 C, and the project applies
+  them unchanged to the 125 C currents.
+- The workload power is averaged over the whole bench run, ramps
+  included, so it may lie slightly under the sustained peak.
+- Hold at sign-off is +0.071 ns in the cluster and +0.078 ns at the top,
+  a few tens of picoseconds beyond the 0.05 ns uncertainty.
+- Mutant survivors of each bench's draw are listed with their reasons in
+  `tb/README.rst`.
+- The comment above the clock-path limit in the constraints still names
+  the 2 mm trunk spacing of an earlier trial. The trunk's stages are 1.5 mm
+  (specification, section 8.2). The comment is copied into the committed
+  hand-off constraints, so it is to be corrected with the next rebuild of
+  the views.
 
 ## Use
 
@@ -81,11 +93,13 @@ It runs the model's tests, the testbenches with coverage and mutants at
 both levels, the cluster's flow through stitched placement with its
 equivalence and floorplan checks, the top's floorplan check, and the early
 sign-off of both levels. `make signoff` builds every level from a clean
-checkout to GDS, writes the hand-off views, checks that the committed
-supply sources are the layout's, runs `make measure`, the whole sign-off
-of each level and `make measure-layout`. `make hbs_cluster` and
-`make hbs_top` build each level into `build/`, and `make handoff` gathers
-the views of both into `build/handoff/`.
+checkout to GDS, writes and checks the hand-off views, checks that the
+committed supply sources are the layout's, runs `make measure`, the whole
+sign-off of each level and `make measure-layout`. `make hbs_cluster` and
+`make hbs_top` build each level into `build/`, `make handoff` gathers the
+views of both into `build/handoff/`, and after a change of the layout
+`make handoff-commit` copies the text views into `handoff/` for the next
+commit.
 
 ## Tools
 
@@ -100,6 +114,7 @@ KLayout, and the reference model needs only Python 3.
 The folder `doc/` holds the Pastorale-HBS specification (design, budgets,
 memories, clocks, floorplan, grid and scan), the interface specification
 (ports, formats, registers and resets), the integration notes (views,
-supply taps, clocks) and the design review (findings and what covers
-each). The testbenches and the project's own checks are described beside
-them in `tb/` and `tests/`, and the runs in `runs/`.
+pins, supply taps, clocks, resets, test, budgets, power), the release
+notes of 1.0 and the design review (findings and what covers each). The
+testbenches and the project's own checks are described beside them in
+`tb/` and `tests/`, and the runs in `runs/`.
