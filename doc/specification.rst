@@ -809,28 +809,28 @@ merges the top and the four clusters, fed only at the ten taps.
 
 Sign-off analyses each level at the workload power, and its drops and
 currents are multiplied by 1.25. The merged grid is analysed at 1.25 times
-the workload power. In run r12 the workload power is sign-off's power of
-the bench run ``test=workload``, 230.6 mW for the whole block, in which
-each cluster counts with the 47.0 mW of the cluster bench's own workload
-run. The top's figure is averaged over the whole run of two key
-generations back to back (344.7 us) and not over its sustained part alone
-(7.7 to 165.4 us), so the start and end of the run are in it. The table
-below gives the figures of that run, with the worst strap, via array and
-tap over the top, the cluster and the merged grid.
+the workload power. In the release run r16 the workload power is
+sign-off's power of the bench run ``test=workload``, 225.4 mW for the whole
+block, in which each cluster counts with the 45.6 mW of the cluster bench's
+own workload run. The top's figure is averaged over the whole run of two
+key generations back to back (344.7 us) and not over its sustained part
+alone (7.7 to 165.4 us), so the start and end of the run are in it. The
+table below gives the figures of that run, with the worst strap, via array
+and tap over the top, the cluster and the merged grid.
 
-.. table:: Grid figures at 1.25 times the workload power, run r12
+.. table:: Grid figures at 1.25 times the workload power, run r16
 
    ================================  =========  =========  ========
    Figure                            VDD        VSS        Limit
    ================================  =========  =========  ========
-   power, whole block                288.3 mW   288.3 mW
-   drop, top                         0.714%     0.737%     1.5%
-   drop, cluster                     0.108%     0.087%     0.5%
-   drop, sum of both levels          0.821%     0.824%     2.0%
-   drop, merged grid                 0.701%     0.728%     2.0%
-   worst strap                       21.0%      18.0%      70%
-   worst via array                   9.6%       6.1%       70%
-   worst tap                         15.2%      14.8%      70%
+   power, whole block                281.8 mW   281.8 mW
+   drop, top                         0.825%     0.820%     1.5%
+   drop, cluster                     0.144%     0.128%     0.5%
+   drop, sum of both levels          0.968%     0.948%     2.0%
+   drop, merged grid                 0.816%     0.813%     2.0%
+   worst strap                       32.4%      23.3%      70%
+   worst via array                   9.0%       6.1%       70%
+   worst tap                         14.8%      14.5%      70%
    ================================  =========  =========  ========
 
 10 Scan
