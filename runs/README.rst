@@ -39,4 +39,7 @@ and DRC of a routed run are sign-off's.
    ====  ===========  =============================  ==================  ========  =========  ======  ========  =========  ========  =====  ====================
 
 Each run's record in this folder carries its number and a short name.
-Pictures of the layouts are in ``pictures/``.
+Pictures of the layouts are in ``pictures/``. ``hbs_top_final.png`` and
+``hbs_cluster_final.png`` show r16's final layouts, and
+``hbs_top_clock.png`` and ``hbs_cluster_clock.png`` their clock nets and
+clock cells.
