@@ -10,7 +10,8 @@ r15 Top level, clock tree redesigned
 ======
 
 The tree was redesigned in trials on one placement of the top (the
-detailed placement of the trial build of session 2, on the r12 cluster),
+detailed placement of the 2 mm trunk trial that followed run r12, on
+r12's cluster),
 each run from the clock stage through the routed repair and the final
 stage, with ``signoff run signoff/hbs_top.toml --only
 slack,electrical,clocks`` on the result. The worst clock-network slew at
