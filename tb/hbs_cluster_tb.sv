@@ -957,8 +957,8 @@ module hbs_cluster_tb;
     if (longest == 0) begin
       fail("no window with every lane busy");
     end else begin
-      $display("FIGURE sustained_from_ns %0.1f", real'(result_cycles[longest_end - longest - LANES + 1]) * clk_period);
-      $display("FIGURE sustained_to_ns %0.1f", real'(result_cycles[longest_end]) * clk_period);
+      $display("FIGURE saturated_from_ns %0.1f", real'(result_cycles[longest_end - longest - LANES + 1]) * clk_period);
+      $display("FIGURE saturated_to_ns %0.1f", real'(result_cycles[longest_end]) * clk_period);
     end
   endtask
 

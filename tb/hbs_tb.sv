@@ -783,14 +783,84 @@ module hbs_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Saturated window of the workload
+  // ----------------------------------------------------------------
+
+  // The bench reads COMPRESSIONS at the register port every SAMPLE_CYCLES
+  // clk cycles, a whole number of lane cycles. With every lane busy, each
+  // of the twelve lanes finishes one compression per lane cycle, so the
+  // count grows by LANES_TOTAL for each lane cycle between two reads. The
+  // crossing puts the read a few clk cycles early or late, and lanes
+  // finish at different phases, so a step may fall short of that by
+  // SAMPLE_SLACK. A step that falls shorter had an idle lane; a lane idle
+  // for SAMPLE_SLACK lane cycles or more within one step is seen. The
+  // saturated window is the longest run of full steps, from its first
+  // read to its last.
+  localparam int LANES_TOTAL          = 12;
+  localparam int LANE_CYCLES          = 68;
+  localparam int SAMPLE_CYCLES        = 4 * LANE_CYCLES;
+  localparam int SAMPLE_SLACK         = 3;
+  localparam int SATURATED_MIN_CYCLES = 20000;
+
+  longint sample_cycles[$];
+  longint sample_counts[$];
+  bit     sampling     = 1'b0;
+  bit     sampler_busy = 1'b0;
+
+  task automatic sample_compressions();
+    logic [31:0] value;
+    longint      next;
+    sampler_busy = 1'b1;
+    next = cycle;
+    while (sampling) begin
+      read_register(ADDR_COMPRESSIONS, value);
+      sample_cycles.push_back(cycle);
+      sample_counts.push_back(value);
+      next += SAMPLE_CYCLES;
+      while (sampling && cycle < next)
+        @(negedge clk);
+    end
+    sampler_busy = 1'b0;
+  endtask
+
+  // Longest run of full steps; from and to are -1 if there is none
+  function automatic void saturated_window(output longint from, output longint to);
+    longint run_from;
+    longint full;
+    from     = -1;
+    to       = -1;
+    run_from = -1;
+    for (int k = 1; k < sample_cycles.size(); k++) begin
+      full = LANES_TOTAL * (sample_cycles[k] - sample_cycles[k - 1]) / LANE_CYCLES;
+      if (sample_counts[k] - sample_counts[k - 1] >= full - SAMPLE_SLACK) begin
+        if (run_from < 0)
+          run_from = sample_cycles[k - 1];
+        if (sample_cycles[k] - run_from > to - from) begin
+          from = run_from;
+          to   = sample_cycles[k];
+        end
+      end else begin
+        run_from = -1;
+      end
+    end
+  endfunction
+
+  // ----------------------------------------------------------------
   // Test: workload
   // ----------------------------------------------------------------
 
   task automatic test_workload();
     hbs_job first;
     hbs_job second;
+    longint window_from;
+    longint window_to;
+    int     saturated_min;
     first  = load_job("keygen_a");
     second = load_job("keygen_b");
+    sampling = 1'b1;
+    fork
+      sample_compressions();
+    join_none
     submit(first);
     submit(second);
 
@@ -802,10 +872,20 @@ module hbs_tb;
 
     finish_and_check(second);
     $display("FIGURE keygen_second_cycles %0d", second.cycles());
+    sampling = 1'b0;
+    wait (!sampler_busy);
 
-    // both jobs keep every lane busy between these times
-    $display("FIGURE sustained_from_ns %0.1f", real'(first.first_cycle + 1000) * clk_period);
-    $display("FIGURE sustained_to_ns %0.1f", real'(first.first_end_cycle - 300) * clk_period);
+    // Every lane of every cluster busy between these times: the window of
+    // the sign-off's workload power
+    saturated_window(window_from, window_to);
+    if (!$value$plusargs("saturated_min=%d", saturated_min))
+      saturated_min = SATURATED_MIN_CYCLES;
+    if (window_from < 0 || window_to - window_from < saturated_min)
+      fail($sformatf("no window of %0d cycles with every lane busy (longest %0d)", saturated_min,
+                     window_to - window_from));
+    $display("FIGURE saturated_from_ns %0.1f", real'(window_from) * clk_period);
+    $display("FIGURE saturated_to_ns %0.1f", real'(window_to) * clk_period);
+    $display("FIGURE saturated_cycles %0d", window_to - window_from);
     wait_idle();
     expect_counters("after two key generations");
     expect_compressions("after two key generations");
