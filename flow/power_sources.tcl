@@ -144,6 +144,10 @@ proc write_sources {path sources comment} {
     append text "\n"
   }
   append text "$::marker\n# $comment\n\[power\]\n"
+  append text "# Power over the workload run's saturated window, every lane busy,\n"
+  append text "# whose start and end the bench prints\n"
+  append text "from_ns = \"saturated_from_ns\"\n"
+  append text "to_ns   = \"saturated_to_ns\"\n"
   dict for {net points} $sources {
     append text "sources.$net = \[\n"
     foreach point $points {

@@ -75,6 +75,10 @@ built     = "build/handoff/hbs_cluster/*.sdc"
 # Supply sources, written by flow/power_sources.tcl
 # the top's TopVia2 arrays on the TopMetal1 straps that every copy shares
 [power]
+# Power over the workload run's saturated window, every lane busy,
+# whose start and end the bench prints
+from_ns = "saturated_from_ns"
+to_ns   = "saturated_to_ns"
 sources.VDD = [
   ["TopMetal1",     59.08,     19.70],
   ["TopMetal1",    134.68,     19.70],

@@ -174,6 +174,10 @@ built     = "build/handoff/hbs_top/*.sdc"
 # Supply sources, written by flow/power_sources.tcl
 # the TopMetal2 taps from the chip's core ring
 [power]
+# Power over the workload run's saturated window, every lane busy,
+# whose start and end the bench prints
+from_ns = "saturated_from_ns"
+to_ns   = "saturated_to_ns"
 sources.VDD = [
   ["TopMetal2",   1167.40,   4350.88],
   ["TopMetal2",   1724.68,     12.50],
