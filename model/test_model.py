@@ -236,13 +236,18 @@ def expected_output(op, job_id, address, pub_seed, descriptor):
     return beats
 
 
+# Folders of cases that other checks write for themselves
+OWN_FOLDERS = ("grid_em",)
+
+
 class VectorTest(unittest.TestCase):
 
     def test_committed_vectors_match_generator(self):
         with tempfile.TemporaryDirectory() as folder:
             vectors.write_cases(folder)
             generated = sorted(p.name for p in pathlib.Path(folder).iterdir())
-            committed = sorted(p.name for p in CASES_FOLDER.iterdir() if not p.name.startswith("tb_"))
+            committed = sorted(p.name for p in CASES_FOLDER.iterdir()
+                               if not p.name.startswith("tb_") and p.name not in OWN_FOLDERS)
             self.assertEqual(committed, generated, "stale or missing files, rerun " + vectors.COMMAND)
             _, mismatch, errors = filecmp.cmpfiles(folder, CASES_FOLDER, generated, shallow=False)
             self.assertEqual(mismatch + errors, [], "files differ from the generator, rerun " + vectors.COMMAND)

@@ -1,8 +1,9 @@
 # ------------------------------------------------------------------
-# density.py   supply current density against the LEF limits
+# density.py   supply current density against the limits at 125 C
 # ------------------------------------------------------------------
 
 import csv
+import math
 import sys
 from collections import defaultdict
 
@@ -21,6 +22,23 @@ PER_CUT_MA = {
     "TopVia1": 1.4,
     "TopVia2": 10.0,
 }
+
+
+# The process specification's limits hold for 11 years at 105 C. The
+# limit at 125 C for the same lifetime follows from Black's equation,
+# MTTF = A J^-n exp(Ea / kT): J(125 C) = J(105 C) exp(-Ea / (n k)
+# (1 / T105 - 1 / T125)). The metals are aluminium and the vias' failure
+# is the aluminium voiding at the plug, so one model serves both. n = 2
+# (void nucleation, Black's own exponent for aluminium lines) and
+# Ea = 0.9 eV, the top of the range usually quoted for Al-Cu lines: the
+# higher the energy, the lower the limit at 125 C. The result is an
+# estimate (Pastorale-HBS specification, section 9).
+KIT_KELVIN = 273.15 + 105.0
+USE_KELVIN = 273.15 + 125.0
+ACTIVATION_EV = 0.9
+CURRENT_EXPONENT = 2.0
+BOLTZMANN_EV = 8.617333e-5
+DERATING = math.exp(-ACTIVATION_EV / (CURRENT_EXPONENT * BOLTZMANN_EV) * (1.0 / KIT_KELVIN - 1.0 / USE_KELVIN))
 
 
 def read_limits(path):
@@ -89,7 +107,8 @@ def main():
             cannot_run(f"the LEF gives {layer} {limits.get(layer)}, not the {value} mA a via that is read per cut")
     wires, vias, pins = read_shapes(shapes_path, net)
 
-    # Worst use of the limit by kind: (ratio, current mA, limit mA, where)
+    # Worst use of the 125 C limit by kind: (ratio, current mA, kit limit
+    # mA at 105 C, where)
     worst = {"strap": (0.0, 0.0, 0.0, "none"), "via": (0.0, 0.0, 0.0, "none"), "tap": (0.0, 0.0, 0.0, "none")}
     counted = defaultdict(int)
     off_grid = 0
@@ -99,7 +118,7 @@ def main():
 
     def judge(kind, current, allowed, where):
         counted[kind] += 1
-        ratio = current / allowed
+        ratio = current / (allowed * DERATING)
         if ratio > worst[kind][0]:
             worst[kind] = (ratio, current, allowed, where)
 
@@ -157,15 +176,19 @@ def main():
               f"{layer} ({(box[0] + box[2]) / 2:.2f}, {(box[1] + box[3]) / 2:.2f}), {width:.2f} um wide")
 
     failed = False
+    print(f"  limit at {USE_KELVIN - 273.15:g} C: {DERATING:.4f} of the kit's {KIT_KELVIN - 273.15:g} C value "
+          f"(Ea {ACTIVATION_EV:g} eV, n {CURRENT_EXPONENT:g})")
     for kind in ("strap", "via", "tap"):
         ratio, current, allowed, where = worst[kind]
         print(f"FIGURE em_{level}_{net}_{kind}_pct {100 * ratio:.2f}")
-        print(f"  {counted[kind]} {kind}s, worst {current:.3f} mA of {allowed:.3f} mA at {where}")
+        print(f"FIGURE em_{level}_{net}_{kind}_kit_pct {100 * ratio * DERATING:.2f}")
+        print(f"  {counted[kind]} {kind}s, worst {current:.3f} mA of {allowed * DERATING:.3f} mA at 125 C "
+              f"({allowed:.3f} mA at 105 C) at {where}")
         if counted[kind] == 0 and kind != "tap":
             print(f"no {kind} of {net} was found in the current file")
             failed = True
         if ratio > limit:
-            print(f"{level} {net} {kind} at {100 * ratio:.2f}% is over {100 * limit:.0f}% of the LEF limit")
+            print(f"{level} {net} {kind} at {100 * ratio:.2f}% is over {100 * limit:.0f}% of the limit at 125 C")
             failed = True
     print(f"  taps carry {sum(tap_current):.3f} mA in all")
     print(f"  {off_grid} segments on no supply wire or via (cell and macro pins), at most {off_grid_current:.3f} mA")

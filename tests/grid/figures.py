@@ -50,8 +50,10 @@ def main():
                          drop_limit if limited else None, ""))
         for label, name, kind in DENSITIES:
             note = "cut limits per via" if kind == "via" else ""
-            rows.append((run, rail, f"{label} (% of LEF limit)", None, take(f"{name}_{rail}_{kind}_pct"),
+            rows.append((run, rail, f"{label} (% of 125 C limit)", None, take(f"{name}_{rail}_{kind}_pct"),
                          density_limit, note))
+            rows.append((run, rail, f"{label} (% of kit 105 C value)", None,
+                         take(f"{name}_{rail}_{kind}_kit_pct"), None, note))
 
     def text(value):
         return "" if value is None else f"{value:g}"
