@@ -374,10 +374,12 @@ function-%:
 # Constraints and taps of each level's stitched placement
 early: hbs_cluster-early hbs_top-early
 
-# The project's own measurements that need no sign-off output: turnaround
-# and lane interval on the RTL and on the top's placed netlist, the
-# four-state reset run, and a shift through every scan chain of both levels
+# The project's own measurements that need no sign-off output: the
+# floorplan checks of both levels, turnaround and lane interval on the RTL
+# and on the top's placed netlist, the four-state reset run, and a shift
+# through every scan chain of both levels
 measure: $(BUILD_ROOT)/hbs_cluster/6_stitch.odb $(BUILD_ROOT)/hbs_top/7_detail.odb
+	$(MAKE) hbs_cluster-check hbs_top-check
 	tests/turnaround/run.sh
 	BUILD_DIR=$(CURDIR)/$(BUILD_ROOT)/tests/turnaround_netlist NETLIST=$(BUILD_ROOT)/hbs_top/7_detail.v \
 	  tests/turnaround/run.sh
