@@ -23,10 +23,12 @@ set_clock_uncertainty -setup 0.22 [get_clocks {clk host_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk host_clk}]
 
 # Clock edges of 0.30 ns at most on every clock net, buffers and gates
-# included. At the slow corner this is about 1.5 times the typical edge,
-# so clock pins stay near the 150 ps that sign-off allows at typical, and
-# it is the edge that the trunk's 2 mm repeater spacing gives at the slow
-# corner with its largest extraction.
+# included (Pastorale-HBS specification, section 8.2, Edges). At the slow
+# corner this is about 1.5 times the typical edge, so clock pins stay near
+# the 150 ps that sign-off allows at typical. The trees are built to
+# 0.22 ns edges, and the top's trunk, a sg13g2_buf_16 every 1.5 mm on
+# 0.80 um Metal5, keeps its edges at 0.24 ns or less at the slow corner
+# with the largest extraction.
 set_max_transition -clock_path 0.30 [get_clocks {clk host_clk}]
 set_propagated_clock [get_clocks {clk host_clk}]
 
