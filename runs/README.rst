@@ -36,10 +36,12 @@ and DRC of a routed run are sign-off's.
    r14   both         key generation on netlists     986defe on r12      n/a       n/a        n/a     n/a       n/a        n/a       n/a    n/a
    r15   hbs_top      whole sign-off (failed)        a2760ba, 3f5625b    +0.045    0          +0.092  0.551     n/a        0         n/a    913,850
    r16   both         make signoff, clean clone      3f5625b             +0.214    0          +0.078  0.471 f   3.894 f    0         0      934,079 (top)
+   r17   both         make signoff, clean clone      d25aef8             +0.214    0          +0.078  0.471 f   3.894 f    0         0      934,079 (top)
    ====  ===========  =============================  ==================  ========  =========  ======  ========  =========  ========  =====  ====================
 
 Each run's record in this folder carries its number and a short name.
 Pictures of the layouts are in ``pictures/``. ``hbs_top_final.png`` and
 ``hbs_cluster_final.png`` show r16's final layouts, and
 ``hbs_top_clock.png`` and ``hbs_cluster_clock.png`` their clock nets and
-clock cells.
+clock cells. r17 rebuilt the same layouts byte for byte and drew the same
+four pictures.
