@@ -754,11 +754,13 @@ side by side for over 50 um, in straps and rings alike.
 
 The grid must hold two limits at 1.25 times the workload power, on each
 rail: a static drop of 2% of the supply, and a current under 70% of the
-kit's DC limit on every strap, via array and tap. The workload is the
-sustained key generation with all twelve lanes busy and the store
-streaming, analysed at the slow corner with the activity of the workload
-run. Static drop and current are linear in power, so the limits are 1.6%
-and 56% at the workload power. The levels' drops add, and the drop is
+DC electromigration limit at 125 C on every strap, via array and tap. The
+workload is the sustained key generation with all twelve lanes busy and
+the store streaming, analysed at the slow corner (125 C) with the
+activity of the workload run over its saturated window, from the first
+to the last bench step in which every lane finished (Pastorale-HBS
+testbenches, section 6, gives the measure). Static drop and current are
+linear in power, so the limits are 1.6% and 56% at the workload power. The levels' drops add, and the drop is
 shared between them as below.
 
 .. table:: Static drop per rail
@@ -794,10 +796,53 @@ cut. Read per square micron, a Via1 cut of 0.19 um would be allowed
    TopVia2               10 mA a via
    ====================  ==============
 
-The process specification gives these limits for 11 years at 105 C and
-none for 125 C. They are applied as given to the currents of the slow
-corner at 125 C, and the kit gives no derating for the higher
-temperature.
+**Limit at 125 C.** The process specification gives these limits for
+11 years at 105 C, at under 0.01% failures (its appendix A.v), and none
+for 125 C, the temperature of the slow corner at which the grid's
+currents are taken. The limit at 125 C for the same lifetime is estimated
+from Black's equation for electromigration (J. R. Black,
+"Electromigration - A Brief Survey and Some Recent Results", IEEE
+Transactions on Electron Devices, 1969), MTTF = A J^-n exp(Ea / kT).
+Equal lifetimes at both temperatures give
+
+   J(125 C) = J(105 C) exp(-(Ea / (n k)) (1 / T105 - 1 / T125))
+
+with T105 = 378.15 K, T125 = 398.15 K and k = 8.617e-5 eV/K.
+
+- Current exponent n = 2. The kit's five thin and two thick metals are
+  aluminium (process specification, section 1), and 2 is Black's own
+  exponent for aluminium lines, whose lifetime is set by the nucleation
+  of voids. An exponent of 1, as for growth-limited failure, would halve
+  the factor again (0.250); this is the estimate's largest uncertainty.
+- Activation energy Ea = 0.9 eV. Values quoted for aluminium-copper lines
+  lie between about 0.5 and 0.9 eV, depending on whether grain-boundary
+  or interface diffusion leads. The higher the energy, the faster the
+  lifetime falls with temperature and the lower the limit at 125 C, so
+  the top of the range is taken. At 0.7 eV the factor would be 0.583.
+- The cut layers fail by voiding of the aluminium line at the cut, so the
+  metals' model is used for the vias too.
+
+The factor is 0.4997, so the limit at 125 C is half the kit's value, and
+70% of it is 35.0% of the kit's 105 C value. The figures below are an
+estimate, since the kit gives no temperature dependence of its own.
+
+.. table:: DC current limits at 125 C (estimate)
+
+   ====================  ==============  ======================
+   Layer                 Limit           70% of it
+   ====================  ==============  ======================
+   Metal1                0.50 mA/um      0.35 mA/um
+   Metal2 to Metal5      1.00 mA/um      0.70 mA/um
+   TopMetal1             7.50 mA/um      5.25 mA/um
+   TopMetal2             8.00 mA/um      5.60 mA/um
+   Via1 to Via4          0.20 mA a via   0.14 mA a via
+   TopVia1               0.70 mA a via   0.49 mA a via
+   TopVia2               5.00 mA a via   3.50 mA a via
+   ====================  ==============  ======================
+
+The project's grid script (``tests/grid``) judges every strap, via array
+and tap against 70% of these limits at 1.25 times the workload power, and
+also gives each worst figure as a share of the kit's 105 C value.
 
 The cluster's own analysis is fed at every TopVia2 array that the top
 places on its TopMetal1 pins, at strap crossings and along the spines, and
@@ -809,29 +854,39 @@ merges the top and the four clusters, fed only at the ten taps.
 
 Sign-off analyses each level at the workload power, and its drops and
 currents are multiplied by 1.25. The merged grid is analysed at 1.25 times
-the workload power. In the release run r16 the workload power is
-sign-off's power of the bench run ``test=workload``, 225.4 mW for the whole
-block, in which each cluster counts with the 45.6 mW of the cluster bench's
-own workload run. The top's figure is averaged over the whole run of two
-key generations back to back (344.7 us) and not over its sustained part
-alone (7.7 to 165.4 us), so the start and end of the run are in it. The
-table below gives the figures of that run, with the worst strap, via array
-and tap over the top, the cluster and the merged grid.
+the workload power. The workload power is sign-off's power over the
+saturated window of each bench's workload run (``[power] from_ns`` and
+``to_ns``). In the release run r17 that is 227.3 mW for the whole block
+over 2.50 to 342.39 us of the top bench's two key generations (of
+344.7 us), in which each cluster counts with the 45.99 mW of its own
+bench's window (1.35 to 173.47 us of 175.2 us). Over the whole runs the
+same layouts drew 225.4 mW and 45.58 mW (run r16), so the window adds
+0.8% and 0.9%. The table below gives r17's figures, with the worst strap,
+via array and tap over the top, the cluster and the merged grid as shares
+of the limit at 125 C and, in brackets, of the kit's 105 C value.
 
-.. table:: Grid figures at 1.25 times the workload power, run r16
+.. table:: Grid figures at 1.25 times the workload power, run r17
 
-   ================================  =========  =========  ========
-   Figure                            VDD        VSS        Limit
-   ================================  =========  =========  ========
-   power, whole block                281.8 mW   281.8 mW
-   drop, top                         0.825%     0.820%     1.5%
-   drop, cluster                     0.144%     0.128%     0.5%
-   drop, sum of both levels          0.968%     0.948%     2.0%
-   drop, merged grid                 0.816%     0.813%     2.0%
-   worst strap                       32.4%      23.3%      70%
-   worst via array                   9.0%       6.1%       70%
-   worst tap                         14.8%      14.5%      70%
-   ================================  =========  =========  ========
+   ================================  ================  ================  ========
+   Figure                            VDD               VSS               Limit
+   ================================  ================  ================  ========
+   power, whole block                284.1 mW          284.1 mW
+   drop, top                         0.829%            0.825%            1.5%
+   drop, cluster                     0.143%            0.127%            0.5%
+   drop, sum of both levels          0.972%            0.952%            2.0%
+   drop, merged grid                 0.820%            0.818%            2.0%
+   worst strap                       64.9% (32.4%)     46.7% (23.3%)     70%
+   worst via array                   18.1% (9.0%)      12.3% (6.2%)      70%
+   worst tap                         29.9% (15.0%)     29.3% (14.7%)     70%
+   ================================  ================  ================  ========
+
+Nothing is over 70% of the limit at 125 C, and the grid is left as it is.
+The worst strap is a 0.44 um Metal1 rail of the top at (3311.55,
+1708.56), 0.7 um from the Via1 array of five cuts at (3312.28, 1708.56)
+that is the top's worst; the worst via array is a TopVia1 array of two cuts in the merged
+grid, and the worst tap a north TopMetal2 tap. The strap's 64.9% leaves
+5.1 points to the limit; a current exponent of 1 in place of 2 would put
+it at 130%.
 
 10 Scan
 =======
