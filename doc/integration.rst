@@ -17,9 +17,12 @@ grid. Ports, formats, registers and resets are given in the Pastorale-HBS
 interface specification, and the design, clocks, floorplan and grid in the
 Pastorale-HBS specification.
 
-Unless another run is named, the figures below come from the release run
-r16, which rebuilt both levels from their RTL on a clean clone of commit
-3f5625b and signed both off.
+These notes are for release 1.0.1. Its run r17 rebuilt both levels from
+their RTL on a clean clone of commit d25aef8 and signed both off, with
+the workload power over the benches' saturated windows. Its layouts,
+netlists, parasitics and GDS are byte for byte those of release 1.0's
+run r16 (commit 3f5625b), so the timing, clock, scan and view figures
+below that name r16 are r17's too. The power and grid figures are r17's.
 
 2 Views
 =======
@@ -136,38 +139,41 @@ die's west edge, and the block's workload draws about 0.21 A a rail at
 
 The block's own static drop is held to 2% of the supply at 1.25 times
 the workload power, measured from these taps, so the core ring's own
-drop comes on top of it. Current is held under 70% of the kit's DC limit
-at the same power, on every strap, via array and tap. The kit's
-technology LEF gives these limits without a unit. They are read as the
+drop comes on top of it. Current is held under 70% of the DC limit at
+125 C at the same power, on every strap, via array and tap. The kit's
+technology LEF gives the limits without a unit. They are read as the
 SG13G2 Process Specification, Rev. 1.2, section 2.15 (Maximum Current
 Densities) gives them, per micron of line width for the metals and per
 via for the cut layers (10 mA a TopVia2 cut), and hold for 11 years at
-105 C. The ring's stubs and vias at the taps must carry the tap currents
-below within the same limits.
+105 C. The limit at 125 C is estimated from them by Black's equation
+(current exponent 2, activation energy 0.9 eV) as 0.4997 times the kit's
+value (Pastorale-HBS specification, section 9): 8.0 mA/um of TopMetal2
+and 5.0 mA a TopVia2 cut. The ring's stubs and vias at the taps must
+carry the tap currents below within the same limits.
 
 Sign-off's drops and currents at the workload power are multiplied by
 1.25, since a static analysis is linear, and the grid of the top and the
 four clusters merged into one is analysed at 1.25 times the power, fed at
-the ten taps alone. The figures below come from run r16, each level's
+the ten taps alone. The figures below come from run r17, each level's
 drop from its own sign-off and the rest from ``tests/grid``.
 
-.. table:: Supply figures at 1.25 times the workload power, run r16
+.. table:: Supply figures at 1.25 times the workload power, run r17
 
    ==================================  ===========  ===========
    Figure                              VDD          VSS
    ==================================  ===========  ===========
-   block power                         281.8 mW     281.8 mW
-   current through the taps            260.9 mA     260.9 mA
-   worst tap                           59.3 mA      58.2 mA
-   static drop, top                    0.825%       0.820%
-   static drop, cluster                0.144%       0.128%
-   static drop, sum of both levels     0.968%       0.948%
-   static drop, merged grid            0.816%       0.813%
+   block power                         284.1 mW     284.1 mW
+   current through the taps            263.0 mA     263.1 mA
+   worst tap                           59.8 mA      58.6 mA
+   static drop, top                    0.829%       0.825%
+   static drop, cluster                0.143%       0.127%
+   static drop, sum of both levels     0.972%       0.952%
+   static drop, merged grid            0.820%       0.818%
    ==================================  ===========  ===========
 
 The worst tap is the larger of the top's own analysis and the merged
-grid's. A tap's 25 um of TopMetal2 is allowed 400 mA, so the worst tap
-uses 14.8% of it.
+grid's. A tap's 25 um of TopMetal2 is allowed 200 mA at 125 C (400 mA at
+105 C), so the worst tap uses 29.9% of it (15.0% of the kit's value).
 
 4 Pins
 ======
@@ -378,20 +384,21 @@ period of the receiving clock in each direction and has no hold check.
 9 Power
 =======
 
-The block draws 225.4 mW at the slow corner (1.08 V, 125 C) on the top
+The block draws 227.3 mW at the slow corner (1.08 V, 125 C) on the top
 testbench's workload run (``+test=workload``, two key generations back
-to back), in the function mode, with the activity of that run annotated
-on every one of the 185,666 pins (sign-off, r16). Of this 189.8 mW is in
-the SRAMs and the four clusters, each cluster counted with the 45.6 mW of
-its own workload run, and 9.5 mW in the top's clock network. The figure
-is averaged over the whole run of 344.7 us, start and drain included, and
-not over its sustained part alone (7.7 to 165.4 us), in which every lane
-is busy. The static drop at this power is given in section 3.
+to back) over its saturated window, 2.50 to 342.39 us of the 344.7 us
+run, in which every lane of every cluster is busy, in the function mode,
+with the activity of that run annotated on every one of the 185,666 pins
+(sign-off, r17). Of this 191.6 mW is in the SRAMs and the four clusters,
+each cluster counted with the 45.99 mW of its own bench's window (1.35 to
+173.47 us of 175.2 us), and 9.5 mW in the top's clock network. Over the
+whole runs the same layouts drew 225.4 mW for the block and 45.58 mW a
+cluster (run r16). The static drop at this power is given in section 3.
 
 10 Open items
 =============
 
-Both levels passed sign-off in r16, and every project check of the run
+Both levels passed sign-off in r17, and every project check of the run
 passed. Nothing is open beyond the weaknesses below.
 
 .. table:: Weaknesses of the release
@@ -402,10 +409,10 @@ passed. Nothing is open beyond the weaknesses below.
    unit of the cut layers' limits   the kit's LEF gives no unit, and the limits are
                                     read per via, as the process specification gives
                                     them (section 3), not per square micron of cut
-   temperature of the DC limits     the kit gives them for 105 C and no derating, and
-                                    they are applied unchanged at 125 C
-   workload power                   averaged over the whole bench run, start and
-                                    drain included (section 9)
+   DC limits at 125 C               an estimate from the kit's 105 C values by Black's
+                                    equation (n = 2, Ea = 0.9 eV); the worst Metal1
+                                    rail reads 64.9% of it at 1.25 times the power,
+                                    and would read 130% with an exponent of 1
    hold slack at sign-off           +0.078 ns in the top and +0.071 ns in the
                                     cluster, both at the fast corner, after 0.05 ns
                                     of uncertainty

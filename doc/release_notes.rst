@@ -1,10 +1,10 @@
 .. ------------------------------------------------------------------
-.. release_notes.rst   release notes of Pastorale-HBS 1.0
+.. release_notes.rst   release notes of Pastorale-HBS 1.0.1
 .. ------------------------------------------------------------------
 
-=================================
-Pastorale-HBS release notes, 1.0
-=================================
+===================================
+Pastorale-HBS release notes, 1.0.1
+===================================
 
 1 Block
 =======
@@ -13,32 +13,70 @@ Pastorale-HBS is the WOTS+ hash-signature engine of a post-quantum
 security coprocessor. It runs XMSS WOTS+ chains over SHA-256 (w = 16, 67
 chains) for key generation, signing and verification, with twelve SHA-256
 compression lanes in four hardened clusters and 16 SRAMs, in IHP SG13G2 at
-136 MHz. Release 1.0 hands the top level ``hbs_top`` to chip integration
+136 MHz. Release 1.0.1 hands the top level ``hbs_top`` to chip integration
 as one hardened block of 6,981.12 x 4,363.38 um, with the views of the
 cluster ``hbs_cluster`` that it contains. Its ports, clocks, resets, scan,
 budgets and power are given in the Pastorale-HBS integration notes.
 
-The figures of these notes come from the release run r16 and name it.
+The figures of these notes come from the release run r17 and name it.
 
-2 Sign-off
+2 Changes since 1.0
+===================
+
+Release 1.0 is commit 3f5625b, signed off by run r16, and stays buildable
+from that commit with the command of section 6. Release 1.0.1 is commit
+d25aef8. The RTL is unchanged (commit 4b75107), and so are the layouts:
+r17 rebuilt both levels byte for byte as r16, GDS, netlists and
+parasitics included. The changes correct two grid figures on which the
+hand-off's acceptance rests, and one comment.
+
+- Workload power over the sustained peak. Release 1.0 took sign-off's
+  power over each bench's whole workload run, start and drain included.
+  Each bench now prints the start and end of its saturated window, every
+  lane busy, and both sign-off configurations name them as the power's
+  window. The top bench finds the window by reading COMPRESSIONS at the
+  register port, so that the run on the final netlist measures it too.
+  The block's power rose from 225.4 mW to 227.3 mW (0.8%), a cluster's
+  from 45.58 mW to 45.99 mW (0.9%). The windows are 2.50 to 342.39 us of
+  the top's 344.7 us run and 1.35 to 173.47 us of the cluster's 175.2 us:
+  every lane stays busy nearly all of each run. Release 1.0's figure of
+  7.7 to 165.4 us for the sustained part was a fixed margin inside the
+  first key generation, not a measure.
+- Current limit at 125 C. Release 1.0 applied the kit's DC limits, given
+  for 105 C, unchanged to the 125 C currents. The project now derives the
+  limit at 125 C by Black's equation (current exponent 2, activation
+  energy 0.9 eV, both with their reasons in the Pastorale-HBS
+  specification, section 9) as 0.4997 times the kit's value, an
+  estimate, and ``tests/grid`` judges every strap, via array and tap of
+  each level and of the merged grid against 70% of it at 1.25 times the
+  window's power. The worst, a Metal1 rail of the top, reads 64.9% of the
+  125 C limit (32.4% of the kit's value), so the grid is unchanged.
+- The comment above the clock-path limit in the constraints, and in the
+  committed hand-off constraints, gives the specification's 1.5 mm trunk
+  stages in place of an earlier trial's 2 mm.
+- ``make measure`` runs the floorplan checks of both levels, so that the
+  release run records the plain channels between clusters (29.76 um,
+  against 30 um or narrower).
+
+3 Sign-off
 ==========
 
-Run r16 was ``make signoff THREADS=7 CPUS=4-7,12-14 SIGNOFF_ARGS=--record``
-on a clean clone of commit 3f5625b with an empty ``HOME``. It built both
+Run r17 was ``make signoff THREADS=7 CPUS=4-10 SIGNOFF_ARGS=--record`` on
+a clean clone of commit d25aef8 with an empty ``HOME``. It built both
 levels from the frozen RTL (commit 4b75107, unchanged since) to GDS, wrote
 and checked the hand-off views, wrote the supply sources again and found
 them equal to the committed ones, and ran the project's measurements, the
 whole sign-off of each level with ``--record`` and the measurements on the
 final layouts and netlists.
 
-.. table:: Sign-off verdicts of release 1.0
+.. table:: Sign-off verdicts of release 1.0.1
 
    =================================  ===================================================
    Run                                Verdict
    =================================  ===================================================
-   ``hbs_cluster``, r16               SIGNOFF PASS hbs_cluster: 29 passed; not
+   ``hbs_cluster``, r17               SIGNOFF PASS hbs_cluster: 29 passed; not
                                       applicable: lock, frozen, levels, faults, record
-   ``hbs_top``, r16                   SIGNOFF PASS hbs_top: 30 passed; not applicable:
+   ``hbs_top``, r17                   SIGNOFF PASS hbs_top: 30 passed; not applicable:
                                       lock, frozen, faults, record
    ``hbs_cluster``, ``--release``     SIGNOFF PASS hbs_cluster: 30 passed; not
                                       applicable: lock, frozen, levels, faults
@@ -59,23 +97,25 @@ and with recorded figures, which ``--record`` wrote to the table of runs
 without comparing them. In the cluster the check of contained levels has
 no hardened block to judge.
 
-``make handoff`` of r16 wrote the views, and its check found each
-stand-alone constraint file equal to the committed constraints on r16's
+``make handoff`` of r17 wrote the views, and its check found each
+stand-alone constraint file equal to the committed constraints on r17's
 netlists and parasitics. The ``rebuilt`` check of each level passed, 6 of
-6 views each, so the text views committed at 3f5625b are exactly those of
+6 views each, so the text views committed at d25aef8 are exactly those of
 this rebuild.
 
 3 Targets
 =========
 
-The figures of r16 against each target of the specification are given
+The figures of r17 against each target of the specification are given
 below. Slack is sign-off's, over both modes and the three corners, unless
-the flat timing over both levels is named.
+the flat timing over both levels is named. Drop and power are over the
+benches' saturated windows, and current shares are of the DC limit at
+125 C, with the kit's 105 C value in brackets.
 
-.. table:: Figures against the specification's targets (r16)
+.. table:: Figures against the specification's targets (r17)
 
    ====================================  ======================  ==================================
-   Target                                Required                Measured in r16
+   Target                                Required                Measured in r17
    ====================================  ======================  ==================================
    key generation, two back to back      25,000 cycles or fewer  23,743 cycles
    turnaround to the dependent job       11 port cycles          9 in every case
@@ -92,10 +132,11 @@ the flat timing over both levels is named.
    register clock pins, typical          150 ps                  108 ps top, 106 ps cluster
    port skew, slow corner                0.5 ns                  0.099 ns top, 0.135 ns cluster
    cluster static drop, VDD and VSS      0.4%                    0.115%, 0.102%
-   top static drop, VDD and VSS          1.2%                    0.660%, 0.656%
-   summed static drop, VDD and VSS       1.6%                    0.775%, 0.759%
-   merged grid drop, VDD and VSS         1.6%                    0.653%, 0.650%
-   current density at 1.25 times power   70% of the LEF limit    32.4% (a top Metal1 rail)
+   top static drop, VDD and VSS          1.2%                    0.663%, 0.660%
+   summed static drop, VDD and VSS       1.6%                    0.778%, 0.762%
+   merged grid drop, VDD and VSS         1.6%                    0.656%, 0.654%
+   current density at 1.25 times power   70% of the 125 C limit  64.9% (32.4%), a top Metal1 rail
+   plain channels between clusters       30 um or narrower       29.76 um, three channels
    TopMetal2 spacing, plates, edges      no violation            none
    cluster utilization                   52%                     50.8%
    scan chain length                     450 flip-flops          394 cluster, 439 top
@@ -108,7 +149,7 @@ the flat timing over both levels is named.
 
 The key generation figure is that of sign-off's workload run and of the
 final netlists alike. On the final netlists of both levels
-(``tests/netlist_keygen``, r16) the second key generation ended 46,647
+(``tests/netlist_keygen``, r17) the second key generation ended 46,647
 cycles after its first descriptor beat, all 538 chain-end beats equalled
 the model's, every one of the 7,909 saturated lane intervals took 68
 cycles, and no control output was unknown after reset. Its 143 free
@@ -120,18 +161,22 @@ on the netlist after detailed placement and on the final netlist, gave
 9 port cycles in each of their 1, 2 and 203 free jobs of the chain value,
 MASK and F1 cases, and 68 cycles in all 8,681 lane intervals.
 
-The top draws 225.4 mW at the slow corner on its workload run, and a
-cluster 45.6 mW on its own (sign-off, r16).
+The top draws 227.3 mW at the slow corner over its workload run's
+saturated window, and a cluster 45.99 mW over its own (sign-off, r17);
+over the whole runs the same layouts drew 225.4 mW and 45.58 mW (r16).
+The plain channels between the clusters are 29.76 um each (floorplan
+check of r17, against 30 um or narrower).
 
 4 Deliverables
 ==============
 
 The text views of both levels are committed under ``handoff/``. The GDS,
 routed netlists and parasitics are delivered from ``make handoff`` and
-not committed. The table gives r16's files, which ``make handoff`` also
-lists in ``build/handoff/SHA256SUMS``.
+not committed. The table gives r17's files, which ``make handoff`` also
+lists in ``build/handoff/SHA256SUMS``; they are release 1.0's (r16) byte
+for byte.
 
-.. table:: Built hand-off files of r16
+.. table:: Built hand-off files of r17
 
    ================================  ===========  ================================================================
    File                              Bytes        SHA-256
@@ -144,31 +189,29 @@ lists in ``build/handoff/SHA256SUMS``.
    ``hbs_cluster/hbs_cluster.spef``  19,585,897   e2e653a3fde50cb32f0f5b3190f048c68550a7ca6454e8213be5306ac23fbb12
    ================================  ===========  ================================================================
 
-The GDS is written without time stamps. The top's final DEF, netlist,
-parasitics and GDS of r16 are byte for byte those of the build of run
-r15's last fix, whose layout sources are those of 3f5625b. The cluster's
-final DEF, netlist and GDS are byte for byte those of r15's whole build
-at commit a2760ba, whose cluster layout sources differ from 3f5625b's
-only in an option of the clock tree step that the cluster does not use.
-Two clean clones of one commit have not been built and compared.
+The GDS is written without time stamps. Both levels' final DEF, netlist,
+parasitics and GDS of r17 are byte for byte those of r16, two clean
+clones of commits whose layout sources differ only in a comment of the
+constraints, built on 7 processors each. Two clean clones of one commit
+have not been built and compared.
 
 5 Open items
 ============
 
-Both levels passed sign-off in r16, and every project check of the run
+Both levels passed sign-off in r17, and every project check of the run
 passed. Nothing is open beyond the weaknesses below, whose figures the
 integration notes give in section 10:
 
 - The cut layers' DC limits are read per via, since the kit's LEF gives
   them without a unit.
-- The kit's DC limits hold at 105 C and are applied unchanged at 125 C.
-- The workload power is averaged over the whole bench run, start and
-  drain included.
+- The DC limit at 125 C is an estimate from the kit's 105 C values by
+  Black's equation. The worst Metal1 rail of the top reads 64.9% of it at
+  1.25 times the power, 5.1 points under the 70% limit; with a current
+  exponent of 1 in place of 2 it would read 130%.
 - The hold slack at sign-off is a few tens of picoseconds in both
   levels.
 
-``signoff run --release`` has not yet been run on the top. Sign-off noted
-what it did not check, as listed below.
+Sign-off noted what it did not check, as listed below.
 
 - DRC did not check density, and at the top, with over 10,000 cells, the
   kit's extra rules were not run.
@@ -192,6 +235,9 @@ sign-off, and ``THREADS`` and ``CPUS`` set the threads and processors.
 ::
 
    make signoff SIGNOFF_ARGS=--record
+
+Release 1.0 is rebuilt the same way from a clean clone of its commit
+3f5625b, and release 1.0.1 from d25aef8.
 
 Sign-off's ``rebuilt`` check holds the committed text views to every
 rebuild, so a change that alters the layout fails that check until its

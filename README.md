@@ -9,20 +9,28 @@ host controls the engine through a 32-bit register port on its own clock.
 
 ![Top level after routing](runs/pictures/hbs_top_final.png)
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is commit 3f5625b. Run r16, `make signoff` on a clean clone of
-that commit with an empty `HOME`, rebuilt both levels from the frozen RTL
-(commit 4b75107) to GDS and gave SIGNOFF PASS at both levels, and every
-project check of `make measure` and `make measure-layout` passed. The
-figures below are r16's unless another run is named. Later commits change
-only documents, records, pictures and `runs/signoff.csv`, which r16
-recorded. The release notes (`doc/release_notes.rst`) give the figures
+Release 1.0.1 is commit d25aef8. Run r17, `make signoff` on a clean clone
+of that commit with an empty `HOME`, rebuilt both levels from the frozen
+RTL (commit 4b75107) to GDS and gave SIGNOFF PASS at both levels with the
+workload power taken over the benches' saturated windows, and every
+project check of `make measure` and `make measure-layout` passed, the grid
+script among them against the DC limit at 125 C. `signoff run --release`
+passed on both levels after it. The figures below are r17's unless another
+run is named. Later commits change only documents, records and
+`runs/signoff.csv`, which r17 recorded. The release notes
+(`doc/release_notes.rst`) say what changed since 1.0 and give the figures
 against every target, and `handoff/` holds the committed text views.
+
+Release 1.0 is commit 3f5625b (run r16) and stays buildable from it. r17's
+layouts, netlists and GDS are r16's byte for byte: 1.0.1 changes the
+workload power's window, the current limit and a comment of the
+constraints, not the design.
 
 ## Targets and results
 
-| Target | Required | Measured (r16) |
+| Target | Required | Measured (r17) |
 |---|---|---|
 | cluster sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, recorded |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, recorded; DRC and LVS clean |
@@ -38,9 +46,11 @@ against every target, and `handoff/` holds the committed text views.
 | clock-path transition, every clock net, both modes, slow and fast | 0.30 ns (constraints) | 0.241 ns slow, 0.180 ns fast |
 | register clock-pin slew at typical | 150 ps (sign-off) | cluster 106 ps, top 108 ps |
 | port skew | 0.5 ns (sign-off, with macros) | cluster 0.135 ns, top 0.099 ns |
-| static drop, summed over both levels, at 1.25 times the workload power | 2% per rail | 0.968% VDD, 0.948% VSS (0.775% and 0.759% at the workload power) |
-| both levels merged, fed only at the ten taps, at 1.25 times the power | 2% drop, 70% of the LEF's DC limit | 0.816% VDD, 0.813% VSS; worst strap 32.4%, via array 9.0%, tap 14.6% |
-| current density of each level at 1.25 times the power | 70% of the LEF's DC limit | top 32.4% strap, 7.8% via, 14.8% tap; cluster 16.5% strap, 4.2% via, 9.2% tap |
+| workload power, saturated window (every lane busy) | none | block 227.3 mW over 2.50 to 342.39 us of 344.7 us; cluster 45.99 mW over 1.35 to 173.47 us (whole runs, r16: 225.4 mW and 45.58 mW) |
+| static drop, summed over both levels, at 1.25 times the window's power | 2% per rail | 0.972% VDD, 0.952% VSS (0.778% and 0.762% at the window's power) |
+| both levels merged, fed only at the ten taps, at 1.25 times the power | 2% drop, 70% of the DC limit at 125 C | 0.820% VDD, 0.818% VSS; worst strap 64.9%, via array 18.1%, tap 29.5% of the 125 C limit (32.4%, 9.0%, 14.8% of the kit's 105 C value) |
+| current density of each level at 1.25 times the power | 70% of the DC limit at 125 C | top 64.9% strap, 15.6% via, 29.9% tap (32.4%, 7.8%, 15.0% of the kit's value); cluster 32.9% strap, 8.4% via, 18.7% tap (16.5%, 4.2%, 9.3%) |
+| plain channels between clusters | 30 um or narrower | 29.76 um, all three (floorplan check) |
 | TopMetal2 spacing (TM2.bR), plates, edges, feed points, drawing grid | none | none; closest wide TopMetal2 pair 14 um apart; no shape off the 5 nm grid outside the kit's SRAM models |
 | cluster utilization | 52% | 50.8% |
 | outlines | 1.92 mm2 cluster, 30.5 mm2 top | 1.919 mm2, 30.46 mm2 |
@@ -50,38 +60,36 @@ against every target, and `handoff/` holds the committed text views.
 | no control output unknown after reset | none | none, each reset and both |
 | hand-off constraints stand alone | no source of a tool's file | all four read alone and equal the constraints |
 
-The workload power is 225.4 mW for the block (each cluster 45.6 mW from
-its own bench run), from the sign-off power checks of r16.
+The DC limit at 125 C is an estimate: the kit gives its limits for 105 C,
+and the project derates them by Black's equation (current exponent 2,
+activation energy 0.9 eV) to 0.4997 times the kit's value (specification,
+section 9).
 
 ## What is closed and what is open
 
-Closed: both levels are signed off in one clean rebuild. The top's clock
-tree meets the flat insertion and skew targets with a trunk on wide Metal5
-and TopMetal1, clock gates copied beside their registers and a 0.30 ns
-clock-path limit (specification, section 8.2, runs r15 and r16). The flow
-reads the kit's via resistance, as sign-off does. The cluster's memory ties
-stand beside their pins, and its memory channel is 120 um (run r13). The
-cut-layer current limit is read per via, as the kit's process
-specification gives it. The hand-off views are committed, and sign-off's
-`rebuilt` check compares them with every rebuild. Key generation,
-turnaround and lane interval are measured on the final netlists of both
-levels (`make measure-netlist`, part of `make measure-layout`).
+Closed: both levels are signed off in one clean rebuild, with the
+workload power over the saturated window of each bench's workload run
+and the grid held to 70% of the DC limit at 125 C at 1.25 times that
+power; nothing was over, so the grid is unchanged (run r17). The top's
+clock tree meets the flat insertion and skew targets (specification,
+section 8.2, runs r15 and r16), and the constraints' comment on the
+clock-path limit now gives that section's trunk. The hand-off views are
+committed, and sign-off's `rebuilt` check compares them with every
+rebuild. Key generation, turnaround and lane interval are measured on the
+final netlists of both levels (`make measure-netlist`, part of
+`make measure-layout`).
 
 Open: `signoff/pending` lists nothing. Weaknesses that stay listed:
 
-- The kit gives its DC current limits for 105 C, and the project applies
-  them unchanged to the 125 C currents.
-- The workload power is averaged over the whole bench run, ramps
-  included, so it may lie slightly under the sustained peak.
+- The DC limit at 125 C is an estimate. The worst strap, a Metal1 rail of
+  the top, reads 64.9% of it, 5.1 points under the limit; with a current
+  exponent of 1 in place of 2 it would read 130%.
 - Hold at sign-off is +0.071 ns in the cluster and +0.078 ns at the top,
   a few tens of picoseconds beyond the 0.05 ns uncertainty.
 - Mutant survivors of each bench's draw are listed with their reasons in
   `tb/README.rst`.
-- The comment above the clock-path limit in the constraints still names
-  the 2 mm trunk spacing of an earlier trial. The trunk's stages are 1.5 mm
-  (specification, section 8.2). The comment is copied into the committed
-  hand-off constraints, so it is to be corrected with the next rebuild of
-  the views.
+- Power leaves out glitches, since sign-off's activity comes from a run
+  without cell delays.
 
 ## Use
 
@@ -115,6 +123,6 @@ The folder `doc/` holds the Pastorale-HBS specification (design, budgets,
 memories, clocks, floorplan, grid and scan), the interface specification
 (ports, formats, registers and resets), the integration notes (views,
 pins, supply taps, clocks, resets, test, budgets, power), the release
-notes of 1.0 and the design review (findings and what covers each). The
+notes of 1.0.1 and the design review (findings and what covers each). The
 testbenches and the project's own checks are described beside them in
 `tb/` and `tests/`, and the runs in `runs/`.
