@@ -192,8 +192,10 @@ for byte.
 The GDS is written without time stamps. Both levels' final DEF, netlist,
 parasitics and GDS of r17 are byte for byte those of r16, two clean
 clones of commits whose layout sources differ only in a comment of the
-constraints, built on 7 processors each. Two clean clones of one commit
-have not been built and compared.
+constraints, built on 7 processors each. A second clean clone of
+d25aef8, built on 4 processors, gave both levels' final DEF, netlist and
+GDS and the cluster's timing views byte for byte as r17 (run r17,
+section 4).
 
 5 Open items
 ============

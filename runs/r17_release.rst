@@ -159,7 +159,16 @@ merged grid, 9.04%, and the worst tap 14.96%. Nothing is over 70% of the
    chain ends against the reference model      538 beats, all equal
    ==========================================  ================================
 
-4 Not checked
+4 Second clone
+==============
+
+After the run, ``make hbs_cluster cluster-views hbs_top THREADS=4
+CPUS=0-3`` ran on a second clean clone of d25aef8 with an empty ``HOME``
+(15:18 to 15:27). Its final DEF, netlist and GDS of both levels and the
+cluster's three timing views equal r17's byte for byte, so two clean
+clones of one commit, on 4 and on 7 processors, give the same layouts.
+
+5 Not checked
 =============
 
 - Density rules and the kit's extra rules at the top, which sign-off
