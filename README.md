@@ -46,7 +46,7 @@ constraints, not the design.
 | clock-path transition, every clock net, both modes, slow and fast | 0.30 ns (constraints) | 0.241 ns slow, 0.180 ns fast |
 | register clock-pin slew at typical | 150 ps (sign-off) | cluster 106 ps, top 108 ps |
 | port skew | 0.5 ns (sign-off, with macros) | cluster 0.135 ns, top 0.099 ns |
-| workload power, saturated window (every lane busy) | none | block 227.3 mW over 2.50 to 342.39 us of 344.7 us; cluster 45.99 mW over 1.35 to 173.47 us (whole runs, r16: 225.4 mW and 45.58 mW) |
+| workload power, saturated window (every lane busy) | none | block 227.3 mW over 2.50 to 342.39 us of 344.7 us, of which the top's own logic 43.31 mW; cluster 45.99 mW over 1.35 to 173.47 us of 175.2 us (whole runs, r16: 225.4 mW, 43.12 mW and 45.58 mW) |
 | static drop, summed over both levels, at 1.25 times the window's power | 2% per rail | 0.972% VDD, 0.952% VSS (0.778% and 0.762% at the window's power) |
 | both levels merged, fed only at the ten taps, at 1.25 times the power | 2% drop, 70% of the DC limit at 125 C | 0.820% VDD, 0.818% VSS; worst strap 64.9%, via array 18.1%, tap 29.5% of the 125 C limit (32.4%, 9.0%, 14.8% of the kit's 105 C value) |
 | current density of each level at 1.25 times the power | 70% of the DC limit at 125 C | top 64.9% strap, 15.6% via, 29.9% tap (32.4%, 7.8%, 15.0% of the kit's value); cluster 32.9% strap, 8.4% via, 18.7% tap (16.5%, 4.2%, 9.3%) |
