@@ -184,6 +184,9 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
 
+# The ECO of release 1.1 on the routed top
+include eco/eco.mk
+
 # ------------------------------------------------------------------
 # Cluster views
 # ------------------------------------------------------------------
