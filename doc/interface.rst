@@ -181,6 +181,11 @@ core register crosses into the core clock domain and is answered in at most
 12 ``host_clk`` cycles while the core is out of reset, the wait for the
 previous access to finish its handshake included.
 
+The core performs a core register access in one ``clk`` cycle, in which a
+write takes effect and a read takes the register's value. That cycle lies
+between the request and ``reg_ack``, where the phase of the two clocks
+puts it.
+
 5.2 Register map
 ----------------
 
@@ -194,7 +199,7 @@ returns to its reset value when the core is reset.
    =======  ============  ======  ======  ====================================================
    Address  Name          Domain  Access  Contents
    =======  ============  ======  ======  ====================================================
-   0x00     ID            host    R       0x48425301
+   0x00     ID            host    R       0x48425302 (revision 2)
    0x04     HSTATUS       host    R       bit 0: core in reset
    0x10     CONTROL       core    RW      bit 0: hold intake; bit 1: clear counters, reads 0
    0x14     STATUS        core    R/W1C   bits 1:0 contexts busy; bit 2 output active;
@@ -205,13 +210,30 @@ returns to its reset value when the core is reset.
    0x24     COMPRESSIONS  core    R       results returned by the clusters
    0x28     LAST_CYCLES   core    R       cycles of the last finished job
    0x2C     SCRATCH       core    RW      32 bits, no function
+   0x30     LAST_JOB      core    R       bits 15:0 job_id, bits 17:16 op of the last job
+                                          counted by JOBS_OUT
    =======  ============  ======  ======  ====================================================
 
 LAST_CYCLES counts from the cycle in which a job's first descriptor beat is
 transferred to the cycle in which its last output beat is transferred, both
 included. A write of 1 to CONTROL bit 1 clears JOBS_IN, JOBS_OUT,
-JOBS_DROPPED, COMPRESSIONS and LAST_CYCLES in one cycle. Writes to read-only
-registers are ignored.
+JOBS_DROPPED, COMPRESSIONS, LAST_CYCLES and LAST_JOB in one cycle. Writes
+to read-only registers are ignored.
+
+ID gives the register map's revision in its low byte. Revision 2 adds
+LAST_JOB, and releases 1.0 and 1.0.1 read 0x48425301.
+
+LAST_JOB holds the op and job_id of the job whose last output beat was
+transferred most recently, as they stand in its header beat. A malformed
+descriptor produces no output and never changes it. JOBS_OUT, LAST_CYCLES
+and LAST_JOB change together, at the end of the second ``clk`` cycle after
+the cycle in which the job's last output beat is transferred. This is the
+cycle in which JOBS_OUT counts the job. A core access performed in that
+cycle reads the old values of all three, and one performed later reads the
+new values. Because each register is read by an access of its own,
+LAST_CYCLES and LAST_JOB name the same job only when no job finished
+between the two reads. The cycle in which the core performs an access is
+defined in section 5.1.
 
 6 Resets
 ========
@@ -349,6 +371,12 @@ resource.
    write to a counter                        ignored
    CONTROL clear and a counted event in one  the counter reads 0 afterwards
    cycle
+   CONTROL clear in the counting cycle of a  JOBS_OUT and LAST_JOB read 0 afterwards, and the job is
+   job (section 5.2)                         not counted
+   CONTROL clear in the cycle of a job's     the clear comes first: JOBS_OUT reads 1 and LAST_JOB the
+   last output beat or in the cycle after    job afterwards
+   read of LAST_JOB or JOBS_OUT in the       the value from before the job
+   counting cycle of a job
    STATUS.dropped cleared by a write in the  STATUS.dropped stays set
    cycle a descriptor is dropped
    ``end_ready`` held low                    the output beat is held; chains keep running; no result
