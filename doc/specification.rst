@@ -904,3 +904,82 @@ Flip-flops are swapped to their scan twins after the floorplan, and chains
 are stitched by location after the first global placement. ``scan_en`` is
 driven through a buffer tree. Clock gates take ``scan_en`` on their test
 enable. In the RTL ``scan_out`` reads 0.
+
+11 Functional ECO of release 1.1
+================================
+
+11.1 Change
+-----------
+
+Release 1.1 adds the core register LAST_JOB and reads ID revision 2, as the
+interface specification gives in section 5.2. The RTL of release 1.0.1
+stays as it is, and the change is a patch against it. Three parts make it.
+
+.. table:: Parts of the change
+
+   ===================  =============================================================
+   Part                 Logic
+   ===================  =============================================================
+   job name capture     18 flip-flops in ``hbs_top`` (``finish_job``) take the older
+                        context's op and job_id in the cycle of its last output beat
+   LAST_JOB             18 flip-flops in ``hbs_registers`` load the capture register
+                        in JOBS_OUT's counting cycle, and clear with the counters
+   read and ID          word 0x0C of the core read multiplexer, and bits 1:0 of the
+                        host register answer for ID
+   ===================  =============================================================
+
+The capture register is needed because the older context's job_id register
+can be written by the next descriptor from the cycle after its context is
+freed, which is before JOBS_OUT counts the job two cycles after the last
+beat. Taking the name in the beat's cycle and holding it until the count
+keeps LAST_JOB and JOBS_OUT in step. Jobs leave at least 269 beats apart, so
+the capture register is never overwritten before it is read.
+
+11.2 Plan
+---------
+
+The change is made as an ECO on the routed and filled top database of
+release 1.0.1, not as a new layout. Integration already holds that
+release's views, and the ECO keeps its ports, pin shapes and order,
+outline, the place of every cell and the clock tree, so the chip's
+floorplan and the clusters are untouched. The new cells are added by query
+next to the logic that they serve, in free rows where fill cells are taken
+out, with every base cell locked. The new flip-flops are scan flip-flops on
+existing leaf nets of the ``clk`` tree and of the core reset and
+``scan_en`` trees, stitched into four of the top's ``clk`` chains, whose
+438 or 439 flip-flops leave room for 11 each under the bound of 450. Only
+the touched nets are routed again, followed by hold and setup repair of the
+new paths, fill of the leftover gaps and extraction.
+
+The reference for the equivalence proof is the patched RTL synthesized with
+the top's frozen script and constraints.
+
+11.3 Targets
+------------
+
+The ECO's own targets follow from an estimate of the change, which the
+table below gives with its reason.
+
+.. table:: ECO estimate
+
+   =================================  =========  ===================================================
+   Item                               Estimate   Reason
+   =================================  =========  ===================================================
+   scan flip-flops                    36         18 capture and 18 LAST_JOB bits
+   capture and load multiplexers      36         one four-input multiplexer a bit for select,
+                                                 enable and clear
+   read gates                         18         one AND-OR a bit in front of the read data
+                                                 register's input
+   decode, clear and ID gates         about 12   word 0x04 and 0x0C decode, clear strobe,
+                                                 ID bits 1:0
+   clock leaf buffers                 up to 5    where no leaf near the new flip-flops has room
+   hold buffers                       up to 54   one for each new register-to-register path
+   nets routed again                  about 250  the new cells' nets, the nets that gain a
+                                                 load, and the nets cut for a new gate or a
+                                                 hold buffer
+   =================================  =========  ===================================================
+
+So the targets are at most 170 cells added, no base cell moved, and at most
+260 nets routed again. Fill cells that are taken out where a new cell stands
+are listed in the sign-off configuration of the ECO'd top and are not
+counted as added cells. The ECO'd top keeps every target of the base.

@@ -170,7 +170,7 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The ECO's own targets, from the specification's estimate of the change
 [[goal]]
 figure = "cells_added"
-max    = 140
+max    = 170
 
 [[goal]]
 figure = "cells_moved"
