@@ -220,20 +220,30 @@ included. A write of 1 to CONTROL bit 1 clears JOBS_IN, JOBS_OUT,
 JOBS_DROPPED, COMPRESSIONS, LAST_CYCLES and LAST_JOB in one cycle. Writes
 to read-only registers are ignored.
 
-ID gives the register map's revision in its low byte. Revision 2 adds
-LAST_JOB, and releases 1.0 and 1.0.1 read 0x48425301.
+ID reads 0x484253 in bits 31:8 in every revision and the register map's
+revision in bits 7:0. A higher revision keeps every register of the lower
+ones. Revision 2 adds LAST_JOB, and releases 1.0 and 1.0.1 read
+0x48425301, where address 0x30 reads 0 like every address that the table
+does not list. Software that uses LAST_JOB checks for revision 2 or higher.
 
-LAST_JOB holds the op and job_id of the job whose last output beat was
-transferred most recently, as they stand in its header beat. A malformed
-descriptor produces no output and never changes it. JOBS_OUT, LAST_CYCLES
-and LAST_JOB change together, at the end of the second ``clk`` cycle after
-the cycle in which the job's last output beat is transferred. This is the
-cycle in which JOBS_OUT counts the job. A core access performed in that
-cycle reads the old values of all three, and one performed later reads the
-new values. Because each register is read by an access of its own,
-LAST_CYCLES and LAST_JOB name the same job only when no job finished
-between the two reads. The cycle in which the core performs an access is
-defined in section 5.1.
+LAST_JOB holds the op and job_id of the last job that JOBS_OUT counted
+since the core's reset or the last clear, as they stand in the job's
+header beat. A malformed descriptor produces no output and never changes
+it. JOBS_OUT, LAST_CYCLES and LAST_JOB change together, at the end of the
+second ``clk`` cycle after the cycle in which the job's last output beat
+is transferred. This is the cycle in which JOBS_OUT counts the job. A core
+access performed in that cycle reads the old values of all three, and one
+performed later reads the new values. The cycle in which the core
+performs an access is defined in section 5.1. Jobs end at least 269
+cycles apart (section 4), so every job is counted before the next one
+ends.
+
+LAST_JOB reads 0 after a reset or a clear, which is also the value of a
+key generation with job_id 0, so it names a job only while JOBS_OUT is
+not 0. Because each register is read by an access of its own, LAST_CYCLES
+and LAST_JOB name the same job only when no job was counted between the
+two reads. Reading JOBS_OUT before and after them, and taking the pair
+only when both JOBS_OUT values are equal, gives a consistent pair.
 
 6 Resets
 ========
@@ -367,16 +377,22 @@ resource.
                                              streams first; the younger's jobs enter only a queue that
                                              holds fewer than LANES jobs; outputs leave in descriptor order
    second descriptor while both busy         ``job_ready`` stays low until the older job's output ends
-   register access during a core reset       host registers answer; core registers wait for the core
+   register access during a core reset       host registers answer; core registers wait for the core,
+                                             and an access made behind a waiting one waits with it
+   core read performed just before a core    ``reg_rdata`` gives either the value before the reset or,
+   reset                                     when the access is performed again, the reset value
    write to a counter                        ignored
    CONTROL clear and a counted event in one  the counter reads 0 afterwards
    cycle
-   CONTROL clear in the counting cycle of a  JOBS_OUT and LAST_JOB read 0 afterwards, and the job is
-   job (section 5.2)                         not counted
-   CONTROL clear in the cycle of a job's     the clear comes first: JOBS_OUT reads 1 and LAST_JOB the
-   last output beat or in the cycle after    job afterwards
-   read of LAST_JOB or JOBS_OUT in the       the value from before the job
-   counting cycle of a job
+   CONTROL clear in the counting cycle of a  JOBS_OUT, LAST_CYCLES and LAST_JOB read 0 afterwards,
+   job (section 5.2)                         and the job is not counted
+   CONTROL clear in the cycle of a job's     the clear comes first: the three read 0 until the
+   last output beat or in the cycle after    counting cycle and the job from the cycle after it
+                                             (JOBS_OUT 1)
+   CONTROL clear while a job runs            LAST_CYCLES still counts the job from its first
+                                             descriptor beat
+   read of JOBS_OUT, LAST_CYCLES or          the value from before the job
+   LAST_JOB in the counting cycle of a job
    STATUS.dropped cleared by a write in the  STATUS.dropped stays set
    cycle a descriptor is dropped
    ``end_ready`` held low                    the output beat is held; chains keep running; no result
