@@ -433,7 +433,7 @@ signoff: hbs_cluster cluster-views hbs_top handoff-files
 	exit $$status
 
 # What continuous integration runs on every landing
-ci: model-test function-hbs_cluster function-hbs_top ci-flow hbs_top-check early
+ci: model-test function-hbs_cluster function-hbs_top function-hbs_top_eco ci-flow hbs_top-check early
 
 .PHONY: model-test early ci measure measure-layout signoff
 

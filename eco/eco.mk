@@ -47,6 +47,17 @@ eco-synth: $(ECO_BUILD)/1_synth.v
 .PHONY: eco-synth
 
 # ------------------------------------------------------------------
+# Function
+# ------------------------------------------------------------------
+
+# The patched testbench on the patched RTL, its coverage and its mutants
+function-hbs_top_eco: $(ECO_SRC)/applied
+	signoff run signoff/hbs_top_eco.toml --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD_ROOT)/signoff/hbs_top_eco.function
+
+.PHONY: function-hbs_top_eco
+
+# ------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------
 
