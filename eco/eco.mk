@@ -10,7 +10,7 @@
 
 ECO_BUILD   := $(BUILD_ROOT)/hbs_top_eco
 ECO_SRC     := $(ECO_BUILD)/src
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_PATCHES := eco/rtl.patch eco/tb.patch eco/tb_mutants.patch
 ECO_RTL     := $(addprefix $(ECO_SRC)/,$(RTL_hbs_top))
 ECO_TB      := $(addprefix $(ECO_SRC)/,$(wildcard tb/*.sv))
 
