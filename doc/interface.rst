@@ -99,8 +99,12 @@ four beats each.
 
 The engine holds two contexts. ``job_ready`` is high at the first beat of a
 descriptor only when a context is free and bit 0 of CONTROL is 0. Within a
-descriptor it can fall for single cycles while the intake waits for the
-context store. A context is freed in the cycle after the last beat of its
+descriptor it falls only ahead of a beat that closes a 32-byte store row
+(beats 6 and 10 of key generation and signing, beats 6, 14, 18 and so on
+to 278 of verification) while the row before it still waits for the
+context store, and it stays low until the store takes that row. The store
+serves the builder's reads and the lanes' results before the intake, so
+this can last more than one cycle. A context is freed in the cycle after the last beat of its
 job's output has been transferred. ``job_ready`` is low while ``rst_n`` is
 low and until the core has left reset (section 6).
 
