@@ -9,6 +9,7 @@ import random
 import tempfile
 import unittest
 
+import registers
 import sha256
 import vectors
 import wots
@@ -285,6 +286,132 @@ class VectorTest(unittest.TestCase):
         self.assertEqual([len(d) for d in descriptors[0::2]], [11, 8, 16])
         outputs = split_at_last(read_beats(CASES_FOLDER / "malformed.end"))
         self.assertEqual([(o[0] >> 32) & 0xFFFF for o in outputs], [0x3D02, 0x3D04, 0x3D06])
+
+
+# ------------------------------------------------------------------
+# Registers
+# ------------------------------------------------------------------
+
+def output_header(op, job_id, ots=0):
+    return (op << 62) | (job_id << 32) | ots
+
+
+class RegisterTest(unittest.TestCase):
+
+    def setUp(self):
+        self.core = registers.Registers()
+
+    def last_job(self):
+        return self.core.read_register(registers.LAST_JOB)
+
+    def test_id_revision_2(self):
+        self.assertEqual(self.core.read_register(registers.ID), 0x48425302)
+        self.assertEqual(self.core.read_register(registers.ID) & 0xFF, registers.REVISION)
+        self.core.write_register(registers.ID, 0)
+        self.core.core_reset()
+        self.assertEqual(self.core.read_register(registers.ID), 0x48425302)
+
+    def test_reset_values(self):
+        for address in range(0, 0x100, 4):
+            expected = 0x48425302 if address == registers.ID else 0
+            self.assertEqual(self.core.read_register(address), expected, f"address {address:02X}")
+
+    # LAST_JOB from the header beats of the committed vectors
+    def test_last_job_of_every_case(self):
+        for name in vectors.CASE_NOTES:
+            with self.subTest(case=name):
+                core = registers.Registers()
+                descriptors = split_at_last(read_beats(CASES_FOLDER / f"{name}.desc"))
+                outputs = iter(split_at_last(read_beats(CASES_FOLDER / f"{name}.end")))
+                expected = 0
+                for descriptor in descriptors:
+                    job = intake(descriptor)
+                    core.step(accepted=job is not None)
+                    if job is not None:
+                        header = next(outputs)[0]
+                        core.finish_job(header, 1000)
+                        op, job_id = job[0], job[1]
+                        expected = (op << 16) | job_id
+                    self.assertEqual(core.read_register(registers.LAST_JOB), expected)
+                dropped = core.read_register(registers.JOBS_DROPPED)
+                self.assertEqual(core.read_register(registers.JOBS_OUT), len(descriptors) - dropped)
+
+    def test_last_job_fields(self):
+        self.core.finish_job(output_header(2, 0xB5A5, 0xC0000003), 10)
+        self.assertEqual(self.last_job(), 0x0002B5A5)
+        self.core.finish_job(output_header(1, 0xFFFF, 0xFFFFFFFF), 10)
+        self.assertEqual(self.last_job(), 0x0001FFFF)
+        for address in range(0x34, 0x100, 4):
+            self.assertEqual(self.core.read_register(address), 0, f"address {address:02X}")
+
+    def test_malformed_keeps_last_job(self):
+        self.core.finish_job(output_header(0, 0x3D02), 10)
+        for _ in range(3):
+            self.core.step(accepted=False)
+            self.assertEqual(self.last_job(), 0x00003D02)
+        self.assertEqual(self.core.read_register(registers.JOBS_DROPPED), 3)
+        self.assertEqual(self.core.read_register(registers.STATUS), registers.DROPPED)
+
+    def test_read_only(self):
+        self.core.finish_job(output_header(1, 0x0A02), 10)
+        for address in (registers.LAST_JOB, registers.JOBS_OUT, registers.LAST_CYCLES, registers.ID):
+            self.core.write_register(address, 0xFFFFFFFF)
+        self.assertEqual(self.last_job(), 0x00010A02)
+        self.assertEqual(self.core.read_register(registers.JOBS_OUT), 1)
+        self.assertEqual(self.core.read_register(registers.LAST_CYCLES), 10)
+
+    def test_clear_and_core_reset(self):
+        self.core.write_register(registers.SCRATCH, 0x5A5A0002)
+        self.core.finish_job(output_header(2, 0x2E02), 7035)
+        self.core.write_register(registers.CONTROL, registers.CLEAR | registers.HOLD)
+        self.assertEqual(self.last_job(), 0)
+        self.assertEqual(self.core.read_register(registers.JOBS_OUT), 0)
+        self.assertEqual(self.core.read_register(registers.LAST_CYCLES), 0)
+        self.assertEqual(self.core.read_register(registers.CONTROL), registers.HOLD)
+        self.assertEqual(self.core.read_register(registers.SCRATCH), 0x5A5A0002)
+
+        self.core.finish_job(output_header(0, 0x7201), 23743)
+        self.assertEqual(self.last_job(), 0x00007201)
+        self.core.core_reset()
+        self.assertEqual(self.last_job(), 0)
+        self.assertEqual(self.core.read_register(registers.SCRATCH), 0)
+
+    # Contention outcomes, interface specification section 9
+    def clear_at(self, offset):
+        core = registers.Registers()
+        core.finish_job(output_header(2, 0x7C01), 100)
+        core.idle(5)
+        for cycle in range(offset + 1):
+            access = registers.Access(True, registers.CONTROL, registers.CLEAR) if cycle == offset else None
+            core.step(access, finish=registers.Finish(output_header(2, 0x7C02), 200) if cycle == 0 else None)
+        core.idle(4)
+        return [core.read_register(address) for address in (registers.JOBS_OUT, registers.LAST_JOB, registers.LAST_CYCLES)]
+
+    def test_clear_before_counting_cycle(self):
+        for offset in (0, 1):
+            with self.subTest(offset=offset):
+                self.assertEqual(self.clear_at(offset), [1, 0x00027C02, 200])
+
+    def test_clear_in_counting_cycle(self):
+        self.assertEqual(self.clear_at(registers.COUNT_DELAY), [0, 0, 0])
+        self.assertEqual(self.clear_at(registers.COUNT_DELAY + 1), [0, 0, 0])
+
+    def test_read_in_counting_cycle(self):
+        self.core.finish_job(output_header(2, 0x7C01), 100)
+        reads = []
+        for cycle in range(5):
+            finish = registers.Finish(output_header(1, 0x7C02), 200) if cycle == 0 else None
+            reads.append(self.core.step(registers.Access(False, registers.LAST_JOB), finish=finish))
+        self.assertEqual(reads, [0x00027C01] * 3 + [0x00017C02] * 2)
+
+    def test_drop_and_status_clear_in_one_cycle(self):
+        self.core.step(registers.Access(True, registers.STATUS, registers.DROPPED), accepted=False)
+        self.assertEqual(self.core.read_register(registers.STATUS), registers.DROPPED)
+
+    def test_counters_wrap(self):
+        self.core.jobs_out = registers.WORD_MASK
+        self.core.finish_job(output_header(0, 1), 1)
+        self.assertEqual(self.core.read_register(registers.JOBS_OUT), 0)
 
 
 if __name__ == "__main__":
