@@ -63,7 +63,7 @@
       "+test=both_resets +seed=3",
       "+test=backpressure +seed=5",
       "+test=malformed",
-      "+test=registers +seed=7"
+      "+test=registers,counting +seed=7"
     ]
   },
   "macros": [
