@@ -393,7 +393,7 @@
      expect_register(ADDR_CONTROL, 32'd0, "CONTROL after a clear");
      expect_counters("after a clear");
      expect_compressions("after a clear");
-@@ -1511,6 +1625,225 @@
+@@ -1511,6 +1625,230 @@
    endtask
  
    // ----------------------------------------------------------------
@@ -433,12 +433,17 @@
 +  endfunction
 +
 +  // Jobs are submitted after each aligned access, so that no descriptor
-+  // arrives near a clear.
++  // arrives near a clear. Every second job_id is inverted, so that every
++  // job_id bit of LAST_JOB is seen at 0 and at 1 and changes between jobs.
 +  task automatic top_up_counting();
-+    hbs_job job;
++    hbs_job      job;
++    logic [15:0] job_id;
 +    while (counting_jobs.size() < 2) begin
 +      counting_count++;
-+      job = counting_base.copy($sformatf("verify_zero.%0d", counting_count), 'h7C00 + counting_count);
++      job_id = 16'h7C00 + 16'(counting_count);
++      if (counting_count % 2 == 0)
++        job_id = ~job_id;
++      job = counting_base.copy($sformatf("verify_zero.%0d", counting_count), int'(job_id));
 +      submit(job);
 +      counting_jobs.push_back(job);
 +    end
@@ -619,7 +624,7 @@
    // Run selection and watchdog
    // ----------------------------------------------------------------
  
-@@ -1534,8 +1867,21 @@
+@@ -1534,8 +1872,21 @@
      $finish;
    end
  
@@ -641,7 +646,7 @@
      real   core_low;
      real   host_low;
  
-@@ -1550,38 +1896,44 @@
+@@ -1550,38 +1901,44 @@
      void'($urandom(seed));
      host_phase = 0.5 + 9.0 * real'($urandom_range(1000)) / 1000.0;
  
