@@ -307,6 +307,7 @@ class RegisterTest(unittest.TestCase):
     def test_id_revision_2(self):
         self.assertEqual(self.core.read_register(registers.ID), 0x48425302)
         self.assertEqual(self.core.read_register(registers.ID) & 0xFF, registers.REVISION)
+        self.assertEqual(self.core.read_register(registers.ID) >> 8, 0x484253)
         self.core.write_register(registers.ID, 0)
         self.core.core_reset()
         self.assertEqual(self.core.read_register(registers.ID), 0x48425302)
@@ -391,6 +392,15 @@ class RegisterTest(unittest.TestCase):
         for offset in (0, 1):
             with self.subTest(offset=offset):
                 self.assertEqual(self.clear_at(offset), [1, 0x00027C02, 200])
+
+    # After an early clear the three read 0 up to the counting cycle and the job after it
+    def test_reads_after_early_clear(self):
+        self.core.finish_job(output_header(2, 0x7C01), 100)
+        self.core.step(registers.Access(True, registers.CONTROL, registers.CLEAR),
+                       finish=registers.Finish(output_header(2, 0x7C02), 200))
+        reads = [self.core.step(registers.Access(False, address))
+                 for address in (registers.LAST_JOB, registers.JOBS_OUT, registers.LAST_CYCLES, registers.LAST_JOB)]
+        self.assertEqual(reads, [0, 0, 200, 0x00027C02])
 
     def test_clear_in_counting_cycle(self):
         self.assertEqual(self.clear_at(registers.COUNT_DELAY), [0, 0, 0])
