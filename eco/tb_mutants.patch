@@ -1,6 +1,6 @@
 --- a/tb/hbs_tb.sv
 +++ b/tb/hbs_tb.sv
-@@ -922,6 +922,8 @@
+@@ -962,6 +962,8 @@
      run_pair("verify_a", "verify_zero");
    endtask
  
@@ -9,17 +9,17 @@
    // ----------------------------------------------------------------
    // Test: second descriptor early, midway or during the drain
    // ----------------------------------------------------------------
-@@ -1572,7 +1574,8 @@
-     case (test_name)
-       "workload":     test_workload();
-       "sign":         test_sign();
--      "verify":       test_verify();
-+      "verify":       begin test_schedule(); test_verify(); end
-+      "intake_wait":  test_intake_wait();
-       "overlap":      test_overlap(start);
-       "core_reset":   test_core_reset();
-       "host_reset":   test_host_reset();
---- /dev/null
+@@ -1928,7 +1930,8 @@
+       case (names[k])
+         "workload":     test_workload();
+         "sign":         test_sign();
+-        "verify":       test_verify();
++        "verify":       begin test_schedule(); test_verify(); end
++        "intake_wait":  test_intake_wait();
+         "overlap":      test_overlap(start);
+         "core_reset":   test_core_reset();
+         "host_reset":   test_host_reset();
+--- a/tb/hbs_tb_mutants.svh
 +++ b/tb/hbs_tb_mutants.svh
 @@ -0,0 +1,51 @@
 +// ------------------------------------------------------------------
