@@ -184,9 +184,6 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
 
-# The ECO of release 1.1 on the routed top
-include eco/eco.mk
-
 # ------------------------------------------------------------------
 # Cluster views
 # ------------------------------------------------------------------
@@ -436,6 +433,13 @@ signoff: hbs_cluster cluster-views hbs_top handoff-files
 ci: model-test function-hbs_cluster function-hbs_top function-hbs_top_eco ci-flow hbs_top-check early
 
 .PHONY: model-test early ci measure measure-layout signoff
+
+# ------------------------------------------------------------------
+# Release 1.1
+# ------------------------------------------------------------------
+
+# The ECO of release 1.1 on the routed top
+include eco/eco.mk
 
 # ------------------------------------------------------------------
 # Housekeeping

@@ -10,8 +10,9 @@ The plan was reviewed before design work (R1 to R13), the plan again by
 cases worked through it (S1 to S4), and the changes that the
 microarchitecture made to the plan (C1 to C7) and the layout made to it
 (L1 to L8), the change of the top grid to TopMetal2 spines and
-open-area meshes (G1 to G6), and the redesign of the top's clock tree
-(K1 to K8), and the table below
+open-area meshes (G1 to G6), the redesign of the top's clock tree
+(K1 to K8), and release 1.1's LAST_JOB register and its ECO on the routed
+top (E1 to E16), and the table below
 keeps each failing case with its severity, its fix and the test or run that
 covers it. A case that blocks breaks a function or a target, and one that
 costs margin eats into a budget without breaking it.
@@ -444,3 +445,142 @@ costs margin eats into a budget without breaking it.
        route. The top's sinks were reached in 3.80 ns and the latest sink
        of both levels in 3.89 ns.
      - ``tests/clock_tree`` (run r16)
+   * - E1
+     - A CONTROL clear performed in a job's last beat cycle, the cycle after
+       or the counting cycle could leave JOBS_OUT and LAST_JOB naming
+       different jobs, for example if LAST_JOB took a clear strobe of its
+       own one cycle off the counters'.
+     - blocks
+     - The interface specification, section 9, gives every alignment.
+       LAST_JOB loads on the counters' count strobe and clears on their
+       clear strobe, with the clear first.
+     - bench ``counting`` (clears in the last beat cycle, the cycle after
+       and the counting cycle; reads in the counting cycle and after);
+       sign-off ``equiv`` and ``rtl`` of the ECO'd top
+   * - E2
+     - LAST_CYCLES was not named in the clear alignments, nor for a clear
+       while a job runs.
+     - minor
+     - Section 9 names LAST_CYCLES in each row and says that a clear while a
+       job runs leaves its cycle count whole.
+     - bench ``counting``
+   * - E3
+     - LAST_JOB reads 0 after a reset or a clear, which is also a key
+       generation with job_id 0, and the rule "most recently transferred"
+       did not match the counting cycle or the clear.
+     - minor
+     - Section 5.2 defines LAST_JOB as the last job that JOBS_OUT counted
+       since the reset or the clear, which names a job only while JOBS_OUT
+       is not 0, and gives a consistent read of LAST_CYCLES with LAST_JOB.
+     - bench ``registers`` and ``counting``
+   * - E4
+     - If the capture took the younger context after a malformed descriptor
+       had freed it, LAST_JOB would name the dropped descriptor or the next
+       job.
+     - blocks
+     - The capture selects the output pointer, which moves only when an
+       output ends, the same select as the output header.
+     - bench ``malformed`` (LAST_JOB after each of seven malformed
+       descriptors between good ones)
+   * - E5
+     - The older context's job_id register can be written by the next
+       descriptor from the cycle after its context is freed, before the
+       count two cycles after the last beat.
+     - blocks
+     - An 18-bit capture register takes the op and job_id in the last
+       beat's cycle (specification, section 11.1).
+     - bench ``workload`` and every run (LAST_JOB after every job)
+   * - E6
+     - A read that the core performed just before a core reset, a host
+       register access behind a waiting core access, and a host reset in
+       mid-access had no stated outcome for LAST_JOB.
+     - minor
+     - Section 9 gives the read's two allowed values and the waiting
+       access; section 6.2 covers the host reset.
+     - bench ``core_reset``, ``host_reset``
+   * - E7
+     - LAST_JOB could change while its read data crosses to the host.
+     - minor
+     - The read gate sits behind the access strobe, so the read data
+       register loads only in the access cycle and holds through the
+       crossing.
+     - bench ``counting`` (count after the access cycle); sign-off
+       ``crossings`` of the ECO'd top (the qualified read data)
+   * - E8
+     - The word 0x0C decode makes new paths from the held command
+       registers of ``host_clk`` into ``clk`` logic, which a pin-based
+       exception could leave unconstrained.
+     - minor
+     - The crossing's constraints are set between the clocks, so the new
+       paths take the same bound.
+     - sign-off ``constrained``, ``exceptions`` and ``slack`` of the ECO'd
+       top
+   * - E9
+     - Thirty-six new flip-flops do not fit one chain of 439 under the
+       bound of 450; the chain order changes for chip test; new shift
+       paths need hold.
+     - blocks
+     - The flip-flops are split over four of the top's ``clk`` chains next
+       to them, and the renewed chain list goes to integration with the
+       views.
+     - ``tests/scan_shift`` on the ECO'd top; sign-off ``slack`` in shift
+       mode at the fast corner
+   * - E10
+     - New loads on the base's clock leaves change the latency of base
+       flip-flops on them, and new flip-flops on a gated leaf would miss
+       their load cycle.
+     - blocks
+     - The new flip-flops hang on ungated leaves of ``clk`` or on new leaf
+       buffers from the same branch, and every base path is timed again.
+     - sign-off ``equiv`` (clock sources), ``slack`` and ``clocks``;
+       ``tests/clock_tree`` and ``tests/flat_timing`` on the ECO'd top
+   * - E11
+     - The job's name is known next to the intake in the core's middle and
+       is needed in the register block at the west edge, about 3.7 mm away,
+       so the new nets need repeaters, and nets that gain loads can break
+       the fanout and slew limits.
+     - costs margin
+     - The capture register is placed by the intake, and the router's
+       repair buffers the long nets and the loaded ones.
+     - sign-off ``electrical``, ``slack`` and ``antenna`` of the ECO'd top
+   * - E12
+     - The first estimate left out repeaters, fanout buffers and shift
+       hold, so its targets did not follow from it.
+     - minor
+     - The estimate of section 11.3 names each kind of cell and net.
+     - sign-off ``frozen`` figures and ``goals`` of the ECO'd top
+   * - E13
+     - A reference synthesized from the patched RTL could differ from the
+       ECO in structure (clock gates for the new enables), and a proof
+       between two netlists would not reach the RTL.
+     - minor
+     - Synthesis infers no clock gates in this project. The ECO'd netlist
+       is proved against the patched RTL's synthesis and against the
+       patched RTL itself.
+     - sign-off ``equiv`` and ``rtl`` of the ECO'd top; ``frozen`` against
+       the 1.0.1 layout
+   * - E14
+     - Drivers had no rule for the ID word, and 0x30 on 1.0.1 reads 0.
+     - minor
+     - Section 5.2 fixes bits 31:8, puts the revision in bits 7:0, keeps
+       every register in a higher revision, and says what 0x30 reads on
+       1.0 and 1.0.1.
+     - bench (ID on every read)
+   * - E15
+     - Grid, current density and the hand-off views must be given again
+       for the ECO'd top.
+     - minor
+     - The project's checks run on the ECO'd top as on the base, and its
+       views are committed beside 1.0.1's.
+     - ``make measure-eco`` and ``make measure-eco-layout``; sign-off
+       ``rebuilt`` of the ECO'd top
+   * - E16
+     - The interface specification said that job_ready falls for single
+       cycles within a descriptor. The release 1.1 testbench saw it low for
+       two cycles in verification traffic, on the 1.0.1 RTL too, while the
+       context store served the builder and the lanes before the intake.
+     - minor
+     - The design waits for the store by intent, so section 3.2 is
+       corrected to name the beats ahead of which job_ready can fall and
+       to say that the wait can last more than one cycle.
+     - release 1.1 bench (the corrected rule in every run)
