@@ -11,6 +11,8 @@ FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 BUILD_ROOT=${BUILD_ROOT:-build}
 CLUSTER_SIGNOFF=${CLUSTER_SIGNOFF:-$BUILD_ROOT/signoff/hbs_cluster}
 TOP_SIGNOFF=${TOP_SIGNOFF:-$BUILD_ROOT/signoff/hbs_top}
+# The build folder of the top's layout, which an ECO writes elsewhere
+TOP_LAYOUT=${TOP_LAYOUT:-hbs_top}
 TOP_DEF=${TOP_DEF:-}
 CONSTRAINTS=${CONSTRAINTS:-constraints}
 STA=${STA:-sta}
@@ -94,8 +96,8 @@ else
   for file in "$TOP_NETLIST" "$TOP_SIGNOFF/report.json" "${TOP_SPEF[slow]}" "${TOP_SPEF[fast]}"; do
     [ -f "$file" ] || cannot_run "missing file $file"
   done
-  signoff_is_current "$TOP_SIGNOFF" hbs_top || \
-    cannot_run "$TOP_SIGNOFF was run on another layout than $BUILD_ROOT/hbs_top/11_final.def"
+  signoff_is_current "$TOP_SIGNOFF" "$TOP_LAYOUT" || \
+    cannot_run "$TOP_SIGNOFF was run on another layout than $BUILD_ROOT/$TOP_LAYOUT/11_final.def"
 fi
 
 # ------------------------------------------------------------------

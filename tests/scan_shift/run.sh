@@ -45,6 +45,11 @@ for level in "${LEVELS[@]}"; do
       netlists=("build/hbs_cluster/$STAGE.v" "build/hbs_top/$STAGE.v")
       define="+define+SCAN_TOP"
       ;;
+    hbs_top_eco)
+      chains=88
+      netlists=("build/hbs_cluster/$STAGE.v" "build/hbs_top_eco/$STAGE.v")
+      define="+define+SCAN_TOP"
+      ;;
     *)
       cannot_run "unknown level $level"
       ;;
