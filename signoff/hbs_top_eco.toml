@@ -166,6 +166,8 @@ reason = "registers are 32-bit words at word addresses, so the two low address b
 [frozen]
 start  = "build/hbs_top/11_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["eco_clkbuf_leaf_*", "finish_job[*]$_DFFE_PP0P_", "u_registers.last_job[*]$_DFFE_PP0P_"]
+reason = "the change adds the 36 flip-flops of finish_job and LAST_JOB as sinks of the clk tree, and leaf buffers for those that no existing leaf within its span could take; the base tree's own cells, places and sinks stay as they were"
 
 # The ECO's own targets, from the specification's estimate of the change
 [[goal]]
