@@ -37,6 +37,7 @@ and DRC of a routed run are sign-off's.
    r15   hbs_top      whole sign-off (failed)        a2760ba, 3f5625b    +0.045    0          +0.092  0.551     n/a        0         n/a    913,850
    r16   both         make signoff, clean clone      3f5625b             +0.214    0          +0.078  0.471 f   3.894 f    0         0      934,079 (top)
    r17   both         make signoff, clean clone      d25aef8             +0.214    0          +0.078  0.471 f   3.894 f    0         0      934,079 (top)
+   r18   hbs_top      ECO of 1.1, sign-off groups    ce77395             +0.214    0          +0.078  0.471 f   3.894 f    0         0      938,827
    ====  ===========  =============================  ==================  ========  =========  ======  ========  =========  ========  =====  ====================
 
 Each run's record in this folder carries its number and a short name.
