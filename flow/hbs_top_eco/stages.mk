@@ -46,12 +46,6 @@ $(eval $(call stage,hbs_top_eco,11_final,$(ECO_BUILD)/10_eco.odb flow/final.tcl 
 
 $(ECO_BUILD)/11_final.def $(ECO_BUILD)/11_final.v $(ECO_BUILD)/11_final.spef: $(ECO_BUILD)/11_final.odb
 
-# Cells, fill and wires of the final layout against the base's
-$(eval $(call stage,hbs_top_eco,changes,$(ECO_BASE)/11_final.def $(ECO_BUILD)/11_final.odb \
-  flow/hbs_top_eco/changes.py,changes.rpt,\
-	python3 flow/hbs_top_eco/changes.py $(ECO_BASE)/11_final.def $(ECO_BUILD)/11_final.def \
-	  $(ECO_BUILD)/changes.rpt 2>&1 | tee $(ECO_BUILD)/logs/changes.log))
-
 $(eval $(call stage,hbs_top_eco,gds,$(ECO_BUILD)/11_final.odb flow/gds.py $(LAYERS) $(LAYER_MAP) $(CELL_GDS) \
   $(MACRO_GDS_hbs_top),hbs_top.gds,\
 	$(KLAYOUT) -rd design=hbs_top -rd layout_def=$(ECO_BUILD)/11_final.def -rd output=$(ECO_BUILD)/hbs_top.gds \
@@ -114,7 +108,7 @@ hbs_top_eco-edit:  $(ECO_BUILD)/10_edit.odb
 hbs_top_eco-route: $(ECO_BUILD)/10_eco.odb
 hbs_top_eco-final: $(ECO_BUILD)/11_final.odb
 hbs_top_eco-gds:   $(ECO_BUILD)/hbs_top.gds
-hbs_top_eco:       $(ECO_BUILD)/12_report.rpt $(ECO_BUILD)/hbs_top.gds $(ECO_BUILD)/changes.rpt
+hbs_top_eco:       $(ECO_BUILD)/12_report.rpt $(ECO_BUILD)/hbs_top.gds
 hbs_top_eco-views: $(ECO_VIEWS)/hbs_top.lef $(ECO_VIEWS)/hbs_top_func.sdc
 
 # A shift through every chain of the ECO'd top, on the report that the
