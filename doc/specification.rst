@@ -947,9 +947,13 @@ next to the logic that they serve, in free rows where fill cells are taken
 out, with every base cell locked. The new flip-flops are scan flip-flops on
 existing leaf nets of the ``clk`` tree and of the core reset and
 ``scan_en`` trees, stitched into four of the top's ``clk`` chains, whose
-438 or 439 flip-flops leave room for 11 each under the bound of 450. Only
-the touched nets are routed again, followed by hold and setup repair of the
-new paths, fill of the leftover gaps and extraction.
+438 or 439 flip-flops leave room for 11 each under the bound of 450. A new
+cell goes only on sites where no other net's Metal1, Metal2 or Via1 covers
+its pins. Only the touched nets are routed again, in a session of their own
+with every other net held as fixed wiring, so that no neighbouring net
+moves, and their wires are written back and checked in the database. Hold
+and setup repair of the new paths, fill of the leftover gaps and
+extraction follow.
 
 The reference for the equivalence proof is the patched RTL synthesized with
 the top's frozen script and constraints.
@@ -958,28 +962,33 @@ the top's frozen script and constraints.
 ------------
 
 The ECO's own targets follow from an estimate of the change, which the
-table below gives with its reason.
+table below gives with its reason. The job's name is known by the intake's
+context registers in the middle of the core, about 3.7 mm east of the
+register block at the west edge, so the long nets and the selects that
+gain 18 loads need buffers of their own.
 
 .. table:: ECO estimate
 
-   =================================  =========  ===================================================
-   Item                               Estimate   Reason
-   =================================  =========  ===================================================
-   scan flip-flops                    36         18 capture and 18 LAST_JOB bits
-   capture and load multiplexers      36         one four-input multiplexer a bit for select,
+   ================================  ==========  ====================================================
+   Item                              Estimate    Reason
+   ================================  ==========  ====================================================
+   scan flip-flops                   36          18 capture and 18 LAST_JOB bits
+   capture and load multiplexers     36          one four-input multiplexer a bit for select,
                                                  enable and clear
-   read gates                         18         one AND-OR a bit in front of the read data
-                                                 register's input
-   decode, clear and ID gates         about 12   word 0x04 and 0x0C decode, clear strobe,
+   read gates                        18          one AND-OR a bit in front of the read data
+                                                 register's input, behind the access strobe
+   decode, clear and ID gates        about 15    word 0x04 and 0x0C decode, clear strobe,
                                                  ID bits 1:0
-   clock leaf buffers                 up to 5    where no leaf near the new flip-flops has room
-   hold buffers                       up to 54   one for each new register-to-register path
-   nets routed again                  about 250  the new cells' nets, the nets that gain a
-                                                 load, and the nets cut for a new gate or a
-                                                 hold buffer
-   =================================  =========  ===================================================
+   repeaters on the long nets        18 to 36    one or two a bit over about 3.7 mm
+   select and enable buffers         6 to 14     the selects, the clear and the scan enable, each
+                                                 gaining 18 loads
+   clock leaf buffers                up to 5     where no leaf near the new flip-flops has room
+   hold buffers                      0 to 20     short shift and load paths next to the tree
+   nets routed again                 240 to 260  one net for each new cell, about 110 base nets
+                                                 that gain a load, and the nets cut for a gate
+   ================================  ==========  ====================================================
 
 So the targets are at most 170 cells added, no base cell moved, and at most
 260 nets routed again. Fill cells that are taken out where a new cell stands
-are listed in the sign-off configuration of the ECO'd top and are not
-counted as added cells. The ECO'd top keeps every target of the base.
+are listed by the ECO stage and are not counted as added cells. The ECO'd
+top keeps every target of the base.
