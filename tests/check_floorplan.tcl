@@ -4,12 +4,24 @@
 
 set level $::env(LEVEL)
 set stage $::env(STAGE)
+set layout $::env(BUILD)/$stage.def
+set limits_file signoff/$level.limits.toml
+if {[info exists ::env(LIMITS)]} {
+  set limits_file $::env(LIMITS)
+}
 source flow/$level/settings.tcl
+
+foreach file [list $layout $limits_file] {
+  if {![file exists $file]} {
+    puts "missing file $file"
+    exit 2
+  }
+}
 
 foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEF) $::env(MACRO_LEF)] {
   read_lef $lef
 }
-read_def $::env(BUILD)/$stage.def
+read_def $layout
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
@@ -290,7 +302,7 @@ if {$level eq "hbs_top"} {
 # Layers
 # ------------------------------------------------------------------
 
-set limits [open signoff/$level.limits.toml]
+set limits [open $limits_file]
 set text [read $limits]
 close $limits
 regexp {top_layer\s*=\s*"([^"]+)"} $text -> top_layer

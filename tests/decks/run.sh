@@ -7,7 +7,8 @@ set -uo pipefail
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 BUILD_ROOT=${BUILD_ROOT:-build}
-TOP_GDS=${TOP_GDS:-$BUILD_ROOT/hbs_top/hbs_top.gds}
+TOP_BUILD=${TOP_BUILD:-$BUILD_ROOT/hbs_top}
+TOP_GDS=${TOP_GDS:-$TOP_BUILD/hbs_top.gds}
 KLAYOUT_PYTHON=${KLAYOUT_PYTHON:-${PYTHON_EXE:-python3}}
 
 # CPUS pins the run to those processors, as in the Makefile

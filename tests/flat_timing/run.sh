@@ -9,8 +9,11 @@ ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 BUILD_DIR=${BUILD_DIR:-$ROOT/build/tests/flat_timing}
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 BUILD_ROOT=${BUILD_ROOT:-build}
+TOP_BUILD=${TOP_BUILD:-$BUILD_ROOT/hbs_top}
 CLUSTER_SIGNOFF=${CLUSTER_SIGNOFF:-$BUILD_ROOT/signoff/hbs_cluster}
 TOP_SIGNOFF=${TOP_SIGNOFF:-$BUILD_ROOT/signoff/hbs_top}
+CLUSTER_CONFIG=${CLUSTER_CONFIG:-signoff/hbs_cluster.toml}
+TOP_CONFIG=${TOP_CONFIG:-signoff/hbs_top.toml}
 TOP_DEF=${TOP_DEF:-}
 STA=${STA:-sta}
 OPENROAD=${OPENROAD:-openroad}
@@ -44,24 +47,13 @@ declare -A EXTRACTION=([slow]=slow_1p08V_125C [fast]=fast_1p32V_m40C)
 
 # A sign-off folder is used only if its run read the layout that is in
 # the build now, so that a stale extraction is never timed.
-signoff_is_current() {
-  python3 - "$1/report.json" "build/$2/11_final.def" "$BUILD_ROOT/$2/11_final.def" <<'PYTHON'
-import hashlib, json, sys
-report, key, layout = sys.argv[1:]
-inputs = json.load(open(report))["inputs"]
-with open(layout, "rb") as handle:
-    digest = hashlib.sha256(handle.read()).hexdigest()
-sys.exit(0 if inputs.get(key) == digest else 1)
-PYTHON
-}
-
 for file in "$CLUSTER_SIGNOFF/layout/final.v" "$CLUSTER_SIGNOFF/report.json" \
             "$CLUSTER_SIGNOFF/parasitics/${EXTRACTION[slow]}.spef" \
             "$CLUSTER_SIGNOFF/parasitics/${EXTRACTION[fast]}.spef"; do
   [ -f "$file" ] || cannot_run "missing file $file"
 done
-signoff_is_current "$CLUSTER_SIGNOFF" hbs_cluster || \
-  cannot_run "$CLUSTER_SIGNOFF was run on another layout than $BUILD_ROOT/hbs_cluster/11_final.def"
+reason=$(python3 tests/signoff_current.py "$CLUSTER_SIGNOFF" "$CLUSTER_CONFIG" "$BUILD_ROOT/hbs_cluster/11_final.def") || \
+  cannot_run "$reason"
 
 # Before the top is routed, its netlist and placement parasitics are
 # taken from TOP_DEF, and the same parasitics serve both corners.
@@ -88,8 +80,8 @@ else
   for file in "$TOP_NETLIST" "$TOP_SIGNOFF/report.json" "${TOP_SPEF[slow]}" "${TOP_SPEF[fast]}"; do
     [ -f "$file" ] || cannot_run "missing file $file"
   done
-  signoff_is_current "$TOP_SIGNOFF" hbs_top || \
-    cannot_run "$TOP_SIGNOFF was run on another layout than $BUILD_ROOT/hbs_top/11_final.def"
+  reason=$(python3 tests/signoff_current.py "$TOP_SIGNOFF" "$TOP_CONFIG" "$TOP_BUILD/11_final.def") || \
+    cannot_run "$reason"
 fi
 
 # ------------------------------------------------------------------

@@ -9,9 +9,10 @@ ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 BUILD_DIR=${BUILD_DIR:-$ROOT/build/tests/grid}
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 BUILD_ROOT=${BUILD_ROOT:-build}
+TOP_BUILD=${TOP_BUILD:-$BUILD_ROOT/hbs_top}
 CLUSTER_SIGNOFF=${CLUSTER_SIGNOFF:-$BUILD_ROOT/signoff/hbs_cluster}
 TOP_SIGNOFF=${TOP_SIGNOFF:-$BUILD_ROOT/signoff/hbs_top}
-TOP_DEF=${TOP_DEF:-$BUILD_ROOT/hbs_top/11_final.def}
+TOP_DEF=${TOP_DEF:-$TOP_BUILD/11_final.def}
 TOP_CONFIG=${TOP_CONFIG:-signoff/hbs_top.toml}
 CLUSTER_CONFIG=${CLUSTER_CONFIG:-signoff/hbs_cluster.toml}
 OPENROAD=${OPENROAD:-openroad}
@@ -60,26 +61,16 @@ judge() {
   esac
 }
 
-signoff_is_current() {
-  python3 - "$1/report.json" "build/$2/11_final.def" "$BUILD_ROOT/$2/11_final.def" <<'PYTHON'
-import hashlib, json, sys
-report, key, layout = sys.argv[1:]
-inputs = json.load(open(report))["inputs"]
-with open(layout, "rb") as handle:
-    digest = hashlib.sha256(handle.read()).hexdigest()
-sys.exit(0 if inputs.get(key) == digest else 1)
-PYTHON
-}
-
 declare -A SIGNOFF=([cluster]=$CLUSTER_SIGNOFF [top]=$TOP_SIGNOFF)
-declare -A DESIGN=([cluster]=hbs_cluster [top]=hbs_top)
+declare -A CONFIG=([cluster]=$CLUSTER_CONFIG [top]=$TOP_CONFIG)
+declare -A LAYOUT=([cluster]=$BUILD_ROOT/hbs_cluster/11_final.def [top]=$TOP_BUILD/11_final.def)
 declare -A CURRENT
 for level in cluster top; do
   folder=${SIGNOFF[$level]}
   if [ ! -f "$folder/report.json" ]; then
     cannot_run "no sign-off report $folder/report.json"
-  elif ! signoff_is_current "$folder" "${DESIGN[$level]}"; then
-    cannot_run "$folder was run on another layout than $BUILD_ROOT/${DESIGN[$level]}/11_final.def"
+  elif ! reason=$(python3 tests/signoff_current.py "$folder" "${CONFIG[$level]}" "${LAYOUT[$level]}"); then
+    cannot_run "$reason"
   else
     CURRENT[$level]=1
   fi

@@ -16,8 +16,11 @@ OUTPUT_BEATS=269
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 BUILD_DIR=${BUILD_DIR:-$ROOT/build/tests/netlist_keygen}
-TOP_NETLIST=${TOP_NETLIST:-build/hbs_top/11_final.v}
-CLUSTER_NETLIST=${CLUSTER_NETLIST:-build/hbs_cluster/11_final.v}
+BUILD_ROOT=${BUILD_ROOT:-build}
+TOP_BUILD=${TOP_BUILD:-$BUILD_ROOT/hbs_top}
+TOP_NETLIST=${TOP_NETLIST:-$TOP_BUILD/11_final.v}
+CLUSTER_NETLIST=${CLUSTER_NETLIST:-$BUILD_ROOT/hbs_cluster/11_final.v}
+TOP_DESIGN=${TOP_DESIGN:-designs/hbs_top.json}
 CASE_DIR=${CASE_DIR:-tests/cases}
 TIMEOUT=${TIMEOUT:-1200}
 FOUR_STATE_SIM=${FOUR_STATE_SIM:-}
@@ -42,19 +45,28 @@ MODELS=(
   "$KIT/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
   "$KIT/sg13g2_stdcell/verilog/sg13g2_udp.v"
 )
-BENCH=(tb/hbs_tb_pkg.sv tb/hbs_tb.sv tests/netlist_keygen/hbs_netlist_keygen_tb.sv)
 
 # ------------------------------------------------------------------
 # Sources
 # ------------------------------------------------------------------
 
+# The design file gives the RTL, whose package comes first, and the
+# top-level bench that the monitor is wrapped around
+mapfile -t RTL < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
+  "$TOP_DESIGN") || cannot_run "$TOP_DESIGN cannot be read"
+[ ${#RTL[@]} -gt 0 ] || cannot_run "$TOP_DESIGN cannot be read"
+mapfile -t BENCH < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' \
+  "$TOP_DESIGN") || cannot_run "$TOP_DESIGN names no bench"
+[ ${#BENCH[@]} -gt 0 ] || cannot_run "$TOP_DESIGN names no bench"
+BENCH+=(tests/netlist_keygen/hbs_netlist_keygen_tb.sv)
+
 # TOP_NETLIST=rtl runs the same bench on the RTL, for comparison
 if [ "$TOP_NETLIST" = rtl ]; then
-  mapfile -t DESIGN < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
-    designs/hbs_top.json) || cannot_run "designs/hbs_top.json cannot be read"
+  DESIGN=("${RTL[@]}")
   SOURCE="RTL"
 else
-  DESIGN=(rtl/hbs_pkg.sv "$CLUSTER_NETLIST" "$TOP_NETLIST")
+  [ "$(basename "${RTL[0]}")" = hbs_pkg.sv ] || cannot_run "$TOP_DESIGN does not start with the package"
+  DESIGN=("${RTL[0]}" "$CLUSTER_NETLIST" "$TOP_NETLIST")
   SOURCE="netlists $TOP_NETLIST and $CLUSTER_NETLIST"
 fi
 

@@ -10,6 +10,7 @@ set -uo pipefail
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 BUILD_DIR=${BUILD_DIR:-$ROOT/build/tests/reset_x}
 FOUR_STATE_SIM=${FOUR_STATE_SIM:-}
+TOP_DESIGN=${TOP_DESIGN:-designs/hbs_top.json}
 TESTS=(core_first host_first together)
 
 cannot_run() {
@@ -36,7 +37,8 @@ MODELS=(
 # ------------------------------------------------------------------
 
 mapfile -t DESIGN < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
-  designs/hbs_top.json) || cannot_run "designs/hbs_top.json cannot be read"
+  "$TOP_DESIGN") || cannot_run "$TOP_DESIGN cannot be read"
+[ ${#DESIGN[@]} -gt 0 ] || cannot_run "$TOP_DESIGN cannot be read"
 
 for file in "${MODELS[@]}" "${DESIGN[@]}" tests/reset_x/hbs_reset_x_tb.sv; do
   [ -f "$file" ] || cannot_run "missing file $file"

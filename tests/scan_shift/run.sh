@@ -11,6 +11,9 @@ ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 BUILD_DIR=${BUILD_DIR:-$ROOT/build/tests/scan_shift}
 FOUR_STATE_SIM=${FOUR_STATE_SIM:-}
 STAGE=${STAGE:-6_stitch}
+BUILD_ROOT=${BUILD_ROOT:-build}
+TOP_BUILD=${TOP_BUILD:-$BUILD_ROOT/hbs_top}
+CLUSTER_BUILD=$BUILD_ROOT/hbs_cluster
 LEVELS=("$@")
 [ ${#LEVELS[@]} -gt 0 ] || LEVELS=(hbs_cluster hbs_top)
 
@@ -37,12 +40,14 @@ for level in "${LEVELS[@]}"; do
   case $level in
     hbs_cluster)
       chains=20
-      netlists=("build/hbs_cluster/$STAGE.v")
+      folder=$CLUSTER_BUILD
+      netlists=("$CLUSTER_BUILD/$STAGE.v")
       define=""
       ;;
     hbs_top)
       chains=88
-      netlists=("build/hbs_cluster/$STAGE.v" "build/hbs_top/$STAGE.v")
+      folder=$TOP_BUILD
+      netlists=("$CLUSTER_BUILD/$STAGE.v" "$TOP_BUILD/$STAGE.v")
       define="+define+SCAN_TOP"
       ;;
     *)
@@ -54,8 +59,9 @@ for level in "${LEVELS[@]}"; do
   # Chain lengths and file list
   # ----------------------------------------------------------------
 
-  report=build/$level/scan_chains.rpt
-  for file in "${MODELS[@]}" "${netlists[@]}" "$report" tests/scan_shift/hbs_scan_shift_tb.sv; do
+  report=$folder/scan_chains.rpt
+  for file in "${MODELS[@]}" "${netlists[@]}" "$report" "$CLUSTER_BUILD/scan_chains.rpt" \
+              tests/scan_shift/hbs_scan_shift_tb.sv; do
     [ -f "$file" ] || cannot_run "missing file $file"
   done
 
@@ -74,11 +80,25 @@ for level in "${LEVELS[@]}"; do
       }
     }' "$report" > "$work/lengths.hex" || cannot_run "$report does not list $chains chains"
 
+  # A list written from another layout is refused. Its chains must hold
+  # exactly the netlist's scan flip-flops, and a chain through a cluster
+  # also counts that cluster's own chain.
+  own=$(awk '
+    FNR == NR && NF >= 4 && $1 ~ /^[0-9]+$/ && $3 ~ /^[0-9]+$/ { cluster += $3; next }
+    FNR != NR && NF >= 4 && $1 ~ /^[0-9]+$/ && $3 ~ /^[0-9]+$/ {
+      total += $3
+      if ($4 != "-") blocks[$4] = 1
+    }
+    END { print total - length(blocks) * cluster }' "$CLUSTER_BUILD/scan_chains.rpt" "$report")
+  flops=$(grep -c '\.SCD(' "${netlists[-1]}")
+  [ "$own" -eq "$flops" ] || \
+    cannot_run "$report lists $own scan flip-flops of $level, ${netlists[-1]} holds $flops"
+
   {
     echo "+define+FUNCTIONAL"
     [ -n "$define" ] && echo "$define"
     printf '%s\n' "${MODELS[@]}"
-    printf '%s\n' "${netlists[@]/#/$ROOT/}"
+    realpath -s "${netlists[@]}"
     echo "$ROOT/tests/scan_shift/hbs_scan_shift_tb.sv"
   } > "$work/files.f"
 

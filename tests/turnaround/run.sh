@@ -17,6 +17,8 @@ BUILD_DIR=${BUILD_DIR:-$ROOT/build/tests/turnaround}
 THREADS=${THREADS:-4}
 CASES=${CASES:-keygen_a verify_a tb_turnaround_sign tb_turnaround_pair}
 NETLIST=${NETLIST:-}
+BUILD_ROOT=${BUILD_ROOT:-build}
+TOP_DESIGN=${TOP_DESIGN:-designs/hbs_top.json}
 FOUR_STATE_SIM=${FOUR_STATE_SIM:-}
 
 cannot_run() {
@@ -44,16 +46,19 @@ MODELS=(
 # runs with the kit's cell models in the four-state simulator, because
 # Verilator does not take those models on this kit, and the cluster's own
 # netlist fills the top's black box.
+mapfile -t RTL < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
+  "$TOP_DESIGN") || cannot_run "$TOP_DESIGN cannot be read"
+[ ${#RTL[@]} -gt 0 ] || cannot_run "$TOP_DESIGN cannot be read"
 if [ -z "$NETLIST" ]; then
   command -v verilator > /dev/null || cannot_run "verilator not found"
-  mapfile -t DESIGN < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
-    designs/hbs_top.json) || cannot_run "designs/hbs_top.json cannot be read"
+  DESIGN=("${RTL[@]}")
   SOURCE="RTL"
 else
   [ -n "$FOUR_STATE_SIM" ] || cannot_run "FOUR_STATE_SIM is not set"
   command -v "${FOUR_STATE_SIM%% *}" > /dev/null || cannot_run "simulator hook $FOUR_STATE_SIM not found"
-  CLUSTER_NETLIST=${CLUSTER_NETLIST:-build/hbs_cluster/$(basename "$NETLIST")}
-  DESIGN=("rtl/hbs_pkg.sv" "$CLUSTER_NETLIST" "$NETLIST")
+  [ "$(basename "${RTL[0]}")" = hbs_pkg.sv ] || cannot_run "$TOP_DESIGN does not start with the package"
+  CLUSTER_NETLIST=${CLUSTER_NETLIST:-$BUILD_ROOT/hbs_cluster/$(basename "$NETLIST")}
+  DESIGN=("${RTL[0]}" "$CLUSTER_NETLIST" "$NETLIST")
   SOURCE="netlist $NETLIST"
 fi
 
