@@ -348,25 +348,31 @@ check {$high_wires == 0} "no grid wire above $top_supply_layer ($high_wires foun
 # Scan chains
 # ------------------------------------------------------------------
 
-# Readers of a net through buffers
-proc readers {net} {
+# Readers of a net through buffers, delay cells and inverter pairs. The
+# repair of a routed layout leaves inverter pairs on some scan nets, so a
+# final layout's chains are followed through them. A reader behind an odd
+# number of inverters is left out, which breaks its chain.
+proc readers {net {inverted 0}} {
   set found {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+    set inverter [string match sg13g2_inv_* $master]
+    if {$inverter || [string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found {*}[readers [$output getNet]]
+          lappend found {*}[readers [$output getNet] [expr {$inverted ^ $inverter}]]
         }
       }
-    } else {
+    } elseif {!$inverted} {
       lappend found $iterm
     }
   }
-  foreach bterm [$net getBTerms] {
-    lappend found $bterm
+  if {!$inverted} {
+    foreach bterm [$net getBTerms] {
+      lappend found $bterm
+    }
   }
   return $found
 }
