@@ -397,7 +397,7 @@ measure-layout:
 	status=0; \
 	CPUS=$(CPUS) tests/clock_tree/run.sh || status=1; \
 	CPUS=$(CPUS) tests/flat_timing/run.sh || status=1; \
-	CPUS=$(CPUS) tests/grid/run.sh || status=1; \
+	CPUS=$(CPUS) RUN_NAME=$(RUN_NAME) tests/grid/run.sh || status=1; \
 	CPUS=$(CPUS) tests/decks/run.sh || status=1; \
 	$(MAKE) measure-netlist || status=1; \
 	exit $$status
@@ -421,7 +421,9 @@ measure-netlist:
 # The supply sources in both configurations are written from the top's
 # final grid. A rebuild that would write others stops here, since the
 # committed sources would then not be the layout's.
-signoff: hbs_cluster cluster-views hbs_top handoff-files
+# RUN_NAME names the run in the grid's figures (RUN_NAME=r18), and make
+# signoff stops before it builds anything if it is not given.
+signoff: run-name hbs_cluster cluster-views hbs_top handoff-files
 	$(MAKE) power-sources
 	git diff --exit-code --stat signoff/hbs_cluster.toml signoff/hbs_top.toml
 	status=0; \
@@ -429,13 +431,16 @@ signoff: hbs_cluster cluster-views hbs_top handoff-files
 	$(MAKE) measure || status=1; \
 	signoff run signoff/hbs_cluster.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD_ROOT)/signoff/hbs_cluster || status=1; \
 	signoff run signoff/hbs_top.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD_ROOT)/signoff/hbs_top || status=1; \
-	$(MAKE) measure-layout || status=1; \
+	$(MAKE) measure-layout RUN_NAME_REQUIRED=1 || status=1; \
 	exit $$status
+
+run-name:
+	@[ -n "$(RUN_NAME)" ] || { echo "make signoff needs RUN_NAME, the name of the run (for example RUN_NAME=r18)"; exit 1; }
 
 # What continuous integration runs on every landing
 ci: model-test function-hbs_cluster function-hbs_top ci-flow hbs_top-check early
 
-.PHONY: model-test early ci measure measure-layout signoff
+.PHONY: model-test early ci measure measure-layout signoff run-name
 
 # ------------------------------------------------------------------
 # Housekeeping

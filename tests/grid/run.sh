@@ -29,6 +29,13 @@ DROP_LIMIT=2.0
 DENSITY_LIMIT=0.70
 SUPPLY_VOLTS=1.08
 
+# make signoff records its figures under the run's name
+if [ -n "${RUN_NAME_REQUIRED:-}" ] && [ "$RUN_NAME" = unnamed ]; then
+  echo "RUN_NAME must name the run whose figures are recorded, for example RUN_NAME=r18"
+  echo FAIL
+  exit 2
+fi
+
 cd "$ROOT" || { echo "no repository root"; echo FAIL; exit 2; }
 mkdir -p "$BUILD_DIR" || { echo "cannot make $BUILD_DIR"; echo FAIL; exit 2; }
 command -v "$OPENROAD" > /dev/null || { echo "no $OPENROAD"; echo FAIL; exit 2; }
