@@ -51,3 +51,53 @@ eco-synth: $(ECO_BUILD)/1_synth.v
 # ------------------------------------------------------------------
 
 include flow/hbs_top_eco/stages.mk
+
+# ------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------
+
+# The project's checks on the ECO'd top. Every file and folder below can
+# be given on the command line, so that the checks can run on a copy of
+# the ECO's build. The cluster does not change, so its layout and sign-off
+# output stay the base's.
+ECO_TOP_BUILD ?= $(ECO_BUILD)
+ECO_SIGNOFF   ?= $(BUILD_ROOT)/signoff/hbs_top_eco
+ECO_CONFIG    ?= signoff/hbs_top_eco.toml
+ECO_LIMITS    ?= signoff/hbs_top_eco.limits.toml
+ECO_DESIGN    ?= designs/hbs_top_eco.json
+ECO_TESTS     := $(BUILD_ROOT)/tests/eco
+
+eco_top     = CPUS=$(CPUS) TOP_BUILD=$(ECO_TOP_BUILD) TOP_DESIGN=$(ECO_DESIGN)
+eco_signoff = $(eco_top) TOP_SIGNOFF=$(ECO_SIGNOFF) TOP_CONFIG=$(ECO_CONFIG)
+
+# The checks that need no sign-off output: the floorplan on the final
+# layout, turnaround on the final netlist, the four-state reset run on
+# the patched RTL and the scan shift through the ECO's chains. Every part
+# runs, and the target fails at the end if one did.
+measure-eco: $(ECO_SRC)/applied
+	status=0; \
+	$(call level_env,hbs_top) BUILD=$(ECO_TOP_BUILD) STAGE=11_final LIMITS=$(ECO_LIMITS) \
+	  $(OPENROAD) tests/check_floorplan.tcl || status=1; \
+	$(eco_top) BUILD_DIR=$(abspath $(ECO_TESTS)/turnaround_final) NETLIST=$(ECO_TOP_BUILD)/11_final.v \
+	  tests/turnaround/run.sh || status=1; \
+	$(eco_top) BUILD_DIR=$(abspath $(ECO_TESTS)/reset_x) tests/reset_x/run.sh || status=1; \
+	$(eco_top) BUILD_DIR=$(abspath $(ECO_TESTS)/scan_shift) STAGE=11_final \
+	  tests/scan_shift/run.sh hbs_top || status=1; \
+	exit $$status
+
+# The checks that read the ECO's sign-off output with the cluster's, the
+# drawing grid of its GDS, and key generation and turnaround on the final
+# netlists
+measure-eco-layout: $(ECO_SRC)/applied
+	status=0; \
+	$(eco_signoff) BUILD_DIR=$(abspath $(ECO_TESTS)/clock_tree) tests/clock_tree/run.sh || status=1; \
+	$(eco_signoff) BUILD_DIR=$(abspath $(ECO_TESTS)/flat_timing) tests/flat_timing/run.sh || status=1; \
+	$(eco_signoff) BUILD_DIR=$(abspath $(ECO_TESTS)/grid) RUN_NAME=$(RUN_NAME) \
+	  tests/grid/run.sh || status=1; \
+	$(eco_top) tests/decks/run.sh || status=1; \
+	$(eco_top) BUILD_DIR=$(abspath $(ECO_TESTS)/netlist_keygen) tests/netlist_keygen/run.sh || status=1; \
+	$(eco_top) BUILD_DIR=$(abspath $(ECO_TESTS)/turnaround_final) NETLIST=$(ECO_TOP_BUILD)/11_final.v \
+	  tests/turnaround/run.sh || status=1; \
+	exit $$status
+
+.PHONY: measure-eco measure-eco-layout
