@@ -4,12 +4,24 @@
 
 set level $::env(LEVEL)
 set stage $::env(STAGE)
+set layout $::env(BUILD)/$stage.def
+set limits_file signoff/$level.limits.toml
+if {[info exists ::env(LIMITS)]} {
+  set limits_file $::env(LIMITS)
+}
 source flow/$level/settings.tcl
+
+foreach file [list $layout $limits_file] {
+  if {![file exists $file]} {
+    puts "missing file $file"
+    exit 2
+  }
+}
 
 foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEF) $::env(MACRO_LEF)] {
   read_lef $lef
 }
-read_def $::env(BUILD)/$stage.def
+read_def $layout
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
@@ -290,7 +302,7 @@ if {$level eq "hbs_top"} {
 # Layers
 # ------------------------------------------------------------------
 
-set limits [open signoff/$level.limits.toml]
+set limits [open $limits_file]
 set text [read $limits]
 close $limits
 regexp {top_layer\s*=\s*"([^"]+)"} $text -> top_layer
@@ -336,25 +348,31 @@ check {$high_wires == 0} "no grid wire above $top_supply_layer ($high_wires foun
 # Scan chains
 # ------------------------------------------------------------------
 
-# Readers of a net through buffers
-proc readers {net} {
+# Readers of a net through buffers, delay cells and inverter pairs. The
+# repair of a routed layout leaves inverter pairs on some scan nets, so a
+# final layout's chains are followed through them. A reader behind an odd
+# number of inverters is left out, which breaks its chain.
+proc readers {net {inverted 0}} {
   set found {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+    set inverter [string match sg13g2_inv_* $master]
+    if {$inverter || [string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found {*}[readers [$output getNet]]
+          lappend found {*}[readers [$output getNet] [expr {$inverted ^ $inverter}]]
         }
       }
-    } else {
+    } elseif {!$inverted} {
       lappend found $iterm
     }
   }
-  foreach bterm [$net getBTerms] {
-    lappend found $bterm
+  if {!$inverted} {
+    foreach bterm [$net getBTerms] {
+      lappend found $bterm
+    }
   }
   return $found
 }

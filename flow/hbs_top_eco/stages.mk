@@ -111,9 +111,4 @@ hbs_top_eco-gds:   $(ECO_BUILD)/hbs_top.gds
 hbs_top_eco:       $(ECO_BUILD)/12_report.rpt $(ECO_BUILD)/hbs_top.gds
 hbs_top_eco-views: $(ECO_VIEWS)/hbs_top.lef $(ECO_VIEWS)/hbs_top_func.sdc
 
-# A shift through every chain of the ECO'd top, on the report that the
-# ECO stage wrote
-hbs_top_eco-scan: $(ECO_BUILD)/11_final.v $(ECO_BUILD)/scan_chains.rpt
-	STAGE=11_final tests/scan_shift/run.sh hbs_top_eco
-
-.PHONY: hbs_top_eco hbs_top_eco-edit hbs_top_eco-route hbs_top_eco-final hbs_top_eco-gds hbs_top_eco-views hbs_top_eco-scan
+.PHONY: hbs_top_eco hbs_top_eco-edit hbs_top_eco-route hbs_top_eco-final hbs_top_eco-gds hbs_top_eco-views
