@@ -15,7 +15,33 @@
  
    // ----------------------------------------------------------------
    // Streams
-@@ -88,6 +90,11 @@
+@@ -51,6 +53,16 @@
+     endcase
+   endfunction
+ 
++  // Beats that close a 32-byte store row. Within a descriptor job_ready
++  // may fall only while one of these is the next beat.
++  function automatic bit closes_row(input logic [1:0] op, input int beat);
++    case (op)
++      OP_KEYGEN, OP_SIGN: return beat == 6 || beat == 10;
++      OP_VERIFY:          return beat == 6 || (beat >= 14 && beat <= 278 && beat % 4 == 2);
++      default:            return 1'b0;
++    endcase
++  endfunction
++
+   // ----------------------------------------------------------------
+   // Job
+   // ----------------------------------------------------------------
+@@ -71,6 +83,8 @@
+     longint      first_end_cycle;
+     longint      last_out_cycle;
+     int          out_index;
++    int          ready_waits;
++    int          ready_low_cycles;
+ 
+     function new(string name);
+       this.name = name;
+@@ -88,6 +102,11 @@
        return last_out_cycle - first_cycle + 1;
      endfunction
  
@@ -27,7 +53,7 @@
      // Length, op and job_last position together decide the framing
      function void classify();
        int expected_length;
-@@ -155,7 +162,10 @@
+@@ -155,7 +174,10 @@
      bit          started;
      realtime     start_time;
      longint      start_cycle;
@@ -48,7 +74,16 @@
  
    always @(posedge clk) begin
      cycle++;
-@@ -269,6 +270,12 @@
+@@ -249,6 +250,8 @@
+   bit          job_offer      = 1'b0;
+   int          job_idle_pct   = 0;
+   int          ready_low_run  = 0;
++  hbs_job      wait_job       = null;
++  int          wait_beat      = 0;
+ 
+   hbs_job      out_queue[$];
+   int          contexts_held  = 0;
+@@ -269,6 +272,28 @@
    longint      count_dropped  = 0;
    longint      count_compressions = 0;
    longint      count_last_cycles  = 0;
@@ -58,10 +93,53 @@
 +  // Last output beat held until the cycle last_release
 +  bit          last_hold      = 1'b0;
 +  longint      last_release   = -1;
++
++  // The interface gives no bound on a wait, so the bench reports the longest.
++  int          waits_total    = 0;
++  int          waits_long     = 0;
++  int          wait_longest   = 0;
++  string       wait_longest_at = "none";
++
++  function automatic void end_ready_wait();
++    waits_total++;
++    if (ready_low_run > 1)
++      waits_long++;
++    if (ready_low_run > wait_longest) begin
++      wait_longest = ready_low_run;
++      wait_longest_at = $sformatf("%s, beat %0d, cycle %0d", wait_job.name, wait_beat, cycle - ready_low_run);
++    end
++  endfunction
  
    function automatic void clock_step();
      logic        ready;
-@@ -366,6 +373,8 @@
+@@ -314,13 +339,22 @@
+       job_data = {$urandom, $urandom};
+     end
+ 
+-    // job_ready may fall within a descriptor for single cycles only
++    // job_ready within a descriptor
+     if (job_current != null && job_beat > 0 && !quiet && ready !== 1'b1) begin
+-      ready_low_run++;
+-      if (ready_low_run == 2)
+-        fail($sformatf("%s: job_ready low for two cycles in a row within the descriptor, at beat %0d",
++      if (!closes_row(job_current.op(), job_beat))
++        fail($sformatf("%s: job_ready low within the descriptor ahead of beat %0d, which closes no store row",
+                        job_current.name, job_beat));
++      else if (ready_low_run == 0 && wait_job == job_current && wait_beat == job_beat)
++        fail($sformatf("%s: job_ready fell a second time ahead of beat %0d", job_current.name, job_beat));
++      if (ready_low_run == 0)
++        job_current.ready_waits++;
++      job_current.ready_low_cycles++;
++      ready_low_run++;
++      wait_job = job_current;
++      wait_beat = job_beat;
+     end else begin
++      if (ready_low_run > 0)
++        end_ready_wait();
+       ready_low_run = 0;
+     end
+ 
+@@ -366,6 +400,8 @@
        end_level = $urandom_range(99) < end_ready_pct;
      end
      end_ready = end_level && !end_hold;
@@ -70,7 +148,7 @@
  
      // a held beat must stay on the port
      if (end_waiting && !quiet) begin
-@@ -406,6 +415,8 @@
+@@ -406,6 +442,8 @@
        count_out++;
        count_compressions += job.compressions;
        count_last_cycles = job.cycles();
@@ -79,7 +157,7 @@
        note($sformatf("%s (job_id %04h) finished, %0d cycles from first descriptor beat to last output beat",
                       job.name, job.job_id(), job.cycles()));
      end
-@@ -431,11 +442,12 @@
+@@ -431,11 +469,12 @@
      busy = access_current != null;
      if (busy && access_current.done)
        busy = 1'b0;
@@ -93,7 +171,7 @@
        access_current.in_core_reset = !core_active();
        access_current.after_host_reset = !port_active() || host_edges < 6;
        reg_req   = 1'b1;
-@@ -485,6 +497,7 @@
+@@ -485,6 +524,7 @@
      access = access_current;
      access.read_data = access.write ? 32'd0 : data;
      access.ack_time = $realtime;
@@ -101,7 +179,7 @@
      access.done = 1'b1;
      if (access.write && data !== 32'd0)
        fail($sformatf("reg_rdata %h on the acknowledge of a write to %02h", data, access.address));
-@@ -583,6 +596,7 @@
+@@ -583,6 +623,7 @@
      expect_register(ADDR_JOBS_OUT,      32'(count_out),     {what, ", JOBS_OUT"});
      expect_register(ADDR_JOBS_DROPPED,  32'(count_dropped), {what, ", JOBS_DROPPED"});
      expect_register(ADDR_LAST_CYCLES,   32'(count_last_cycles), {what, ", LAST_CYCLES"});
@@ -109,7 +187,7 @@
    endtask
  
    task automatic expect_compressions(string what);
-@@ -619,6 +633,7 @@
+@@ -619,6 +660,7 @@
      count_dropped = 0;
      count_compressions = 0;
      count_last_cycles = 0;
@@ -117,7 +195,7 @@
    endfunction
  
    function automatic void core_reset_release();
-@@ -641,6 +656,7 @@
+@@ -641,6 +683,7 @@
  
    function automatic void host_reset_release();
      host_rst_n = 1'b1;
@@ -125,7 +203,7 @@
    endfunction
  
    task automatic host_reset(real low_ns);
-@@ -649,6 +665,26 @@
+@@ -649,6 +692,26 @@
      host_reset_release();
    endtask
  
@@ -152,7 +230,7 @@
    task automatic wait_core_active();
      while (!(core_active() && core_edges >= 3))
        @(negedge clk);
-@@ -727,6 +763,9 @@
+@@ -727,6 +790,9 @@
      read_register(ADDR_LAST_CYCLES, data);
      if (data !== 32'(job.cycles()))
        fail($sformatf("%s: LAST_CYCLES reads %0d, the bench counted %0d", job.name, data, job.cycles()));
@@ -162,7 +240,7 @@
    endtask
  
    task automatic wait_idle(longint limit = 200000);
-@@ -780,6 +819,7 @@
+@@ -780,6 +846,7 @@
      expect_register(ADDR_COMPRESSIONS, 32'd0, {what, ", COMPRESSIONS"});
      expect_register(ADDR_LAST_CYCLES,  32'd0, {what, ", LAST_CYCLES"});
      expect_register(ADDR_SCRATCH,      32'd0, {what, ", SCRATCH"});
@@ -170,7 +248,7 @@
    endtask
  
    // ----------------------------------------------------------------
-@@ -965,6 +1005,7 @@
+@@ -965,6 +1032,7 @@
      hbs_access held_write;
      hbs_access id_read;
      hbs_access first_read;
@@ -178,7 +256,7 @@
      int        beats;
      bit        polling;
  
-@@ -983,12 +1024,14 @@
+@@ -983,12 +1051,14 @@
      submit(next);
      @(negedge host_clk);
      id_read = queue_access(1'b0, ADDR_ID, 32'd0);
@@ -193,7 +271,7 @@
      wait_access(held_write);
      if (held_write.ack_time < core_out_time || core_out_time < core_rise_time)
        fail("core register write acknowledged before the core left reset");
-@@ -1018,11 +1061,15 @@
+@@ -1018,11 +1088,15 @@
          submit(next);
          #(core_reset_min() + real'($urandom_range(300)));
          core_reset_release();
@@ -209,7 +287,7 @@
      finish_and_check(next);
  
      // during the output, then the next job's output must start with its header
-@@ -1040,9 +1087,12 @@
+@@ -1040,9 +1114,12 @@
      core_reset_assert();
      next = load_job("verify_zero", 'h7302);
      submit(next);
@@ -222,7 +300,7 @@
      first_read = queue_access(1'b0, ADDR_JOBS_OUT, 32'd0);
      wait_access(first_read);
      if (first_read.read_data !== 32'd0)
-@@ -1063,6 +1113,7 @@
+@@ -1063,6 +1140,7 @@
      hbs_job      running;
      hbs_access   write;
      hbs_access   first_read;
@@ -230,7 +308,7 @@
      logic [31:0] old_value;
      logic [31:0] new_value;
      logic [31:0] data;
-@@ -1137,6 +1188,22 @@
+@@ -1137,6 +1215,22 @@
  
      finish_and_check(running);
      wait_idle();
@@ -253,7 +331,7 @@
      expect_counters("after the host resets");
      expect_compressions("after the host resets");
    endtask
-@@ -1215,6 +1282,7 @@
+@@ -1215,6 +1309,7 @@
        expect_register(ADDR_JOBS_OUT,      32'd0, "JOBS_OUT after both resets");
        expect_register(ADDR_JOBS_DROPPED,  32'd0, "JOBS_DROPPED after both resets");
        expect_register(ADDR_LAST_CYCLES,   32'd0, "LAST_CYCLES after both resets");
@@ -261,7 +339,7 @@
        expect_register(ADDR_CONTROL,       32'd0, "CONTROL after both resets");
      end
  
-@@ -1285,19 +1353,50 @@
+@@ -1285,19 +1380,50 @@
    // Test: malformed descriptors
    // ----------------------------------------------------------------
  
@@ -314,7 +392,7 @@
      expect_counters("after the malformed case");
      expect_compressions("after the malformed case");
      expect_status(32'h0000_0100, "after the malformed case");
-@@ -1312,13 +1411,16 @@
+@@ -1312,13 +1438,16 @@
      base   = load_job("verify_zero");
      keygen = load_job("keygen_a");
  
@@ -331,7 +409,7 @@
  
      // job_last missing, so the next descriptor is taken into this one
      bad = base.copy("verify without job_last", 16'h6103);
-@@ -1326,16 +1428,23 @@
+@@ -1326,16 +1455,23 @@
      foreach (keygen.beats[k])
        bad.beats.push_back(keygen.beats[k]);
      submit_malformed(bad);
@@ -355,7 +433,7 @@
      expect_counters("after the bench variants");
      expect_compressions("after the bench variants");
      read_register(ADDR_STATUS, data);
-@@ -1355,9 +1464,9 @@
+@@ -1355,9 +1491,9 @@
      hbs_access   burst[$];
      logic [31:0] data;
      logic [31:0] value;
@@ -367,7 +445,7 @@
  
      // reset values and unmapped addresses
      expect_reset_values("after power-up");
-@@ -1389,6 +1498,7 @@
+@@ -1389,6 +1525,7 @@
      write_register(ADDR_JOBS_DROPPED, 32'hFFFF_FFFF);
      write_register(ADDR_COMPRESSIONS, 32'hFFFF_FFFF);
      write_register(ADDR_LAST_CYCLES, 32'hFFFF_FFFF);
@@ -375,7 +453,7 @@
      expect_register(ADDR_ID, ID_VALUE, "ID after a write");
      expect_register(ADDR_HSTATUS, 32'd0, "HSTATUS after a write");
      expect_status(32'd0, "after a write to STATUS");
-@@ -1436,6 +1546,9 @@
+@@ -1436,6 +1573,9 @@
      expect_counters("after one verification");
      expect_compressions("after one verification");
      expect_status(32'd0, "after one verification");
@@ -385,7 +463,7 @@
  
      // dropped flag and its clear
      bad = new("single beat op 3");
-@@ -1457,6 +1570,7 @@
+@@ -1457,6 +1597,7 @@
      count_dropped = 0;
      count_compressions = 0;
      count_last_cycles = 0;
@@ -393,7 +471,7 @@
      expect_register(ADDR_CONTROL, 32'd0, "CONTROL after a clear");
      expect_counters("after a clear");
      expect_compressions("after a clear");
-@@ -1511,6 +1625,230 @@
+@@ -1511,6 +1652,230 @@
    endtask
  
    // ----------------------------------------------------------------
@@ -624,7 +702,7 @@
    // Run selection and watchdog
    // ----------------------------------------------------------------
  
-@@ -1534,8 +1872,21 @@
+@@ -1534,8 +1899,21 @@
      $finish;
    end
  
@@ -646,7 +724,7 @@
      real   core_low;
      real   host_low;
  
-@@ -1550,38 +1901,44 @@
+@@ -1550,42 +1928,52 @@
      void'($urandom(seed));
      host_phase = 0.5 + 9.0 * real'($urandom_range(1000)) / 1000.0;
  
@@ -712,3 +790,11 @@
  
      wait_cycles(50);
      if (out_queue.size() != 0 || job_current != null)
+       fail("jobs still open at the end of the run");
++    if (ready_low_run > 0)
++      end_ready_wait();
++    note($sformatf("job_ready waits within descriptors: %0d, %0d longer than one cycle, longest %0d cycles (%s)",
++                   waits_total, waits_long, wait_longest, wait_longest_at));
+     note($sformatf("test %s done at cycle %0d", test_name, cycle));
+     if (errors == 0)
+       $display("BENCH PASS");

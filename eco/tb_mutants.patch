@@ -1,6 +1,6 @@
 --- a/tb/hbs_tb.sv
 +++ b/tb/hbs_tb.sv
-@@ -962,6 +962,8 @@
+@@ -989,6 +989,8 @@
      run_pair("verify_a", "verify_zero");
    endtask
  
@@ -9,7 +9,7 @@
    // ----------------------------------------------------------------
    // Test: second descriptor early, midway or during the drain
    // ----------------------------------------------------------------
-@@ -1928,7 +1930,8 @@
+@@ -1955,7 +1957,8 @@
        case (names[k])
          "workload":     test_workload();
          "sign":         test_sign();
