@@ -53,7 +53,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=sign",
+      "+test=intake_wait,sign",
       "+test=verify",
       "+test=overlap +start=early",
       "+test=overlap +start=midway",

@@ -21,7 +21,7 @@
          "host_reset":   test_host_reset();
 --- a/tb/hbs_tb_mutants.svh
 +++ b/tb/hbs_tb_mutants.svh
-@@ -0,0 +1,51 @@
+@@ -0,0 +1,63 @@
 +// ------------------------------------------------------------------
 +// hbs_tb_mutants.svh   schedule and intake wait tests
 +// ------------------------------------------------------------------
@@ -53,12 +53,20 @@
 +  // ----------------------------------------------------------------
 +
 +  // The second descriptor's rows wait for bank 1, which the first job's
-+  // F2 builds and MASK results also use. The design fails this run, since
-+  // job_ready stays low for two cycles where a row is refused twice, so it
-+  // is not one of the sign-off runs.
++  // F2 builds and MASK results also use, and the store refuses two of them
++  // twice in a row. The counts of waits and low cycles are exact on
++  // purpose, as in the schedule check: they are those of release 1.0.1,
++  // and a ready that rises before the store has taken the row shows in
++  // them alone. They were measured from reset, so the test must be the
++  // first of its run.
++  localparam int INTAKE_WAITS      = 7;
++  localparam int INTAKE_LOW_CYCLES = 9;
++
 +  task automatic test_intake_wait();
 +    hbs_job first;
 +    hbs_job second;
++    if (count_in != 0)
++      fail("intake_wait must be the first test of its run");
 +    job_idle_pct  = 0;
 +    end_ready_pct = 100;
 +    first  = load_job("verify_a", 'h7101);
@@ -67,6 +75,10 @@
 +    wait_accepted(first);
 +    wait_cycles(1050);
 +    submit(second);
++    wait_accepted(second);
++    if (second.ready_waits != INTAKE_WAITS || second.ready_low_cycles != INTAKE_LOW_CYCLES)
++      fail($sformatf("%s: job_ready fell %0d times for %0d cycles within the descriptor, release 1.0.1 waits %0d times for %0d cycles",
++                     second.name, second.ready_waits, second.ready_low_cycles, INTAKE_WAITS, INTAKE_LOW_CYCLES));
 +    finish_and_check(first);
 +    finish_and_check(second);
 +    wait_idle();
