@@ -53,7 +53,7 @@
      // Length, op and job_last position together decide the framing
      function void classify();
        int expected_length;
-@@ -155,7 +174,10 @@
+@@ -155,7 +174,11 @@
      bit          started;
      realtime     start_time;
      longint      start_cycle;
@@ -61,6 +61,7 @@
 +    longint      earliest;
      realtime     ack_time;
 +    longint      ack_core_cycle;
++    longint      ack_host_cycle;
      int          latency;
      int          core_latency;
      bit          after_host_reset;
@@ -139,6 +140,20 @@
        ready_low_run = 0;
      end
  
+@@ -338,12 +372,12 @@
+         job_current.started = 1'b1;
+         job_current.first_cycle = cycle;
+         contexts_held++;
++        count_in++;
+       end
+       job_beat++;
+       job_offer = 1'b0;
+       if (job_beat == job_current.beats.size()) begin
+         job_current.accepted = 1'b1;
+-        count_in++;
+         if (job_current.well_formed) begin
+           out_queue.push_back(job_current);
+         end else begin
 @@ -366,6 +400,8 @@
        end_level = $urandom_range(99) < end_ready_pct;
      end
@@ -171,15 +186,16 @@
        access_current.in_core_reset = !core_active();
        access_current.after_host_reset = !port_active() || host_edges < 6;
        reg_req   = 1'b1;
-@@ -485,6 +524,7 @@
+@@ -485,6 +524,8 @@
      access = access_current;
      access.read_data = access.write ? 32'd0 : data;
      access.ack_time = $realtime;
 +    access.ack_core_cycle = cycle;
++    access.ack_host_cycle = host_cycle;
      access.done = 1'b1;
      if (access.write && data !== 32'd0)
        fail($sformatf("reg_rdata %h on the acknowledge of a write to %02h", data, access.address));
-@@ -583,6 +623,7 @@
+@@ -583,6 +624,7 @@
      expect_register(ADDR_JOBS_OUT,      32'(count_out),     {what, ", JOBS_OUT"});
      expect_register(ADDR_JOBS_DROPPED,  32'(count_dropped), {what, ", JOBS_DROPPED"});
      expect_register(ADDR_LAST_CYCLES,   32'(count_last_cycles), {what, ", LAST_CYCLES"});
@@ -187,7 +203,7 @@
    endtask
  
    task automatic expect_compressions(string what);
-@@ -619,6 +660,7 @@
+@@ -619,6 +661,7 @@
      count_dropped = 0;
      count_compressions = 0;
      count_last_cycles = 0;
@@ -195,7 +211,7 @@
    endfunction
  
    function automatic void core_reset_release();
-@@ -641,6 +683,7 @@
+@@ -641,6 +684,7 @@
  
    function automatic void host_reset_release();
      host_rst_n = 1'b1;
@@ -203,7 +219,7 @@
    endfunction
  
    task automatic host_reset(real low_ns);
-@@ -649,6 +692,26 @@
+@@ -649,6 +693,26 @@
      host_reset_release();
    endtask
  
@@ -230,7 +246,7 @@
    task automatic wait_core_active();
      while (!(core_active() && core_edges >= 3))
        @(negedge clk);
-@@ -727,6 +790,9 @@
+@@ -727,6 +791,9 @@
      read_register(ADDR_LAST_CYCLES, data);
      if (data !== 32'(job.cycles()))
        fail($sformatf("%s: LAST_CYCLES reads %0d, the bench counted %0d", job.name, data, job.cycles()));
@@ -240,7 +256,7 @@
    endtask
  
    task automatic wait_idle(longint limit = 200000);
-@@ -780,6 +846,7 @@
+@@ -780,6 +847,7 @@
      expect_register(ADDR_COMPRESSIONS, 32'd0, {what, ", COMPRESSIONS"});
      expect_register(ADDR_LAST_CYCLES,  32'd0, {what, ", LAST_CYCLES"});
      expect_register(ADDR_SCRATCH,      32'd0, {what, ", SCRATCH"});
@@ -248,7 +264,7 @@
    endtask
  
    // ----------------------------------------------------------------
-@@ -965,6 +1032,7 @@
+@@ -965,6 +1033,7 @@
      hbs_access held_write;
      hbs_access id_read;
      hbs_access first_read;
@@ -256,7 +272,7 @@
      int        beats;
      bit        polling;
  
-@@ -983,12 +1051,14 @@
+@@ -983,12 +1052,14 @@
      submit(next);
      @(negedge host_clk);
      id_read = queue_access(1'b0, ADDR_ID, 32'd0);
@@ -271,7 +287,7 @@
      wait_access(held_write);
      if (held_write.ack_time < core_out_time || core_out_time < core_rise_time)
        fail("core register write acknowledged before the core left reset");
-@@ -1018,11 +1088,15 @@
+@@ -1018,11 +1089,15 @@
          submit(next);
          #(core_reset_min() + real'($urandom_range(300)));
          core_reset_release();
@@ -287,7 +303,7 @@
      finish_and_check(next);
  
      // during the output, then the next job's output must start with its header
-@@ -1040,9 +1114,12 @@
+@@ -1040,9 +1115,12 @@
      core_reset_assert();
      next = load_job("verify_zero", 'h7302);
      submit(next);
@@ -300,15 +316,16 @@
      first_read = queue_access(1'b0, ADDR_JOBS_OUT, 32'd0);
      wait_access(first_read);
      if (first_read.read_data !== 32'd0)
-@@ -1063,6 +1140,7 @@
+@@ -1063,6 +1141,8 @@
      hbs_job      running;
      hbs_access   write;
      hbs_access   first_read;
 +    hbs_access   second_read;
++    hbs_access   last_read;
      logic [31:0] old_value;
      logic [31:0] new_value;
      logic [31:0] data;
-@@ -1137,6 +1215,22 @@
+@@ -1137,6 +1217,49 @@
  
      finish_and_check(running);
      wait_idle();
@@ -328,10 +345,37 @@
 +        fail($sformatf("register %02h reads %h in the second access after a host reset", second_read.address,
 +                       second_read.read_data));
 +    end
++
++    // host reset in each cycle of a LAST_JOB read, then JOBS_OUT
++    for (int k = 0; k <= latency + 1; k++) begin
++      // Queued off the edge, so that the loop sees the read start in its own cycle
++      repeat (8) @(negedge host_clk);
++      #1.0;
++      last_read = queue_access(1'b0, ADDR_LAST_JOB, 32'd0);
++      while (!last_read.started) begin
++        @(negedge host_clk);
++        #0.01;
++      end
++      if (k == 0) begin
++        #(0.5 + 0.008 * real'($urandom_range(1000)));
++      end else begin
++        repeat (k) @(posedge host_clk);
++        #(phase(HOST_PERIOD));
++      end
++      edges = int'(host_cycle - last_read.start_cycle);
++      host_reset_assert();
++      #(host_reset_min() + real'($urandom_range(120)));
++      first_read = queue_access(1'b0, ADDR_JOBS_OUT, 32'd0);
++      host_reset_release();
++      wait_access(first_read);
++      if (first_read.read_data !== 32'(count_out))
++        fail($sformatf("host reset %0d host edges into a LAST_JOB read: JOBS_OUT reads %h, expected %h, LAST_JOB holds %h",
++                       edges, first_read.read_data, 32'(count_out), count_last_job));
++    end
      expect_counters("after the host resets");
      expect_compressions("after the host resets");
    endtask
-@@ -1215,6 +1309,7 @@
+@@ -1215,6 +1338,7 @@
        expect_register(ADDR_JOBS_OUT,      32'd0, "JOBS_OUT after both resets");
        expect_register(ADDR_JOBS_DROPPED,  32'd0, "JOBS_DROPPED after both resets");
        expect_register(ADDR_LAST_CYCLES,   32'd0, "LAST_CYCLES after both resets");
@@ -339,7 +383,7 @@
        expect_register(ADDR_CONTROL,       32'd0, "CONTROL after both resets");
      end
  
-@@ -1285,19 +1380,50 @@
+@@ -1285,19 +1409,50 @@
    // Test: malformed descriptors
    // ----------------------------------------------------------------
  
@@ -392,7 +436,7 @@
      expect_counters("after the malformed case");
      expect_compressions("after the malformed case");
      expect_status(32'h0000_0100, "after the malformed case");
-@@ -1312,13 +1438,16 @@
+@@ -1312,13 +1467,16 @@
      base   = load_job("verify_zero");
      keygen = load_job("keygen_a");
  
@@ -409,7 +453,7 @@
  
      // job_last missing, so the next descriptor is taken into this one
      bad = base.copy("verify without job_last", 16'h6103);
-@@ -1326,16 +1455,23 @@
+@@ -1326,16 +1484,23 @@
      foreach (keygen.beats[k])
        bad.beats.push_back(keygen.beats[k]);
      submit_malformed(bad);
@@ -433,8 +477,12 @@
      expect_counters("after the bench variants");
      expect_compressions("after the bench variants");
      read_register(ADDR_STATUS, data);
-@@ -1355,9 +1491,9 @@
+@@ -1353,11 +1518,13 @@
+     hbs_access   write;
+     hbs_access   read;
      hbs_access   burst[$];
++    hbs_access   behind[2];
++    string       place;
      logic [31:0] data;
      logic [31:0] value;
 -    logic [7:0]  unmapped[8];
@@ -445,7 +493,7 @@
  
      // reset values and unmapped addresses
      expect_reset_values("after power-up");
-@@ -1389,6 +1525,7 @@
+@@ -1389,6 +1556,7 @@
      write_register(ADDR_JOBS_DROPPED, 32'hFFFF_FFFF);
      write_register(ADDR_COMPRESSIONS, 32'hFFFF_FFFF);
      write_register(ADDR_LAST_CYCLES, 32'hFFFF_FFFF);
@@ -453,7 +501,7 @@
      expect_register(ADDR_ID, ID_VALUE, "ID after a write");
      expect_register(ADDR_HSTATUS, 32'd0, "HSTATUS after a write");
      expect_status(32'd0, "after a write to STATUS");
-@@ -1436,6 +1573,9 @@
+@@ -1436,6 +1604,9 @@
      expect_counters("after one verification");
      expect_compressions("after one verification");
      expect_status(32'd0, "after one verification");
@@ -463,7 +511,7 @@
  
      // dropped flag and its clear
      bad = new("single beat op 3");
-@@ -1457,6 +1597,7 @@
+@@ -1457,6 +1628,7 @@
      count_dropped = 0;
      count_compressions = 0;
      count_last_cycles = 0;
@@ -471,7 +519,66 @@
      expect_register(ADDR_CONTROL, 32'd0, "CONTROL after a clear");
      expect_counters("after a clear");
      expect_compressions("after a clear");
-@@ -1511,6 +1652,230 @@
+@@ -1483,6 +1655,33 @@
+     if (data == 32'd0 || data >= 32'(job.compressions))
+       fail($sformatf("COMPRESSIONS reads %0d after a clear during a job of %0d", data, job.compressions));
+ 
++    // clears in a descriptor and in an output, LAST_CYCLES still from the first beat
++    for (int k = 0; k < 2; k++) begin
++      place = k == 0 ? "descriptor" : "output";
++      job = load_job("verify_zero", 'h5104 + k);
++      submit(job);
++      if (k == 0) begin
++        while (!(job_current == job && job_beat >= 100)) @(negedge clk);
++        job_idle_pct = 100;
++      end else begin
++        while (job.out_index < 100) @(negedge clk);
++        end_hold = 1'b1;
++      end
++      write_register(ADDR_CONTROL, 32'h0000_0002);
++      if (job.accepted !== 1'(k) || job.finished)
++        fail($sformatf("%s: clear not placed in the %s", job.name, place));
++      count_in = 0;
++      count_out = 0;
++      count_dropped = 0;
++      count_last_cycles = 0;
++      count_last_job = '0;
++      job_idle_pct = 0;
++      end_hold = 1'b0;
++      finish_and_check(job);
++      wait_idle();
++      expect_counters({"after a clear in the ", place});
++    end
++
+     // core register access during a core reset
+     repeat (2) @(negedge host_clk);
+     #(phase(HOST_PERIOD));
+@@ -1494,7 +1693,8 @@
+     if (read.read_data !== 32'd1)
+       fail($sformatf("HSTATUS reads %h during a core reset, expected 00000001", read.read_data));
+     write = queue_access(1'b1, ADDR_SCRATCH, 32'h0BAD_F00D);
+-    void'(queue_access(1'b0, ADDR_HSTATUS, 32'd0));
++    behind[0] = queue_access(1'b0, ADDR_HSTATUS, 32'd0);
++    behind[1] = queue_access(1'b0, ADDR_ID, 32'd0);
+     #(300.0 + real'($urandom_range(200)));
+     if (write.done)
+       fail("core register write acknowledged during a core reset");
+@@ -1502,6 +1702,14 @@
+     wait_access(write);
+     if (write.ack_time < core_out_time || core_out_time < core_rise_time)
+       fail("core register write acknowledged before the core left reset");
++
++    // host registers queued behind the held write wait with it
++    foreach (behind[k]) begin
++      wait_access(behind[k]);
++      if (!behind[k].done || !write.done || behind[k].start_time < write.ack_time)
++        fail($sformatf("host register %02h queued behind a held core write was answered before the write",
++                       behind[k].address));
++    end
+     expect_register(ADDR_SCRATCH, 32'h0BAD_F00D, "write made during a core reset");
+     expect_register(ADDR_STATUS, 32'd0, "STATUS after a core reset");
+     expect_counters("after a core reset");
+@@ -1511,6 +1719,368 @@
    endtask
  
    // ----------------------------------------------------------------
@@ -490,6 +597,7 @@
 +  longint lock_host    = -1;
 +  longint lock_core    = -1;
 +  int     access_delay = -1;
++  int     access_span  = -1;
 +
 +  hbs_job counting_base;
 +  hbs_job counting_jobs[$];
@@ -542,14 +650,19 @@
 +    end
 +  endtask
 +
++  // Next host cycle of the locked phase, at least 16 cycles ahead, and its clk cycle
++  function automatic void locked_start(output longint host, output longint core);
++    host = lock_host + (host_cycle + 16 - lock_host + lock_period - 1) / lock_period * lock_period;
++    core = lock_core + (host - lock_host) / lock_period * lock_cycles;
++  endfunction
++
 +  // Starts access in the next host cycle of the locked phase and transfers
 +  // the held last beat of job offset clk cycles after the access's start.
 +  task automatic aligned(hbs_job job, hbs_access access, longint offset, output bit reached);
 +    longint host;
 +    longint core;
 +    longint release_cycle;
-+    host = lock_host + (host_cycle + 16 - lock_host + lock_period - 1) / lock_period * lock_period;
-+    core = lock_core + (host - lock_host) / lock_period * lock_cycles;
++    locked_start(host, core);
 +    release_cycle = core + offset;
 +    last_release = release_cycle;
 +    access.earliest = host;
@@ -624,8 +737,51 @@
 +      return;
 +    end
 +    access_delay = int'(newest) + COUNT_DELAY + 1;
++    access_span = int'(span);
 +    note($sformatf("core access %0d clk cycles after the start cycle, lock every %0d host cycles, acknowledge after %0d",
 +                   access_delay, lock_period, span));
++  endtask
++
++  // JOBS_OUT, LAST_CYCLES, LAST_JOB and JOBS_OUT back to back from the
++  // locked phase. The held last beat leaves offset clk cycles after the
++  // first read's start, or stays held when offset is negative.
++  hbs_access pair_reads[4];
++
++  task automatic read_pair(longint offset, output longint core);
++    logic [7:0] addresses[4];
++    longint     host;
++    addresses = '{ADDR_JOBS_OUT, ADDR_LAST_CYCLES, ADDR_LAST_JOB, ADDR_JOBS_OUT};
++    locked_start(host, core);
++    last_release = offset < 0 ? -1 : core + offset;
++    foreach (pair_reads[k]) begin
++      pair_reads[k] = new(1'b0, addresses[k], 32'd0);
++      if (k == 0)
++        pair_reads[k].earliest = host;
++      access_queue.push_back(pair_reads[k]);
++    end
++    foreach (pair_reads[k])
++      wait_access(pair_reads[k]);
++    if (pair_reads[0].start_cycle != host || pair_reads[0].start_core_cycle != core)
++      fail($sformatf("pair reads: alignment not reached, first read started in host cycle %0d and clk cycle %0d (planned %0d and %0d)",
++                     pair_reads[0].start_cycle, pair_reads[0].start_core_cycle, host, core));
++  endtask
++
++  // Software takes the pair only when both JOBS_OUT reads agree.
++  task automatic check_pair(string what, logic [31:0] expected[4]);
++    bit    taken;
++    string outcome;
++    taken = pair_reads[0].read_data === pair_reads[3].read_data;
++    foreach (pair_reads[k])
++      if (pair_reads[k].read_data !== expected[k])
++        fail($sformatf("%s: read %0d of the pair (register %02h) reads %h, expected %h", what, k,
++                       pair_reads[k].address, pair_reads[k].read_data, expected[k]));
++    if (taken != (expected[0] == expected[3]))
++      fail($sformatf("%s: JOBS_OUT reads %0d before and %0d after the pair", what, pair_reads[0].read_data,
++                     pair_reads[3].read_data));
++    outcome = taken ? "taken" : "discarded";
++    note($sformatf("%s: JOBS_OUT %0d and %0d, LAST_CYCLES %0d, LAST_JOB %h, pair %s", what,
++                   pair_reads[0].read_data, pair_reads[3].read_data, pair_reads[1].read_data,
++                   pair_reads[2].read_data, outcome));
 +  endtask
 +
 +  task automatic test_counting();
@@ -633,6 +789,16 @@
 +    hbs_access   access;
 +    logic [31:0] previous;
 +    logic [31:0] expected;
++    logic [31:0] pair[4];
++    longint      starts[4];
++    longint      first_core;
++    longint      count_at;
++    longint      host;
++    longint      core;
++    longint      fall;
++    longint      fall_host;
++    int          offsets[3];
++    string       outcome;
 +    bit          reached;
 +
 +    counting_base = load_job("verify_zero");
@@ -658,6 +824,36 @@
 +      if (access.read_data !== expected)
 +        fail($sformatf("%s: LAST_JOB read %0d cycles after the last beat reads %h, expected %h",
 +                       job.name, ahead, access.read_data, expected));
++      top_up_counting();
++    end
++
++    // LAST_CYCLES and LAST_JOB between two JOBS_OUT reads, once with the
++    // last beat held and once with the job counted between the two
++    held_job(job);
++    if (job != null) begin
++      pair[0] = 32'(count_out);
++      pair[1] = 32'(count_last_cycles);
++      pair[2] = count_last_job;
++      pair[3] = 32'(count_out);
++      read_pair(-1, first_core);
++      check_pair("pair with no job counted", pair);
++      foreach (pair_reads[k])
++        starts[k] = pair_reads[k].start_core_cycle - first_core;
++      count_at = pair_reads[1].ack_core_cycle - first_core;
++
++      pair[2] = job.last_job();
++      pair[3] = 32'(count_out + 1);
++      read_pair(count_at - COUNT_DELAY, first_core);
++      wait_finished(job, 20000);
++      last_release = -1;
++      foreach (pair_reads[k])
++        if (pair_reads[k].start_core_cycle - first_core != starts[k])
++          fail($sformatf("pair reads: read %0d started %0d clk cycles after the first, %0d before", k,
++                         pair_reads[k].start_core_cycle - first_core, starts[k]));
++      if (!job.finished || job.last_out_cycle != first_core + count_at - COUNT_DELAY)
++        fail($sformatf("%s: last beat not in cycle %0d for the pair reads", job.name, first_core + count_at - COUNT_DELAY));
++      else
++        check_pair("pair with a job counted between", pair);
 +      top_up_counting();
 +    end
 +
@@ -696,13 +892,62 @@
 +    count_last_job = '0;
 +    expect_counters("after a clear on the idle engine");
 +    expect_compressions("after a clear on the idle engine");
++
++    // LAST_JOB read with rst_n falling in the cycle that performs it, in
++    // the cycle after, and shortly before the acknowledge reaches the port
++    offsets = '{0, 1, access_span - access_delay - 4};
++    foreach (offsets[k]) begin
++      job = counting_base.copy($sformatf("verify_zero.r%0d", k), k % 2 == 0 ? 'h7E01 + k : ~('h7E01 + k) & 'hFFFF);
++      submit(job);
++      finish_and_check(job);
++      wait_idle();
++      previous = count_last_job;
++      locked_start(host, core);
++      access = new(1'b0, ADDR_LAST_JOB, 32'd0);
++      access.earliest = host;
++      access_queue.push_back(access);
++      fall = core + access_delay + offsets[k];
++      while (cycle < fall)
++        @(negedge clk);
++      if (!access.started || access.start_core_cycle != core || access.done) begin
++        fail($sformatf("LAST_JOB read against a core reset: alignment not reached, read started in clk cycle %0d (planned %0d), done %0d",
++                       access.start_core_cycle, core, access.done));
++        break;
++      end
++      #(clk_period / 4.0);
++      fall_host = host_cycle;
++      core_reset_assert();
++      #(core_reset_min());
++      core_reset_release();
++      wait_access(access);
++      if (access.done && access.ack_time < core_rise_time && offsets[k] <= 0) begin
++        fail($sformatf("LAST_JOB read acknowledged in a core reset that fell %0d cycles after its access cycle, before the access",
++                       offsets[k]));
++      end else if (access.done && access.ack_time < core_rise_time && access.ack_host_cycle - fall_host <= 2) begin
++        if (access.read_data !== previous)
++          fail($sformatf("LAST_JOB read acknowledged early in a core reset %0d cycles after its access cycle reads %h, expected %h",
++                         offsets[k], access.read_data, previous));
++      end else if (access.done && access.ack_time > core_out_time && core_out_time > core_rise_time) begin
++        if (access.read_data !== 32'd0)
++          fail($sformatf("LAST_JOB read performed after a core reset %0d cycles after its access cycle reads %h, expected 0",
++                         offsets[k], access.read_data));
++      end else if (access.done) begin
++        fail($sformatf("LAST_JOB read acknowledged %0d host cycles into a core reset, after the first two",
++                       access.ack_host_cycle - fall_host));
++      end
++      outcome = access.ack_time < core_rise_time ? "during the reset" : "after it";
++      note($sformatf("LAST_JOB read, rst_n falling %0d cycles after its access cycle: %h, acknowledged %s", offsets[k],
++                     access.read_data, outcome));
++      wait_core_active();
++    end
++    expect_counters("after the resets around a LAST_JOB read");
 +  endtask
 +
 +  // ----------------------------------------------------------------
    // Run selection and watchdog
    // ----------------------------------------------------------------
  
-@@ -1534,8 +1899,21 @@
+@@ -1534,8 +2104,21 @@
      $finish;
    end
  
@@ -724,7 +969,7 @@
      real   core_low;
      real   host_low;
  
-@@ -1550,42 +1928,52 @@
+@@ -1550,42 +2133,52 @@
      void'($urandom(seed));
      host_phase = 0.5 + 9.0 * real'($urandom_range(1000)) / 1000.0;
  

@@ -1,6 +1,6 @@
 --- a/tb/hbs_tb.sv
 +++ b/tb/hbs_tb.sv
-@@ -989,6 +989,8 @@
+@@ -990,6 +990,8 @@
      run_pair("verify_a", "verify_zero");
    endtask
  
@@ -9,7 +9,7 @@
    // ----------------------------------------------------------------
    // Test: second descriptor early, midway or during the drain
    // ----------------------------------------------------------------
-@@ -1955,7 +1957,8 @@
+@@ -2160,7 +2162,8 @@
        case (names[k])
          "workload":     test_workload();
          "sign":         test_sign();
