@@ -463,7 +463,8 @@ costs margin eats into a budget without breaking it.
      - minor
      - Section 9 names LAST_CYCLES in each row and says that a clear while a
        job runs leaves its cycle count whole.
-     - bench ``counting``
+     - bench ``counting`` (clear alignments) and ``registers`` (clears
+       inside a paused descriptor and a held output)
    * - E3
      - LAST_JOB reads 0 after a reset or a clear, which is also a key
        generation with job_id 0, and the rule "most recently transferred"
@@ -497,7 +498,10 @@ costs margin eats into a budget without breaking it.
      - minor
      - Section 9 gives the read's two allowed values and the waiting
        access; section 6.2 covers the host reset.
-     - bench ``core_reset``, ``host_reset``
+     - bench ``counting`` (LAST_JOB read with ``rst_n`` falling at, one and
+       six cycles after its access), ``registers`` (HSTATUS and ID behind
+       a held write), ``host_reset`` (host reset in each cycle of a
+       LAST_JOB read, then JOBS_OUT)
    * - E7
      - LAST_JOB could change while its read data crosses to the host.
      - minor
@@ -583,4 +587,5 @@ costs margin eats into a budget without breaking it.
      - The design waits for the store by intent, so section 3.2 is
        corrected to name the beats ahead of which job_ready can fall and
        to say that the wait can last more than one cycle.
-     - release 1.1 bench (the corrected rule in every run)
+     - release 1.1 bench (the corrected rule in every run; ``intake_wait``
+       holds job_ready two cycles ahead of beats 186 and 250)

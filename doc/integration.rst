@@ -110,6 +110,34 @@ Delays and exceptions are counted as the timer writes them, one delay per
 port and bound, and with exceptions of one kind merged where they share
 their points.
 
+2.3 Release 1.1 views
+---------------------
+
+Release 1.1 is in preparation and not yet signed off. Its ECO'd top is
+written by ``make eco-handoff`` into ``build/handoff/hbs_top_eco`` under
+the design's own name, ``hbs_top``, with the same files as the 1.0.1 top
+and the renewed scan chain list ``hbs_top_scan_chains.rpt``, and its text
+views are committed under ``handoff/hbs_top_eco``. The outline, pins, pin
+order and supply taps are 1.0.1's, so the chip's floorplan and grid take
+it unchanged. The netlist, parasitics, GDS and timing views change, and
+the abstract's obstructions change with the new wires. The cluster's
+views are 1.0.1's. Both modes' constraints read alone on the ECO'd
+netlist (run r18's build).
+
+Four scan chains are longer by the new flip-flops, so test patterns must
+be made again from the renewed chain list.
+
+.. table:: Chains lengthened by the ECO
+
+   =====  =======  =====
+   Chain  1.0.1    1.1
+   =====  =======  =====
+   0      439      448
+   2      439      448
+   80     438      447
+   83     438      447
+   =====  =======  =====
+
 3 Supply
 ========
 

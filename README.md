@@ -28,6 +28,38 @@ layouts, netlists and GDS are r16's byte for byte: 1.0.1 changes the
 workload power's window, the current limit and a comment of the
 constraints, not the design.
 
+## Release 1.1 in preparation
+
+Release 1.1 adds the core register LAST_JOB (0x30, the op and job_id of
+the job that JOBS_OUT counted last) and reads ID revision 2 (0x48425302),
+as the interface specification gives in section 5.2. The change is made
+as a functional ECO on the routed and filled 1.0.1 top, not as a new
+layout (specification, section 11). `rtl/`, `tb/`, the constraints and the
+base flow scripts stay as in 1.0.1, so make still builds the 1.0.1 top as
+the ECO's base. The change stands as patches in `eco/`: make applies them
+to a copy under `build/hbs_top_eco/src`, synthesizes that copy with the
+top's frozen settings as the equivalence reference, and runs the ECO stage
+(`flow/hbs_top_eco/`) on the 1.0.1 database. `signoff/hbs_top_eco.toml`
+signs the ECO'd top off, with a `[frozen]` table that keeps ports, pins,
+pin order, outline, placement and clock tree against the 1.0.1 layout.
+
+The ECO's own targets and figures (run r18, layout and the sign-off groups
+named there; run r19, the ECO'd top's whole sign-off on the same build):
+
+| ECO target | Required | Measured (r18) |
+|---|---|---|
+| cells added | 170 or fewer (specification, section 11.3) | 140: 36 scan flip-flops, 36 mux4, 18 AND-OR, 15 decode, 18 repeaters, 6 select, 7 scan-enable and 4 clock leaf buffers |
+| base cells moved, resized or removed | 0 | 0; 446 fill cells taken out under new cells, 299 put back in the gaps |
+| nets routed again | 260 or fewer | 259: 140 new nets and 119 base nets that gained a pin, no other net |
+| top setup and hold at sign-off | 0 or more | +0.214 ns, +0.078 ns (1.0.1: the same) |
+| flat clock insertion and skew | 5.1 ns, 0.8 ns | 3.894 ns, 0.471 ns (new sinks 3.545 to 3.737 ns slow) |
+| scan chains | 450 flip-flops or fewer | chains 0 and 2 at 448, 80 and 83 at 447; all 88 shift |
+
+Release 1.1 is not yet signed off: the clean rebuild of all three
+configurations, `make signoff RUN_NAME=...` on a clean clone with the lock
+compared and then `signoff run --release`, has not been run. Release
+1.0.1 stays the released block.
+
 ## Targets and results
 
 | Target | Required | Measured (r17) |
@@ -79,7 +111,8 @@ rebuild. Key generation, turnaround and lane interval are measured on the
 final netlists of both levels (`make measure-netlist`, part of
 `make measure-layout`).
 
-Open: `signoff/pending` lists nothing. Weaknesses that stay listed:
+Open: `signoff/pending` lists nothing. Release 1.1 is open as above.
+Weaknesses that stay listed:
 
 - The DC limit at 125 C is an estimate. The worst strap, a Metal1 rail of
   the top, reads 64.9% of it, 5.1 points under the limit; with a current
@@ -87,7 +120,18 @@ Open: `signoff/pending` lists nothing. Weaknesses that stay listed:
 - Hold at sign-off is +0.071 ns in the cluster and +0.078 ns at the top,
   a few tens of picoseconds beyond the 0.05 ns uncertainty.
 - Mutant survivors of each bench's draw are listed with their reasons in
-  `tb/README.rst`.
+  `tb/README.rst`. Of the 1.0.1 top bench's five, mutant 30 is now caught
+  by the verify run's schedule check and mutant 21 by the intake wait run
+  of the release 1.1 bench; 10 is equivalent at the ports, 14 needs 2^27
+  cycles of run time, and 106 needs a held result that the top never
+  produces.
+- The interface specification said that job_ready falls for single
+  cycles within a descriptor. The release 1.1 bench found it low for two
+  cycles in verification traffic on the 1.0.1 RTL too, while the context
+  store serves the builder and the lanes first. The design does this by
+  intent; section 3.2 is corrected, and the 1.1 bench checks the
+  corrected rule. The 1.0.1 bench keeps the old rule, which none of its
+  runs breaks.
 - Power leaves out glitches, since sign-off's activity comes from a run
   without cell delays.
 
@@ -98,16 +142,20 @@ The test command, which continuous integration runs on every landing, is
     make ci
 
 It runs the model's tests, the testbenches with coverage and mutants at
-both levels, the cluster's flow through stitched placement with its
+both levels and on the release 1.1 patches, the cluster's flow through stitched placement with its
 equivalence and floorplan checks, the top's floorplan check, and the early
-sign-off of both levels. `make signoff` builds every level from a clean
-checkout to GDS, writes and checks the hand-off views, checks that the
-committed supply sources are the layout's, runs `make measure`, the whole
-sign-off of each level and `make measure-layout`. `make hbs_cluster` and
+sign-off of both levels. `make signoff RUN_NAME=rNN` builds every level from a clean
+checkout to GDS, the ECO'd top included, writes and checks the hand-off
+views, checks that the committed supply sources are the layout's, runs
+`make measure` and `make measure-eco`, the whole sign-off of the cluster,
+the 1.0.1 top and the ECO'd top, and `make measure-layout` and
+`make measure-eco-layout`. `make hbs_cluster` and
 `make hbs_top` build each level into `build/`, `make handoff` gathers the
 views of both into `build/handoff/`, and after a change of the layout
 `make handoff-commit` copies the text views into `handoff/` for the next
-commit.
+commit. `make hbs_top_eco` runs the ECO on the built 1.0.1 top, and
+`make eco-handoff` and `make eco-handoff-commit` do the same for its views
+in `handoff/hbs_top_eco`.
 
 ## Tools
 
