@@ -38,6 +38,7 @@ and DRC of a routed run are sign-off's.
    r16   both         make signoff, clean clone      3f5625b             +0.214    0          +0.078  0.471 f   3.894 f    0         0      934,079 (top)
    r17   both         make signoff, clean clone      d25aef8             +0.214    0          +0.078  0.471 f   3.894 f    0         0      934,079 (top)
    r18   hbs_top      ECO of 1.1, sign-off groups    ce77395             +0.214    0          +0.078  0.471 f   3.894 f    0         0      938,827
+   r19   hbs_top      ECO'd top, whole sign-off      0077165             +0.214    0          +0.078  0.471 f   3.894 f    0         0      938,827
    ====  ===========  =============================  ==================  ========  =========  ======  ========  =========  ========  =====  ====================
 
 Each run's record in this folder carries its number and a short name.
@@ -46,3 +47,8 @@ Pictures of the layouts are in ``pictures/``. ``hbs_top_final.png`` and
 ``hbs_top_clock.png`` and ``hbs_cluster_clock.png`` their clock nets and
 clock cells. r17 rebuilt the same layouts byte for byte and drew the same
 four pictures.
+
+``hbs_top_eco_final.png`` shows the ECO'd top of r18 and r19, and
+``hbs_top_eco_west.png`` and ``hbs_top_eco_east.png`` its two changed
+regions (the register port and register block, and the intake's context
+registers), with only the wires of the nets that reach a new cell.

@@ -44,10 +44,13 @@ signs the ECO'd top off, with a `[frozen]` table that keeps ports, pins,
 pin order, outline, placement and clock tree against the 1.0.1 layout.
 
 The ECO's own targets and figures (run r18, layout and the sign-off groups
-named there; run r19, the ECO'd top's whole sign-off on the same build):
+named there; run r19, the ECO'd top's whole sign-off and the project's
+checks on the same build, commit 0077165):
 
 | ECO target | Required | Measured (r18) |
 |---|---|---|
+| ECO'd top's sign-off | SIGNOFF PASS | SIGNOFF PASS, 32 checks, recorded (r19, commit 0077165, this session's build); DRC and LVS clean, drop 0.664% VDD, 227.5 mW over the window |
+| project checks on the ECO'd top | as for 1.0.1 | `make measure-eco` and `make measure-eco-layout` pass (r19): flat setup and hold +0.254 and +0.094 ns, summed drop at 1.25 times 0.973% VDD, worst strap 64.9% of the 125 C limit, key generation 23,743 cycles on the final netlists |
 | cells added | 170 or fewer (specification, section 11.3) | 140: 36 scan flip-flops, 36 mux4, 18 AND-OR, 15 decode, 18 repeaters, 6 select, 7 scan-enable and 4 clock leaf buffers |
 | base cells moved, resized or removed | 0 | 0; 446 fill cells taken out under new cells, 299 put back in the gaps |
 | nets routed again | 260 or fewer | 259: 140 new nets and 119 base nets that gained a pin, no other net |
