@@ -415,7 +415,10 @@ measure-netlist:
 # the ECO of release 1.1. Each step runs even when one before it fails, so
 # that every miss is seen, and the target fails if any did.
 # SIGNOFF_ARGS passes options to the three sign-off runs, such as --record
-# for the run whose figures become the record in runs/signoff.csv.
+# for the run whose figures become the record in runs/signoff.csv; the
+# release bars (--release) compare with that record in runs of their own.
+# eco-synth gives the ECO's sign-off its reference, the patched RTL
+# synthesized with the top's frozen settings.
 # The supply sources in both configurations are written from the top's
 # final grid. A rebuild that would write others stops here, since the
 # committed sources would then not be the layout's. The ECO keeps the
@@ -424,7 +427,7 @@ measure-netlist:
 # signoff stops before it builds anything if it is not given.
 # The base's layout measurements run beside the ECO's sign-off, which
 # needs neither their processors nor their outputs.
-signoff: run-name hbs_cluster cluster-views hbs_top handoff-files hbs_top_eco eco-handoff-files
+signoff: run-name hbs_cluster cluster-views hbs_top handoff-files hbs_top_eco eco-synth eco-handoff-files
 	$(MAKE) power-sources
 	git diff --exit-code --stat signoff/hbs_cluster.toml signoff/hbs_top.toml
 	diff <(sed -n '/^sources.VDD/,$$p' signoff/hbs_top.toml) <(sed -n '/^sources.VDD/,$$p' signoff/hbs_top_eco.toml)
