@@ -39,6 +39,7 @@ and DRC of a routed run are sign-off's.
    r17   both         make signoff, clean clone      d25aef8             +0.214    0          +0.078  0.471 f   3.894 f    0         0      934,079 (top)
    r18   hbs_top      ECO of 1.1, sign-off groups    ce77395             +0.214    0          +0.078  0.471 f   3.894 f    0         0      938,827
    r19   hbs_top      ECO'd top, whole sign-off      0077165             +0.214    0          +0.078  0.471 f   3.894 f    0         0      938,827
+   r20   all three    make signoff, clean clone      29e713a             +0.214    0          +0.078  0.471 f   3.894 f    0         0      938,827 (ECO'd top)
    ====  ===========  =============================  ==================  ========  =========  ======  ========  =========  ========  =====  ====================
 
 Each run's record in this folder carries its number and a short name.
@@ -48,7 +49,9 @@ Pictures of the layouts are in ``pictures/``. ``hbs_top_final.png`` and
 clock cells. r17 rebuilt the same layouts byte for byte and drew the same
 four pictures.
 
-``hbs_top_eco_final.png`` shows the ECO'd top of r18 and r19, and
+``hbs_top_eco_final.png`` shows the ECO'd top of r18 and r19, which r20
+rebuilt byte for byte and drew again the same, as it did the four
+pictures above, and
 ``hbs_top_eco_west.png`` and ``hbs_top_eco_east.png`` its two changed
 regions (the register port and register block, and the intake's context
 registers), with only the wires of the nets that reach a new cell.
