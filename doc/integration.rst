@@ -17,12 +17,17 @@ grid. Ports, formats, registers and resets are given in the Pastorale-HBS
 interface specification, and the design, clocks, floorplan and grid in the
 Pastorale-HBS specification.
 
-These notes are for release 1.0.1. Its run r17 rebuilt both levels from
-their RTL on a clean clone of commit d25aef8 and signed both off, with
-the workload power over the benches' saturated windows. Its layouts,
-netlists, parasitics and GDS are byte for byte those of release 1.0's
-run r16 (commit 3f5625b), so the timing, clock, scan and view figures
-below that name r16 are r17's too. The power and grid figures are r17's.
+These notes are for release 1.1 (commit 29e713a, run r20). Its top
+is the release 1.0.1 top after a functional ECO that adds the core
+register LAST_JOB and ID revision 2 (Pastorale-HBS interface
+specification, section 5.2; Pastorale-HBS specification, section 11).
+The ECO keeps 1.0.1's outline, ports, pin shapes and order, supply taps,
+the place of every base cell and the clock tree, and the cluster is
+1.0.1's. r20 rebuilt the 1.0.1 top byte for byte as release 1.0.1's run
+r17, whose layouts are release 1.0's run r16's, ran the ECO on it and
+signed off all three. Figures that name r16 or r17 are the 1.0.1 top's
+and hold for the ECO'd top where section 2.3 or a figure of r20 does not
+say otherwise.
 
 2 Views
 =======
@@ -110,19 +115,27 @@ Delays and exceptions are counted as the timer writes them, one delay per
 port and bound, and with exceptions of one kind merged where they share
 their points.
 
-2.3 Release 1.1 views
----------------------
+2.3 Views of release 1.1
+------------------------
 
-Release 1.1 is in preparation and not yet signed off. Its ECO'd top is
-written by ``make eco-handoff`` into ``build/handoff/hbs_top_eco`` under
-the design's own name, ``hbs_top``, with the same files as the 1.0.1 top
-and the renewed scan chain list ``hbs_top_scan_chains.rpt``, and its text
-views are committed under ``handoff/hbs_top_eco``. The outline, pins, pin
-order and supply taps are 1.0.1's, so the chip's floorplan and grid take
-it unchanged. The netlist, parasitics, GDS and timing views change, and
-the abstract's obstructions change with the new wires. The cluster's
-views are 1.0.1's. Both modes' constraints read alone on the ECO'd
-netlist (run r18's build).
+Use the ECO'd top's views for chip integration: the committed text views
+in ``handoff/hbs_top_eco`` and the GDS, routed netlist and parasitics
+that ``make eco-handoff`` writes into ``build/handoff/hbs_top_eco``, all
+under the design's own name, ``hbs_top``, with the same files as the
+1.0.1 top of section 2.1 and the renewed scan chain list
+``hbs_top_scan_chains.rpt``. Below the top level, read the cluster's
+views in ``handoff/hbs_cluster`` and ``build/handoff/hbs_cluster``, which
+are 1.0.1's. The views in ``handoff/hbs_top`` are release 1.0.1's, which
+make still builds as the ECO's base; they are not the release 1.1 top.
+
+The outline, pins, pin order and supply taps are 1.0.1's, so the chip's
+floorplan and grid take the ECO'd top unchanged. The netlist,
+parasitics, GDS and timing views change, and the abstract's obstructions
+change with the new wires. Both modes' hand-off constraints read alone on
+the ECO'd netlist and equal the committed constraints (run r20); their
+headers give the reference pins of section 5.2. Sign-off's ``rebuilt``
+check found the committed text views of the ECO'd top equal to r20's
+rebuild, 6 of 6.
 
 Four scan chains are longer by the new flip-flops, so test patterns must
 be made again from the renewed chain list.
@@ -182,26 +195,28 @@ carry the tap currents below within the same limits.
 Sign-off's drops and currents at the workload power are multiplied by
 1.25, since a static analysis is linear, and the grid of the top and the
 four clusters merged into one is analysed at 1.25 times the power, fed at
-the ten taps alone. The figures below come from run r17, each level's
-drop from its own sign-off and the rest from ``tests/grid``.
+the ten taps alone. The figures below are the ECO'd top's from run r20,
+each level's drop from its own sign-off and the rest from ``tests/grid``.
+The ECO keeps the grid; the 1.0.1 top's figures (r17) differ by at most
+0.3 mW, 0.3 mA and 0.002 points of drop.
 
-.. table:: Supply figures at 1.25 times the workload power, run r17
+.. table:: Supply figures of the ECO'd top at 1.25 times the workload power, run r20
 
    ==================================  ===========  ===========
    Figure                              VDD          VSS
    ==================================  ===========  ===========
-   block power                         284.1 mW     284.1 mW
-   current through the taps            263.0 mA     263.1 mA
-   worst tap                           59.8 mA      58.6 mA
-   static drop, top                    0.829%       0.825%
+   block power                         284.4 mW     284.4 mW
+   current through the taps            263.3 mA     263.3 mA
+   worst tap                           59.9 mA      58.7 mA
+   static drop, top                    0.830%       0.827%
    static drop, cluster                0.143%       0.127%
-   static drop, sum of both levels     0.972%       0.952%
-   static drop, merged grid            0.820%       0.818%
+   static drop, sum of both levels     0.973%       0.954%
+   static drop, merged grid            0.821%       0.819%
    ==================================  ===========  ===========
 
 The worst tap is the larger of the top's own analysis and the merged
 grid's. A tap's 25 um of TopMetal2 is allowed 200 mA at 125 C (400 mA at
-105 C), so the worst tap uses 29.9% of it (15.0% of the kit's value).
+105 C), so the worst tap uses 30.0% of it (15.0% of the kit's value).
 
 4 Pins
 ======
@@ -296,6 +311,12 @@ the 52,758 clock network pins is 0.241 ns at the slow corner and 0.180 ns
 at the fast corner, both at the input of the trunk buffer
 ``trunk_top_0``, and the shift mode gives the same figures.
 
+The ECO'd top gives the same insertion, skew and transition figures
+(``tests/clock_tree``, r20). Its 36 new flip-flops hang on existing
+leaves of the top's tree and on four new leaf buffers of the same branch,
+and arrive at 3.545 to 3.737 ns at the slow corner, within the top's own
+sinks (layout of run r18, which r20 rebuilt byte for byte).
+
 5.2 Latency seen by the chip
 ----------------------------
 
@@ -306,26 +327,28 @@ the headers of the hand-off constraints give it, beside the clock tree
 paths that the timing views carry (rising edge, with an ideal edge at the
 pin).
 
-.. table:: Clock latency of hbs_top (r16)
+.. table:: Clock latency of the ECO'd top (r20)
 
    ============  ======  ==============  ===============  ===================
    Clock         Corner  Mean, sign-off  Mean, hand-off   Views' tree paths
                                          constraints
    ============  ======  ==============  ===============  ===================
-   ``clk``       slow    3.450 ns        3.391 ns         3.094 to 3.522 ns
-   ``clk``       typ     2.253 ns        2.196 ns         2.024 to 2.301 ns
-   ``clk``       fast    1.573 ns        1.513 ns         1.403 to 1.599 ns
-   ``host_clk``  slow    0.391 ns        0.378 ns         0.226 to 0.230 ns
-   ``host_clk``  typ     0.248 ns        0.245 ns         0.150 to 0.153 ns
-   ``host_clk``  fast    0.164 ns        0.164 ns         0.108 to 0.112 ns
+   ``clk``       slow    3.451 ns        3.394 ns         3.095 to 3.522 ns
+   ``clk``       typ     2.254 ns        2.199 ns         2.024 to 2.301 ns
+   ``clk``       fast    1.574 ns        1.515 ns         1.403 to 1.599 ns
+   ``host_clk``  slow    0.399 ns        0.385 ns         0.227 to 0.231 ns
+   ``host_clk``  typ     0.253 ns        0.249 ns         0.151 to 0.154 ns
+   ``host_clk``  fast    0.167 ns        0.167 ns         0.109 to 0.112 ns
    ============  ======  ==============  ===============  ===================
 
-The block's port registers lie within 0.099 ns of sign-off's mean on
-``clk`` and within 0.003 ns on ``host_clk`` at the slow corner (sign-off's
-port skew, against 0.5 ns and 0.6 ns). The hand-off constraints' mean is
-about 0.06 ns lower on ``clk`` at every corner, because the layout tool
-computes it on its own extraction and delay calculation and sign-off on
-its own.
+The 1.0.1 top's figures (r16) were 3.450, 2.253 and 1.573 ns for ``clk``
+and 0.391, 0.248 and 0.164 ns for ``host_clk`` by sign-off, and its
+hand-off constraints and views differ from the table by 0.007 ns or
+less. The ECO'd top's port registers lie within 0.108 ns of sign-off's
+mean on ``clk`` at the slow corner (0.099 ns in 1.0.1; sign-off's port
+skew, against 0.5 ns). The hand-off constraints' mean is about 0.06 ns
+lower on ``clk`` at every corner, because the layout tool computes it on
+its own extraction and delay calculation and sign-off on its own.
 
 6 Resets
 ========
@@ -380,7 +403,9 @@ flip-flops.
    ===========  ============  ===============  ================================
 
 Seventeen chains hold 439 flip-flops and seventy 438, against the limit of
-450. Each cluster has 20 chains of 393 or 394 flip-flops, which the top's
+450. In the ECO'd top chains 0 and 2 hold 448 and chains 80 and 83 hold
+447 (section 2.3), and all 88 chains shifted through on its final netlist
+(``tests/scan_shift``, r20). Each cluster has 20 chains of 393 or 394 flip-flops, which the top's
 chains 0 to 79 enter and leave through a top flip-flop beside the
 cluster's pin strip. In the function mode ``test_mode`` and ``scan_en``
 are held at 0 by case analysis.
@@ -412,22 +437,25 @@ period of the receiving clock in each direction and has no hold check.
 9 Power
 =======
 
-The block draws 227.3 mW at the slow corner (1.08 V, 125 C) on the top
-testbench's workload run (``+test=workload``, two key generations back
-to back) over its saturated window, 2.50 to 342.39 us of the 344.7 us
-run, in which every lane of every cluster is busy, in the function mode,
-with the activity of that run annotated on every one of the 185,666 pins
-(sign-off, r17). Of this 191.6 mW is in the SRAMs and the four clusters,
-each cluster counted with the 45.99 mW of its own bench's window (1.35 to
-173.47 us of 175.2 us), and 9.5 mW in the top's clock network. Over the
-whole runs the same layouts drew 225.4 mW for the block and 45.58 mW a
-cluster (run r16). The static drop at this power is given in section 3.
+The ECO'd top draws 227.53 mW at the slow corner (1.08 V, 125 C) on
+the release 1.1 top testbench's workload run (``+test=workload``, two key
+generations back to back) over its saturated window, 2.50 to 342.39 us
+of the 344.7 us run, in which every lane of every cluster is busy, in the
+function mode, with the activity of that run annotated on every one of
+the 186,324 pins (sign-off, r20). Of this 191.6 mW is in the SRAMs and
+the four clusters, each cluster counted with the 45.99 mW of its own
+bench's window (1.35 to 173.47 us of 175.2 us), and 9.6 mW in the
+top's clock network. The 1.0.1 top drew 227.27 mW over the same window
+(r17 and r20), and over the whole runs the same layouts drew 225.4 mW for
+the block and 45.58 mW a cluster (run r16). The static drop at this power
+is given in section 3.
 
 10 Open items
 =============
 
-Both levels passed sign-off in r17, and every project check of the run
-passed. Nothing is open beyond the weaknesses below.
+All three configurations passed sign-off in r20, with the release bars,
+and every project check of the run passed. Nothing is open beyond the
+weaknesses below.
 
 .. table:: Weaknesses of the release
 
@@ -441,7 +469,10 @@ passed. Nothing is open beyond the weaknesses below.
                                     equation (n = 2, Ea = 0.9 eV); the worst Metal1
                                     rail reads 64.9% of it at 1.25 times the power,
                                     and would read 130% with an exponent of 1
-   hold slack at sign-off           +0.078 ns in the top and +0.071 ns in the
+   hold slack at sign-off           +0.078 ns in the ECO'd top and +0.071 ns in the
                                     cluster, both at the fast corner, after 0.05 ns
                                     of uncertainty
+   test patterns                    four chains of the ECO'd top are longer than in
+                                    1.0.1 (section 2.3), so patterns made for 1.0.1
+                                    do not apply
    ===============================  ===================================================

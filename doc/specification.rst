@@ -992,3 +992,34 @@ So the targets are at most 170 cells added, no base cell moved, and at most
 260 nets routed again. Fill cells that are taken out where a new cell stands
 are listed by the ECO stage and are not counted as added cells. The ECO'd
 top keeps every target of the base.
+
+11.4 Result
+-----------
+
+The release run r20 of release 1.1 (``make signoff`` on a clean clone of
+commit 29e713a, with the lock compared) built the 1.0.1 top byte for
+byte as release 1.0.1's run r17, ran the ECO on it and signed the ECO'd
+top off (SIGNOFF PASS, 32 checks, and again with the release bars), with
+``[frozen]`` holding ports, pins, pin order, outline, placement and clock
+tree against the 1.0.1 top.
+
+.. table:: ECO targets and r20's figures
+
+   ================================  ==========  ==========================================
+   Target                            Required    r20
+   ================================  ==========  ==========================================
+   cells added                       170         140: 36 scan flip-flops, 36 multiplexers,
+                                                 18 AND-OR, 15 decode, 18 repeaters,
+                                                 6 select, 7 scan-enable and 4 clock leaf
+                                                 buffers
+   base cells moved                  0           0, and none resized or removed
+   nets routed again                 260         259: 140 new nets, 119 base nets
+   ================================  ==========  ==========================================
+
+The estimate's hold buffers were not needed: the new paths had +0.217 ns
+of hold and the shift paths +0.164 ns in the layout tool's timing (run
+r18, whose layout r20 rebuilt byte for byte), and
+sign-off's hold slack stayed at +0.078 ns. Of the estimate's range of
+clock leaf buffers, four were used. The ECO'd top keeps every target of
+the base (Pastorale-HBS release notes, section 4).
+
