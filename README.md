@@ -96,7 +96,7 @@ repeated byte for byte.
 | mutants | 26 of 30, 14 of 20 control | top 29 and 18 on the patched RTL | cluster 30 and 19, top 26 and 19 |
 | scan chains | 450 flip-flops or fewer, shift through each | top 448; all 88 chains shift | cluster 394, top 439; all 20 and 88 chains shift |
 | no control output unknown after reset | none | none, each reset and both | none, each reset and both |
-| hand-off constraints stand alone | no source of a tool's file | both modes read alone on the ECO'd netlist | all four read alone and equal the constraints |
+| hand-off constraints stand alone | no source of a tool's file | both modes read alone on the ECO'd netlist and equal the constraints | all four read alone and equal the constraints |
 
 The DC limit at 125 C is an estimate: the kit gives its limits for 105 C,
 and the project derates them by Black's equation (current exponent 2,
