@@ -58,7 +58,7 @@ RTL_CLUSTER := rtl/hbs_lane.sv rtl/hbs_queue.sv rtl/hbs_return_arbiter.sv \
                rtl/hbs_cluster.sv
 RTL_TOP     := rtl/hbs_intake.sv rtl/hbs_digits.sv rtl/hbs_scheduler.sv \
                rtl/hbs_builder.sv rtl/hbs_store.sv rtl/hbs_return.sv \
-               rtl/hbs_end_output.sv rtl/hbs_regport.sv rtl/hbs_registers.sv \
+               rtl/hbs_end_output.sv rtl/hbs_revision.sv rtl/hbs_regport.sv rtl/hbs_registers.sv \
                rtl/hbs_top.sv
 
 CLUSTER_VIEWS := $(BUILD_ROOT)/hbs_cluster/views
@@ -411,54 +411,34 @@ measure-netlist:
 .PHONY: measure-netlist
 
 # Every level from its sources to GDS, the whole sign-off of each, and
-# the project's own measurements, for the 1.0.1 base and for the top after
-# the ECO of release 1.1. Each step runs even when one before it fails, so
-# that every miss is seen, and the target fails if any did.
-# SIGNOFF_ARGS passes options to the three sign-off runs, such as --record
-# for the run whose figures become the record in runs/signoff.csv; the
-# release bars (--release) compare with that record in runs of their own.
-# eco-synth gives the ECO's sign-off its reference, the patched RTL
-# synthesized with the top's frozen settings.
+# the project's own measurements. Each step runs even when one before it
+# fails, so that every miss is seen, and the target fails if any did.
+# SIGNOFF_ARGS passes options to both sign-off runs, such as --record for
+# the run whose figures become the record in runs/signoff.csv; the release
+# bars (--release) compare with that record in runs of their own.
 # The supply sources in both configurations are written from the top's
 # final grid. A rebuild that would write others stops here, since the
-# committed sources would then not be the layout's. The ECO keeps the
-# grid, so its configuration must hold the top's sources.
-# RUN_NAME names the run in the grid's figures (RUN_NAME=r19), and make
+# committed sources would then not be the layout's.
+# RUN_NAME names the run in the grid's figures (RUN_NAME=r21), and make
 # signoff stops before it builds anything if it is not given.
-# The base's layout measurements run beside the ECO's sign-off, which
-# needs neither their processors nor their outputs.
-signoff: run-name hbs_cluster cluster-views hbs_top handoff-files hbs_top_eco eco-synth eco-handoff-files
+signoff: run-name hbs_cluster cluster-views hbs_top handoff-files
 	$(MAKE) power-sources
 	git diff --exit-code --stat signoff/hbs_cluster.toml signoff/hbs_top.toml
-	diff <(sed -n '/^sources.VDD/,$$p' signoff/hbs_top.toml) <(sed -n '/^sources.VDD/,$$p' signoff/hbs_top_eco.toml)
 	status=0; \
 	$(MAKE) handoff-check || status=1; \
-	$(MAKE) eco-handoff-check || status=1; \
 	$(MAKE) measure || status=1; \
-	$(MAKE) measure-eco || status=1; \
 	signoff run signoff/hbs_cluster.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD_ROOT)/signoff/hbs_cluster || status=1; \
 	signoff run signoff/hbs_top.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD_ROOT)/signoff/hbs_top || status=1; \
-	$(MAKE) measure-layout RUN_NAME_REQUIRED=1 > $(BUILD_ROOT)/measure-layout.log 2>&1 & layout_job=$$!; \
-	signoff run signoff/hbs_top_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD_ROOT)/signoff/hbs_top_eco || status=1; \
-	wait $$layout_job || status=1; \
-	cat $(BUILD_ROOT)/measure-layout.log; \
-	$(MAKE) measure-eco-layout RUN_NAME_REQUIRED=1 || status=1; \
+	$(MAKE) measure-layout RUN_NAME_REQUIRED=1 || status=1; \
 	exit $$status
 
 run-name:
 	@[ -n "$(RUN_NAME)" ] || { echo "make signoff needs RUN_NAME, the name of the run (for example RUN_NAME=r19)"; exit 1; }
 
 # What continuous integration runs on every landing
-ci: model-test function-hbs_cluster function-hbs_top function-hbs_top_eco ci-flow hbs_top-check early
+ci: model-test function-hbs_cluster function-hbs_top ci-flow hbs_top-check early
 
 .PHONY: model-test early ci measure measure-layout signoff run-name
-
-# ------------------------------------------------------------------
-# Release 1.1
-# ------------------------------------------------------------------
-
-# The ECO of release 1.1 on the routed top
-include eco/eco.mk
 
 # ------------------------------------------------------------------
 # Housekeeping

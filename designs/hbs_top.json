@@ -17,6 +17,7 @@
     "rtl/hbs_store.sv",
     "rtl/hbs_return.sv",
     "rtl/hbs_end_output.sv",
+    "rtl/hbs_revision.sv",
     "rtl/hbs_regport.sv",
     "rtl/hbs_registers.sv",
     "rtl/hbs_top.sv"

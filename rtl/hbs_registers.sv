@@ -17,6 +17,7 @@ module hbs_registers (
   input  logic        event_job_dropped,
   input  logic [2:0]  event_results,
   input  logic [31:0] job_cycles,
+  input  logic [17:0] job_name,
   input  logic [1:0]  contexts_busy,
   input  logic        output_active,
   output logic        intake_hold
@@ -30,6 +31,7 @@ module hbs_registers (
   localparam logic [5:0] WORD_COMPRESSIONS = 6'h09;
   localparam logic [5:0] WORD_LAST_CYCLES  = 6'h0A;
   localparam logic [5:0] WORD_SCRATCH      = 6'h0B;
+  localparam logic [5:0] WORD_LAST_JOB     = 6'h0C;
 
   logic [5:0]  word;
   logic        write_strobe;
@@ -45,6 +47,7 @@ module hbs_registers (
   logic [31:0] compressions;
   logic [31:0] last_cycles;
   logic [31:0] scratch;
+  logic [17:0] last_job;
 
   // ----------------------------------------------------------------
   // Write decode
@@ -120,6 +123,18 @@ module hbs_registers (
     end
   end
 
+  // The op and job_id of the job that JOBS_OUT counted last, taken in the
+  // same cycle and cleared with the counters
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_job <= '0;
+    end else if (clear_counters) begin
+      last_job <= '0;
+    end else if (event_job_finished) begin
+      last_job <= job_name;
+    end
+  end
+
   // ----------------------------------------------------------------
   // Read multiplexer
   // ----------------------------------------------------------------
@@ -134,6 +149,7 @@ module hbs_registers (
       WORD_COMPRESSIONS: core_rdata = compressions;
       WORD_LAST_CYCLES:  core_rdata = last_cycles;
       WORD_SCRATCH:      core_rdata = scratch;
+      WORD_LAST_JOB:     core_rdata = {14'd0, last_job};
       default:           core_rdata = '0;
     endcase
   end

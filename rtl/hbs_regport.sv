@@ -25,7 +25,9 @@ module hbs_regport (
   input  logic [31:0] core_rdata
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4842_5301;
+  // Revision 3 is the first layout with LAST_JOB in its RTL
+  localparam logic [23:0] ID_DESIGN   = 24'h48_4253;
+  localparam logic [7:0]  ID_REVISION = 8'h03;
 
   typedef enum logic [1:0] {
     HOST_IDLE,
@@ -44,6 +46,7 @@ module hbs_regport (
   logic        load_command;
   logic        complete;
   logic [31:0] host_read_data;
+  logic [7:0]  revision;
 
   logic        command_write;
   logic [5:0]  command_word;
@@ -86,9 +89,16 @@ module hbs_regport (
     .q     (core_running_sync)
   );
 
+  // ID revision
+  hbs_revision #(
+    .REVISION (ID_REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
+
   // Address decode
   assign host_register  = (reg_addr[7:3] == 5'd0);
-  assign host_read_data = reg_addr[2] ? {31'd0, ~core_running_sync} : ID_VALUE;
+  assign host_read_data = reg_addr[2] ? {31'd0, ~core_running_sync} : {ID_DESIGN, revision};
 
   // The finished request is still held in the reg_ack cycle and starts nothing
   assign start        = reg_req && !reg_ack && (host_state == HOST_IDLE);

@@ -451,6 +451,7 @@ module hbs_top
   logic             event_finished_reg;
   logic [31:0]      job_cycles_reg;
   logic [2:0]       results_now;
+  logic [17:0]      finish_job;
 
   always_comb begin
     results_now = 3'd0;
@@ -471,6 +472,16 @@ module hbs_top
       if (low_wraps) begin
         cycle_high <= cycle_high + 16'd1;
       end
+    end
+  end
+
+  // The op and job_id of the job whose last output beat leaves, taken
+  // before the context is freed and held for LAST_JOB
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      finish_job <= '0;
+    end else if (context_free) begin
+      finish_job <= {context_op[older_context], context_job_id[older_context]};
     end
   end
 
@@ -522,6 +533,7 @@ module hbs_top
     .event_job_dropped  (event_dropped_reg),
     .event_results      (event_results_reg),
     .job_cycles         (job_cycles_reg),
+    .job_name           (finish_job),
     .contexts_busy      (context_busy),
     .output_active      (output_active),
     .intake_hold        (intake_hold)
