@@ -99,6 +99,21 @@ foreach memory [macros] {
 }
 
 # ------------------------------------------------------------------
+# Synchronizer stages
+# ------------------------------------------------------------------
+
+# The repair inside timing-driven placement once put a buffer between the
+# two stages of the top's reset synchronizer, which the scan stitch and the
+# crossing check both refuse. A first stage's output net is left alone.
+set stage_nets 0
+foreach inst [[block] getInsts] {
+  if {![string match *first_stage* [$inst getName]] || ![is_flop $inst]} continue
+  set_dont_touch [[$inst findITerm Q] getNet]
+  incr stage_nets
+}
+puts "$stage_nets synchronizer first-stage nets kept unbuffered"
+
+# ------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------
 

@@ -139,9 +139,21 @@ proc nearest {units iterm} {
   return $best
 }
 
+# A synchronizer's first-stage net is kept from repair, but its scan
+# connections are made here
 proc connect_input {iterm net} {
+  set held {}
+  foreach touched [list [$iterm getNet] $net] {
+    if {$touched ne "NULL" && [$touched isDoNotTouch]} {
+      $touched setDoNotTouch 0
+      lappend held $touched
+    }
+  }
   $iterm disconnect
   $iterm connect $net
+  foreach touched $held {
+    $touched setDoNotTouch 1
+  }
 }
 
 proc output_net {iterm} {
