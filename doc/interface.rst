@@ -203,7 +203,7 @@ returns to its reset value when the core is reset.
    =======  ============  ======  ======  ====================================================
    Address  Name          Domain  Access  Contents
    =======  ============  ======  ======  ====================================================
-   0x00     ID            host    R       0x48425302 (revision 2)
+   0x00     ID            host    R       0x48425303 (revision 3)
    0x04     HSTATUS       host    R       bit 0: core in reset
    0x10     CONTROL       core    RW      bit 0: hold intake; bit 1: clear counters, reads 0
    0x14     STATUS        core    R/W1C   bits 1:0 contexts busy; bit 2 output active;
@@ -224,11 +224,25 @@ included. A write of 1 to CONTROL bit 1 clears JOBS_IN, JOBS_OUT,
 JOBS_DROPPED, COMPRESSIONS, LAST_CYCLES and LAST_JOB in one cycle. Writes
 to read-only registers are ignored.
 
-ID reads 0x484253 in bits 31:8 in every revision and the register map's
+ID reads 0x484253 in bits 31:8 in every revision and the design's
 revision in bits 7:0. A higher revision keeps every register of the lower
-ones. Revision 2 adds LAST_JOB, and releases 1.0 and 1.0.1 read
-0x48425301, where address 0x30 reads 0 like every address that the table
-does not list. Software that uses LAST_JOB checks for revision 2 or higher.
+ones. The revisions are listed below.
+
+.. table:: ID revisions
+
+   ========  ==========  ===============  ==========================================
+   Revision  ID          Releases         Register map
+   ========  ==========  ===============  ==========================================
+   1         0x48425301  1.0 and 1.0.1    without LAST_JOB, address 0x30 reads 0
+                                          like every address that the table does
+                                          not list
+   2         0x48425302  1.1              the table above, LAST_JOB at 0x30
+   3         0x48425303  2.0              the same as revision 2
+   ========  ==========  ===============  ==========================================
+
+Revision 3 changes no register. It tells the 2.0 layout apart from 1.1,
+for example where a later fix of one of them is known by its revision.
+Software that uses LAST_JOB checks for revision 2 or higher.
 
 LAST_JOB holds the op and job_id of the last job that JOBS_OUT counted
 since the core's reset or the last clear, as they stand in the job's
