@@ -34,6 +34,15 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width_tm1 \
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width_tm2 \
   -pitch $strap_pitch_tm2 -offset $strap_offset_tm2 -extend_to_boundary
 
+# Rail feeders, in pairs. The layout tool draws the net that -starts_with
+# names second in these pairs, so each pair names its second net, and the
+# nets are checked by position once the grid is built.
+foreach {first offset second -} $feeder_straps {
+  add_pdn_stripe -grid core -layer TopMetal1 -width $feeder_width_tm1 \
+    -pitch $strap_pitch_tm1 -offset [expr {$strap_offset_tm1 + $offset}] \
+    -spacing $feeder_spacing_tm1 -starts_with [expr {$second eq "VDD" ? "POWER" : "GROUND"}]
+}
+
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
@@ -301,6 +310,23 @@ foreach net {VDD VSS} {
   }
 }
 set core_lines [lsort -integer -index 0 $core_lines]
+
+# Feeders of each net at their offsets from the VDD straps
+set vdd_phase [lindex [lsearch -inline -index 1 $core_lines VDD] 0]
+foreach {net offset} $feeder_straps {
+  set wanted [expr {([dbu $offset] + $vdd_phase) % $strap_pitch}]
+  set found 0
+  foreach box [straps $net TopMetal1] {
+    if {[$box getDX] == [dbu $feeder_width_tm1] && [$box getDY] > [$box getDX]
+        && (([$box xMin] + [$box xMax]) / 2) % $strap_pitch == $wanted} {
+      incr found
+    }
+  }
+  if {$found == 0} {
+    error "no $net feeder strap at [format %.2f $offset] um from the VDD straps"
+  }
+  puts "$net: $found feeder straps at [format %.2f $offset] um"
+}
 
 # ------------------------------------------------------------------
 # Open areas

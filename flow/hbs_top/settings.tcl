@@ -60,6 +60,15 @@ set strap_width_tm1     2.2
 set strap_pitch_tm1     75.6
 set strap_offset_tm1    13.6
 
+# Narrower TopMetal1 straps between the main ones feed the Metal1 rails,
+# so that no rail carries current more than 33.6 um to its via stack. Each
+# stays clear of the other net's TopMetal2 spines, which stand on the main
+# straps and take out the other net's TopVia2 arrays beneath them.
+# Nets and offsets from the VDD strap, in pairs of neighbours.
+set feeder_width_tm1    2.0
+set feeder_spacing_tm1  2.2
+set feeder_straps       {VSS 16.8 VDD 21.0 VDD 54.6 VSS 58.8}
+
 # TopMetal2 straps across the die, and a spine on every third column
 # line through the clusters and the logic
 set strap_width_tm2     16.0
