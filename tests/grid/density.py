@@ -40,6 +40,9 @@ CURRENT_EXPONENT = 2.0
 BOLTZMANN_EV = 8.617333e-5
 DERATING = math.exp(-ACTIVATION_EV / (CURRENT_EXPONENT * BOLTZMANN_EV) * (1.0 / KIT_KELVIN - 1.0 / USE_KELVIN))
 
+# The same limit with n = 1 (growth-limited failure), which is also given
+LINEAR_DERATING = math.exp(-ACTIVATION_EV / BOLTZMANN_EV * (1.0 / KIT_KELVIN - 1.0 / USE_KELVIN))
+
 
 def read_limits(path):
     """Layer order, layer types and DCCURRENTDENSITY AVERAGE of the tech LEF."""
@@ -177,18 +180,19 @@ def main():
 
     failed = False
     print(f"  limit at {USE_KELVIN - 273.15:g} C: {DERATING:.4f} of the kit's {KIT_KELVIN - 273.15:g} C value "
-          f"(Ea {ACTIVATION_EV:g} eV, n {CURRENT_EXPONENT:g})")
+          f"(Ea {ACTIVATION_EV:g} eV, n {CURRENT_EXPONENT:g}), {LINEAR_DERATING:.4f} with n 1")
     for kind in ("strap", "via", "tap"):
         ratio, current, allowed, where = worst[kind]
         print(f"FIGURE em_{level}_{net}_{kind}_pct {100 * ratio:.2f}")
         print(f"FIGURE em_{level}_{net}_{kind}_kit_pct {100 * ratio * DERATING:.2f}")
+        print(f"FIGURE em_{level}_{net}_{kind}_linear_pct {100 * ratio * DERATING / LINEAR_DERATING:.2f}")
         print(f"  {counted[kind]} {kind}s, worst {current:.3f} mA of {allowed * DERATING:.3f} mA at 125 C "
               f"({allowed:.3f} mA at 105 C) at {where}")
         if counted[kind] == 0 and kind != "tap":
             print(f"no {kind} of {net} was found in the current file")
             failed = True
         if ratio > limit:
-            print(f"{level} {net} {kind} at {100 * ratio:.2f}% is over {100 * limit:.0f}% of the limit at 125 C")
+            print(f"{level} {net} {kind} at {100 * ratio:.2f}% is over {100 * limit:g}% of the limit at 125 C")
             failed = True
     print(f"  taps carry {sum(tap_current):.3f} mA in all")
     print(f"  {off_grid} segments on no supply wire or via (cell and macro pins), at most {off_grid_current:.3f} mA")

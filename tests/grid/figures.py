@@ -14,12 +14,14 @@ DROPS = (
     ("drop, sum of both levels", "ir_drop_sum", True),
     ("drop, merged grid at the taps", "ir_drop_merged", True),
 )
-DENSITIES = [(f"{kind}, {grid}", f"em_{grid}", kind) for grid in ("top", "cluster", "merged") for kind in KINDS]
+DENSITIES = [(f"{kind}, {grid}", grid, kind) for grid in ("top", "cluster", "merged") for kind in KINDS]
 
 
 def main():
-    log, run, scale, drop_limit, density_limit, output = sys.argv[1:7]
-    scale, drop_limit, density_limit = float(scale), float(drop_limit), 100 * float(density_limit)
+    log, run, scale, drop_limit = sys.argv[1:5]
+    density_limits = dict(zip(("top", "cluster", "merged"), (100 * float(value) for value in sys.argv[5:8])))
+    output = sys.argv[8]
+    scale, drop_limit = float(scale), float(drop_limit)
     values, sources = {}, {}
     for line in open(log):
         words = line.split()
@@ -48,12 +50,14 @@ def main():
         for label, name, limited in DROPS:
             rows.append((run, rail, f"{label} (%)", take(f"{name}_{rail}_pct"), take(f"{name}_{rail}_scaled_pct"),
                          drop_limit if limited else None, ""))
-        for label, name, kind in DENSITIES:
+        for label, grid, kind in DENSITIES:
+            name = f"em_{grid}_{rail}_{kind}"
             note = "cut limits per via" if kind == "via" else ""
-            rows.append((run, rail, f"{label} (% of 125 C limit)", None, take(f"{name}_{rail}_{kind}_pct"),
-                         density_limit, note))
-            rows.append((run, rail, f"{label} (% of kit 105 C value)", None,
-                         take(f"{name}_{rail}_{kind}_kit_pct"), None, note))
+            rows.append((run, rail, f"{label} (% of 125 C limit)", None, take(f"{name}_pct"),
+                         density_limits[grid], note))
+            rows.append((run, rail, f"{label} (% of 125 C limit with n 1)", None, take(f"{name}_linear_pct"),
+                         2 * density_limits[grid] if grid != "cluster" else None, note))
+            rows.append((run, rail, f"{label} (% of kit 105 C value)", None, take(f"{name}_kit_pct"), None, note))
 
     def text(value):
         return "" if value is None else f"{value:g}"

@@ -26,7 +26,10 @@ PINNED=()
 # Limits hold at SCALE times the workload power
 SCALE=1.25
 DROP_LIMIT=2.0
-DENSITY_LIMIT=0.70
+# Share of the 125 C current limit (n = 2) allowed on every strap, via and
+# tap: the specification's 70% in the cluster, and 35% at the top and in
+# the merged grid, so that the top stays under 70% with n = 1 too
+declare -A DENSITY_LIMIT=([cluster]=0.70 [top]=0.35 [merged]=0.35)
 SUPPLY_VOLTS=1.08
 
 # make signoff records its figures under the run's name
@@ -173,7 +176,7 @@ for level in cluster top; do
       continue
     fi
     python3 tests/grid/density.py "$TECH_LEF" "$shapes" "$folder/ir/$net.current.csv" \
-      "$net" "$level" "$DENSITY_LIMIT" "$SCALE" | tee -a "$FIGURES"
+      "$net" "$level" "${DENSITY_LIMIT[$level]}" "$SCALE" | tee -a "$FIGURES"
     case $? in
       0) ;;
       1) verdict=FAIL ;;
@@ -232,7 +235,7 @@ PYTHON
         *) cannot_run "the merged $net voltages could not be read" ;;
       esac
       python3 tests/grid/density.py "$TECH_LEF" "$merged/shapes.txt" "$merged/$net.current.csv" \
-        "$net" merged "$DENSITY_LIMIT" 1 | tee -a "$FIGURES"
+        "$net" merged "${DENSITY_LIMIT[merged]}" 1 | tee -a "$FIGURES"
       case $? in
         0) ;;
         1) verdict=FAIL ;;
@@ -279,7 +282,8 @@ fi
 # Figures
 # ------------------------------------------------------------------
 
-python3 tests/grid/figures.py "$FIGURES" "$RUN_NAME" "$SCALE" "$DROP_LIMIT" "$DENSITY_LIMIT" "$BUILD_DIR/figures.csv"
+python3 tests/grid/figures.py "$FIGURES" "$RUN_NAME" "$SCALE" "$DROP_LIMIT" \
+  "${DENSITY_LIMIT[top]}" "${DENSITY_LIMIT[cluster]}" "${DENSITY_LIMIT[merged]}" "$BUILD_DIR/figures.csv"
 [ $? -eq 0 ] || cannot_run "the table of figures is incomplete"
 
 if [ "$missing" -ne 0 ]; then
