@@ -37,6 +37,7 @@ compression lanes fed from one job queue. The units are listed below.
    top        ``hbs_return``          a return register per cluster, result routing
    top        ``hbs_end_output``      header beat and chain ends in chain order
    top        ``hbs_regport``         register port and its crossing into ``clk``
+   top        ``hbs_revision``        ID revision bits on tie cells (section 11.3)
    top        ``hbs_registers``       core register file
    cluster    ``hbs_queue``           dispatch input register, write buffer, port
                                       arbiter, 42 slots, tag store, credits
@@ -54,11 +55,15 @@ figures are estimates, and the throughput bound is a target that is not
 relaxed. Sizes, job types, the tag and the store's row bases are defined in
 ``hbs_pkg``. SRAMs, clock gates, synchronizers and reset synchronizers are
 instantiated only through ``hbs_sram_256x64``, ``hbs_clock_gate``,
-``hbs_sync`` and ``hbs_reset_sync``.
+``hbs_sync`` and ``hbs_reset_sync``, and the ID revision's tie cells only
+through ``hbs_revision``.
 
-The RTL is frozen at commit 4b75107, after the first full layout pass of
+The RTL was frozen at commit 4b75107, after the first full layout pass of
 both levels. A later change to it needs a reason from a report, a review
-finding or a failing test, given in its commit.
+finding or a failing test, given in its commit. Release 2.0 adds the
+register LAST_JOB of release 1.1 (Pastorale-HBS interface specification,
+section 5.2) and ``hbs_revision`` to the top's RTL, and leaves the
+cluster's RTL as it was.
 
 2 Function
 ==========
@@ -141,6 +146,34 @@ results.
    signing          2 + 67 + 4 x sum(b_i)
    verification     1 + 4 x sum(15 - b_i)
    ===============  =====================================
+
+2.5 Last job
+------------
+
+LAST_JOB (Pastorale-HBS interface specification, section 5.2) is built
+from two registers. The table below gives them.
+
+.. table:: LAST_JOB logic
+
+   ===================  =============================================================
+   Part                 Logic
+   ===================  =============================================================
+   job name capture     18 flip-flops in ``hbs_top`` (``finish_job``) take the older
+                        context's op and job_id in the cycle of its last output beat
+   LAST_JOB             18 flip-flops in ``hbs_registers`` (``last_job``) load the
+                        capture register in JOBS_OUT's counting cycle, and clear
+                        with the counters
+   read                 word 0x0C of the core read multiplexer
+   ===================  =============================================================
+
+The capture register is needed because the older context's job_id register
+can be written by the next descriptor from the cycle after its context is
+freed, which is before JOBS_OUT counts the job two cycles after the last
+beat. Taking the name in the beat's cycle and holding it until the count
+keeps LAST_JOB and JOBS_OUT in step. Jobs leave at least 269 beats apart, so
+the capture register is never overwritten before it is read. Release 1.1
+added this logic to the 1.0.1 layout as an ECO, and release 2.0 has it in
+its RTL.
 
 3 Pipeline
 ==========
@@ -742,6 +775,8 @@ gives its parts.
                                alternating every 37.8 um
    taps                        a 25 um square at the die edge, at the end of the
                                nearest column of its net
+   rail feeders                TopMetal1 vertical, 2.0 um, two of each net between
+                               neighbouring straps of that net, over the logic (section 9.1)
    ==========================  ============================================================
 
 The spines are an addition to the first plan, whose taps joined only the
@@ -887,6 +922,53 @@ that is the top's worst; the worst via array is a TopVia1 array of two cuts in t
 grid, and the worst tap a north TopMetal2 tap. The strap's 64.9% leaves
 5.1 points to the limit; a current exponent of 1 in place of 2 would put
 it at 130%.
+
+9.1 Rail feeders
+----------------
+
+In releases 1.0.1 and 1.1 the worst current of the whole grid was the
+Metal1 rail of the top named above, at 64.9% of the 125 C limit. With a
+current exponent of 1 the 125 C limit would be a quarter of the kit's value
+and the same rail would stand at 130%, so compliance rested on the choice
+of exponent. Release 2.0 takes every strap, via array and tap of the top to
+35% of the limit with exponent 2 or less, which is under 70% of the limit
+with exponent 1.
+
+A rail collects the current of the cells along it and delivers it to the
+nearest via stack of its net on either side. With the current spread
+evenly along a row, the current that reaches a stack from one side is that
+of the cells over half the distance to the next stack of the same net, so
+the rail's worst current falls in proportion to that distance. The top's
+main TopMetal1 straps of one net are 75.6 um apart, and 35% needs a stack
+at least every 75.6 x 35 / 64.9 = 40.8 um.
+
+Two 2.0 um TopMetal1 feeders of each net are therefore placed between
+neighbouring main straps of that net, with via stacks down to every rail
+that they cross and TopVia2 arrays up to the TopMetal2 straps. A TopMetal2
+spine stands on a main strap and takes out the other net's TopVia2 arrays
+within 14.5 um of its centre (half the 25 um spine and TopMetal2's 2 um
+spacing), so every feeder stands 16.8 um from the nearest main strap of the
+other net. The table below gives the order of the lines over one pitch.
+
+.. table:: TopMetal1 lines over one 75.6 um pitch of the top
+
+   ==========  ========  ========
+   Offset      Net       Line
+   ==========  ========  ========
+   0.0 um      VDD       main, 2.2 um
+   16.8 um     VSS       feeder
+   21.0 um     VDD       feeder
+   37.8 um     VSS       main, 2.2 um
+   54.6 um     VDD       feeder
+   58.8 um     VSS       feeder
+   ==========  ========  ========
+
+The largest distance between stacks of one net falls from 75.6 um to
+33.6 um, 44% of it, and the worst rail's estimate from 64.9% to 28.8%. The
+feeders end where the main straps end, at the open areas and the memories'
+halos. The layout stage checks every feeder's net at its offset. The
+feeders take four more lines of each 75.6 um from TopMetal1's signal
+tracks and block Metal2 to Metal5 at their via stacks.
 
 10 Scan
 =======
