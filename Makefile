@@ -130,7 +130,10 @@ $(call stage,$(1),5_place,$(BUILD_ROOT)/$(1)/4_grid.odb flow/place.tcl flow/memo
   constraints/$(1)_func.sdc,5_place.odb,\
 	$(call layout,$(1),flow/place.tcl,5_place))
 
-$(call stage,$(1),6_stitch,$(BUILD_ROOT)/$(1)/5_place.odb flow/scan_stitch.tcl $(call flow_base,$(1)) \
+$(call stage,$(1),5_spares,$(BUILD_ROOT)/$(1)/5_place.odb flow/spares.tcl $(call flow_base,$(1)),5_spares.odb,\
+	$(call layout,$(1),flow/spares.tcl,5_spares))
+
+$(call stage,$(1),6_stitch,$(BUILD_ROOT)/$(1)/5_spares.odb flow/scan_stitch.tcl $(call flow_base,$(1)) \
   $(STITCH_INPUTS_$(1)),6_stitch.odb,\
 	$(call layout,$(1),flow/scan_stitch.tcl,6_stitch))
 

@@ -5,7 +5,7 @@
 source flow/common.tcl
 
 read_libraries
-read_db $build/5_place.odb
+read_db $build/5_spares.odb
 
 # ------------------------------------------------------------------
 # Netlist queries
@@ -139,9 +139,16 @@ proc nearest {units iterm} {
   return $best
 }
 
+# A spare flip-flop is dont_touch, which the database holds against any
+# change of its connections, so that is lifted while its scan input is
+# joined to the chain.
 proc connect_input {iterm net} {
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   $iterm disconnect
   $iterm connect $net
+  $inst setDoNotTouch $kept
 }
 
 proc output_net {iterm} {
@@ -325,9 +332,11 @@ if {$chain_index != $scan_inputs} {
 # Constants left without readers
 # ------------------------------------------------------------------
 
+# Ties kept on purpose, the spare islands' and the revision bits', are
+# dont_touch and stay, read or not.
 foreach inst [[block] getInsts] {
   set master [[$inst getMaster] getName]
-  if {![string match *tie* $master]} continue
+  if {![string match *tie* $master] || [$inst isDoNotTouch]} continue
   set output [lindex [$inst getITerms] 0]
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {

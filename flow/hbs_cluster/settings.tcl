@@ -93,3 +93,21 @@ set clock_slew_aim      0.22
 # memories' inputs for their 1 ns hold time
 set hold_margin         0.03
 set memory_hold_margin  0.10
+
+# ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+# Islands stand on a staggered grid whose covering radius is the spare
+# radius. The margin is how far an island may stand from its grid point,
+# and what every cell of the placement keeps in hand for its later moves.
+set spare_radius        150.0
+set spare_margin        20.0
+set spare_share         {0.010 0.025}
+
+# Cells of even and odd islands, by kind, and the island's own ties
+set spare_cells         {flop sg13g2_sdfrbpq_1 flop sg13g2_sdfrbpq_1 nand2 sg13g2_nand2_1 nand2 sg13g2_nand2_1
+                         nor2 sg13g2_nor2_1 nor2 sg13g2_nor2_1 inv sg13g2_inv_1 inv sg13g2_inv_1
+                         mux2 sg13g2_mux2_1 a21oi sg13g2_a21oi_1 buf sg13g2_buf_4}
+set spare_odd_cells     [string map {"a21oi sg13g2_a21oi_1" "o21ai sg13g2_o21ai_1"} $spare_cells]
+set spare_ties          {tie_high sg13g2_tiehi tie_low sg13g2_tielo}
