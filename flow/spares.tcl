@@ -208,7 +208,7 @@ proc connect_supplies {inst} {
 # the bit's net between them in metal alone.
 set revision_pairs {}
 foreach inst [[block] getInsts] {
-  if {[regexp {u_revision\.g_bit\[([0-9]+)\]\.u_(high|low)$} [$inst getName] -> bit value]} {
+  if {[regexp {u_revision\.g_bit\\?\[([0-9]+)\\?\]\.u_(high|low)$} [$inst getName] -> bit value]} {
     dict set revision_pairs $bit $value $inst
   }
 }
@@ -285,10 +285,16 @@ foreach inst [[block] getInsts] {
   lappend anchors {*}[center [$inst getBBox]]
   incr function_cells
 }
+# A pin stands for the free site nearest to it, where its buffer goes
+set buffer_width [list [[dict get $master_of [lindex $spare_ties 1]] getWidth]]
 foreach bterm [[block] getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   foreach bpin [$bterm getBPins] {
-    lappend anchors {*}[center [$bpin getBBox]]
+    set spot [nearest_spot free {*}[center [$bpin getBBox]] $buffer_width [dbu [expr {4 * $spare_radius}]]]
+    if {$spot ne ""} {
+      lappend anchors [expr {[lindex $spot 1] + [lindex $buffer_width 0] / 2.0}] \
+        [expr {[lindex $spot 2] + $row_height / 2.0}]
+    }
     break
   }
 }
@@ -468,9 +474,20 @@ foreach key [lsort -command {apply {{a b} {
 }
 set first_choice [llength $islands]
 
+# The farthest anchors choose first. A point may also take a spot nearer
+# to the anchor than to itself, within the radius of the point, so that
+# a point over a macro serves the cells beside the macro that need it.
 set reach [expr {$radius - $margin}]
 set added 0
+set out_of_reach {}
 foreach {x y} $anchors {
+  set distance [island_distance $x $y]
+  if {$distance > $reach} {
+    lappend out_of_reach [list $x $y $distance]
+  }
+}
+foreach anchor [lsort -real -decreasing -index 2 $out_of_reach] {
+  lassign $anchor x y
   set distance [island_distance $x $y]
   if {$distance <= $reach} continue
   set row_near    [expr {int(round(($y - $origin_y) / $step_y))}]
@@ -482,12 +499,14 @@ foreach {x y} $anchors {
       if {[dict exists $taken "$row $column"]} continue
       lassign [grid_point $row $column] point_x point_y
       if {hypot($x - $point_x, $y - $point_y) > 2 * $radius} continue
-      set spot [island_spot $point_x $point_y]
-      if {$spot eq ""} continue
-      lassign [spot_center $spot] center_x center_y
-      set gap [expr {hypot($x - $center_x, $y - $center_y)}]
-      if {$gap < $distance && ($best eq "" || $gap < [lindex $best 0])} {
-        set best [list $gap "$row $column" $spot]
+      foreach spot [list [island_spot $point_x $point_y] [island_spot $x $y]] {
+        if {$spot eq ""} continue
+        lassign [spot_center $spot] center_x center_y
+        if {hypot($point_x - $center_x, $point_y - $center_y) > $radius} continue
+        set gap [expr {hypot($x - $center_x, $y - $center_y)}]
+        if {$gap < $distance && ($best eq "" || $gap < [lindex $best 0])} {
+          set best [list $gap "$row $column" $spot]
+        }
       }
     }
   }
