@@ -390,8 +390,9 @@ measure: $(BUILD_ROOT)/hbs_cluster/6_stitch.odb $(BUILD_ROOT)/hbs_top/7_detail.o
 	tests/scan_shift/run.sh
 
 # The measurements that read both levels' sign-off outputs: clock insertion
-# and skew flat over both levels, flat timing, and the grid's summed drop,
-# current density and TopMetal2 spacing, then the runs on the final netlists
+# and skew flat over both levels, flat timing, the grid's summed drop,
+# current density and TopMetal2 spacing, the spare islands, then the runs
+# on the final netlists
 # Every part runs, and the target fails at the end if one did
 measure-layout:
 	status=0; \
@@ -399,8 +400,15 @@ measure-layout:
 	CPUS=$(CPUS) tests/flat_timing/run.sh || status=1; \
 	CPUS=$(CPUS) RUN_NAME=$(RUN_NAME) tests/grid/run.sh || status=1; \
 	CPUS=$(CPUS) tests/decks/run.sh || status=1; \
+	$(MAKE) spare-check || status=1; \
 	$(MAKE) measure-netlist || status=1; \
 	exit $$status
+
+# Spare islands of both final layouts: recipe, reach, share and ties
+spare-check:
+	tests/spares/run.sh
+
+.PHONY: spare-check
 
 # Two key generations back to back, and the turnaround cases, on the final
 # netlists of both levels

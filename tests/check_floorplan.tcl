@@ -464,6 +464,118 @@ check {$chained == $scan_flops} "every flip-flop on a chain ($chained of $scan_f
 check {$longest <= $scan_chain_limit} "longest chain $longest flip-flops, at most $scan_chain_limit"
 check {$first_stage_ends == 0} "no chain ends on a synchronizer's first stage"
 
+# ------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------
+
+set recipes [list [concat $spare_cells $spare_ties] [concat $spare_odd_cells $spare_ties]]
+set islands {}
+foreach inst $cells {
+  if {[regexp {^spare_([0-9]+)_(.+)$} [$inst getName] -> index kind]} {
+    dict lappend islands $index $inst
+  }
+}
+
+set incomplete 0
+set centers {}
+dict for {index members} $islands {
+  set found {}
+  set x0 1e18
+  set y0 1e18
+  set x1 -1e18
+  set y1 -1e18
+  foreach inst $members {
+    regexp {^spare_[0-9]+_(.+)$} [$inst getName] -> kind
+    if {![string match tie_* $kind]} {
+      regsub {_[0-9]+$} $kind {} kind
+    }
+    lappend found [list $kind [[$inst getMaster] getName]]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend found unfixed
+    }
+    set box [$inst getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  set wanted [lmap {kind name} [lindex $recipes [expr {$index % 2}]] {list $kind $name}]
+  if {[lsort $found] ne [lsort $wanted]} {
+    incr incomplete
+  }
+  lappend centers [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]
+}
+check {[dict size $islands] > 0 && $incomplete == 0} \
+  "[dict size $islands] spare islands, each fixed with its [expr {[llength [lindex $recipes 0]] / 2}] cells ($incomplete not)"
+
+set stage_report $::env(BUILD)/5_spares.rpt
+set stage_islands -1
+if {[file exists $stage_report]} {
+  set report [open $stage_report]
+  regexp -line {^islands\s+([0-9]+)} [read $report] -> stage_islands
+  close $report
+}
+check {$stage_islands == [dict size $islands]} \
+  "islands as the spare stage placed them ([dict size $islands] here, $stage_islands in its report)"
+
+# Farthest function cell from an island centre, by buckets of twice the
+# radius
+set radius [expr {$spare_radius * $units}]
+set bucket [expr {2 * $radius}]
+set buckets {}
+foreach {x y} $centers {
+  dict lappend buckets "[expr {int(floor($x / $bucket))}] [expr {int(floor($y / $bucket))}]" [list $x $y]
+}
+set farthest 0.0
+foreach inst $cells {
+  if {[string match spare_* [$inst getName]]
+      || [[$inst getMaster] getType] in {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP}} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set column [expr {int(floor($x / $bucket))}]
+  set row [expr {int(floor($y / $bucket))}]
+  set nearest 1e18
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key "[expr {$column + $dx}] [expr {$row + $dy}]"
+      if {![dict exists $buckets $key]} continue
+      foreach center [dict get $buckets $key] {
+        set nearest [expr {min($nearest, hypot($x - [lindex $center 0], $y - [lindex $center 1]))}]
+      }
+    }
+  }
+  set farthest [expr {max($farthest, $nearest)}]
+}
+# The final layout must keep every cell within the radius. Before detailed
+# placement an island held off its grid point by fixed cells may leave a
+# cell at a corner of the grid up to the margin beyond it.
+check {$farthest <= $radius + $spare_margin * $units} \
+  [format "every function cell within %.0f um and the margin of %.0f um of an island centre (farthest %.1f um)" \
+    $spare_radius $spare_margin [um $farthest]]
+
+# ID revision tie pairs side by side in one row, fixed
+set pairs {}
+foreach inst $cells {
+  if {[regexp {u_revision\.g_bit\\?\[([0-9]+)\\?\]\.u_(high|low)$} [$inst getName] -> bit value]} {
+    dict set pairs $bit $value $inst
+  }
+}
+if {$level eq "hbs_top" || [dict size $pairs]} {
+  set placed 0
+  dict for {bit pair} $pairs {
+    if {[dict size $pair] != 2} continue
+    set high [[dict get $pair high] getBBox]
+    set low  [[dict get $pair low] getBBox]
+    if {[$high yMin] == [$low yMin] && ([$high xMax] == [$low xMin] || [$low xMax] == [$high xMin])
+        && [[dict get $pair high] getPlacementStatus] in {FIRM LOCKED}
+        && [[dict get $pair low] getPlacementStatus] in {FIRM LOCKED}} {
+      incr placed
+    }
+  }
+  check {$placed == 8 && [dict size $pairs] == 8} "ID revision tie pairs abutting and fixed ($placed of 8)"
+}
+
 puts "$failures failed"
 if {$failures} {
   exit 1
