@@ -63,6 +63,28 @@ foreach inst [[block] getInsts] {
   }
 }
 
+# Timing-driven placement may put a buffer between the two stages. It is
+# taken out, so that the first stage feeds the second alone.
+foreach flop $flops {
+  if {![string match *first_stage* [$flop getName]]} continue
+  set stage_net [[$flop findITerm Q] getNet]
+  foreach sink [$stage_net getITerms] {
+    set buffer [$sink getInst]
+    if {[$sink getMTerm] eq [[$buffer getMaster] findMTerm A] && [string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+      set buffered [[$buffer findITerm X] getNet]
+      foreach load [$buffered getITerms] {
+        if {[$load getInst] ne $buffer} {
+          $load disconnect
+          $load connect $stage_net
+        }
+      }
+      puts "synchronizer [$flop getName]: buffer [$buffer getName] taken out"
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $buffered
+    }
+  }
+}
+
 set second_stages {}
 set followers {}
 foreach flop $flops {
