@@ -130,7 +130,10 @@ $(call stage,$(1),5_place,$(BUILD_ROOT)/$(1)/4_grid.odb flow/place.tcl flow/memo
   constraints/$(1)_func.sdc,5_place.odb,\
 	$(call layout,$(1),flow/place.tcl,5_place))
 
-$(call stage,$(1),6_stitch,$(BUILD_ROOT)/$(1)/5_place.odb flow/scan_stitch.tcl $(call flow_base,$(1)) \
+$(call stage,$(1),5_spares,$(BUILD_ROOT)/$(1)/5_place.odb flow/spares.tcl $(call flow_base,$(1)),5_spares.odb,\
+	$(call layout,$(1),flow/spares.tcl,5_spares))
+
+$(call stage,$(1),6_stitch,$(BUILD_ROOT)/$(1)/5_spares.odb flow/scan_stitch.tcl $(call flow_base,$(1)) \
   $(STITCH_INPUTS_$(1)),6_stitch.odb,\
 	$(call layout,$(1),flow/scan_stitch.tcl,6_stitch))
 
@@ -387,8 +390,9 @@ measure: $(BUILD_ROOT)/hbs_cluster/6_stitch.odb $(BUILD_ROOT)/hbs_top/7_detail.o
 	tests/scan_shift/run.sh
 
 # The measurements that read both levels' sign-off outputs: clock insertion
-# and skew flat over both levels, flat timing, and the grid's summed drop,
-# current density and TopMetal2 spacing, then the runs on the final netlists
+# and skew flat over both levels, flat timing, the grid's summed drop,
+# current density and TopMetal2 spacing, the spare islands, then the runs
+# on the final netlists
 # Every part runs, and the target fails at the end if one did
 measure-layout:
 	status=0; \
@@ -396,8 +400,15 @@ measure-layout:
 	CPUS=$(CPUS) tests/flat_timing/run.sh || status=1; \
 	CPUS=$(CPUS) RUN_NAME=$(RUN_NAME) tests/grid/run.sh || status=1; \
 	CPUS=$(CPUS) tests/decks/run.sh || status=1; \
+	$(MAKE) spare-check || status=1; \
 	$(MAKE) measure-netlist || status=1; \
 	exit $$status
+
+# Spare islands of both final layouts: recipe, reach, share and ties
+spare-check:
+	tests/spares/run.sh
+
+.PHONY: spare-check
 
 # Two key generations back to back, and the turnaround cases, on the final
 # netlists of both levels

@@ -5,7 +5,7 @@
 source flow/common.tcl
 
 read_libraries
-read_db $build/5_place.odb
+read_db $build/5_spares.odb
 
 # ------------------------------------------------------------------
 # Netlist queries
@@ -139,11 +139,12 @@ proc nearest {units iterm} {
   return $best
 }
 
-# A synchronizer's first-stage net is kept from repair, but its scan
-# connections are made here
+# Spare flip-flops and synchronizers' first-stage nets are dont_touch,
+# which the database holds against any change of their connections, so
+# that is lifted while the scan connections are made
 proc connect_input {iterm net} {
   set held {}
-  foreach touched [list [$iterm getNet] $net] {
+  foreach touched [list [$iterm getInst] [$iterm getNet] $net] {
     if {$touched ne "NULL" && [$touched isDoNotTouch]} {
       $touched setDoNotTouch 0
       lappend held $touched
@@ -337,9 +338,11 @@ if {$chain_index != $scan_inputs} {
 # Constants left without readers
 # ------------------------------------------------------------------
 
+# Ties kept on purpose, the spare islands' and the revision bits', are
+# dont_touch and stay, read or not.
 foreach inst [[block] getInsts] {
   set master [[$inst getMaster] getName]
-  if {![string match *tie* $master]} continue
+  if {![string match *tie* $master] || [$inst isDoNotTouch]} continue
   set output [lindex [$inst getITerms] 0]
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
