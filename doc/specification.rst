@@ -987,121 +987,147 @@ are stitched by location after the first global placement. ``scan_en`` is
 driven through a buffer tree. Clock gates take ``scan_en`` on their test
 enable. In the RTL ``scan_out`` reads 0.
 
-11 Functional ECO of release 1.1
-================================
+11 Spare cells and ID revision
+==============================
 
-11.1 Change
------------
-
-Release 1.1 adds the core register LAST_JOB and reads ID revision 2, as the
-interface specification gives in section 5.2. The RTL of release 1.0.1
-stays as it is, and the change is a patch against it. Three parts make it.
-
-.. table:: Parts of the change
-
-   ===================  =============================================================
-   Part                 Logic
-   ===================  =============================================================
-   job name capture     18 flip-flops in ``hbs_top`` (``finish_job``) take the older
-                        context's op and job_id in the cycle of its last output beat
-   LAST_JOB             18 flip-flops in ``hbs_registers`` load the capture register
-                        in JOBS_OUT's counting cycle, and clear with the counters
-   read and ID          word 0x0C of the core read multiplexer, and bits 1:0 of the
-                        host register answer for ID
-   ===================  =============================================================
-
-The capture register is needed because the older context's job_id register
-can be written by the next descriptor from the cycle after its context is
-freed, which is before JOBS_OUT counts the job two cycles after the last
-beat. Taking the name in the beat's cycle and holding it until the count
-keeps LAST_JOB and JOBS_OUT in step. Jobs leave at least 269 beats apart, so
-the capture register is never overwritten before it is read.
-
-11.2 Plan
----------
-
-The change is made as an ECO on the routed and filled top database of
-release 1.0.1, not as a new layout. Integration already holds that
-release's views, and the ECO keeps its ports, pin shapes and order,
-outline, the place of every cell and the clock tree, so the chip's
-floorplan and the clusters are untouched. The new cells are added by query
-next to the logic that they serve, in free rows where fill cells are taken
-out, with every base cell locked. The new flip-flops are scan flip-flops on
-existing leaf nets of the ``clk`` tree and of the core reset and
-``scan_en`` trees, stitched into four of the top's ``clk`` chains, whose
-438 or 439 flip-flops leave room for 11 each under the bound of 450. A new
-cell goes only on sites where no other net's Metal1, Metal2 or Via1 covers
-its pins. Only the touched nets are routed again, in a session of their own
-with every other net held as fixed wiring, so that no neighbouring net
-moves, and their wires are written back and checked in the database. Hold
-and setup repair of the new paths, fill of the leftover gaps and
-extraction follow.
-
-The reference for the equivalence proof is the patched RTL synthesized with
-the top's frozen script and constraints.
-
-11.3 Targets
+11.1 Purpose
 ------------
 
-The ECO's own targets follow from an estimate of the change, which the
-table below gives with its reason. The job's name is known by the intake's
-context registers in the middle of the core, about 3.7 mm east of the
-register block at the west edge, so the long nets and the selects that
-gain 18 loads need buffers of their own.
+After tape-out a fix is cheapest as a change of the metal and via layers
+alone, with the transistor and contact layers of the base kept. Every
+cell that such a fix needs must therefore already stand in the layout.
+Both levels carry islands of spare cells for this, and ID bits 7:0 come
+from tie cells that a change of metal can swap. The cluster has its own
+islands, so that a fix inside the cluster needs no change at the top.
 
-.. table:: ECO estimate
-
-   ================================  ==========  ====================================================
-   Item                              Estimate    Reason
-   ================================  ==========  ====================================================
-   scan flip-flops                   36          18 capture and 18 LAST_JOB bits
-   capture and load multiplexers     36          one four-input multiplexer a bit for select,
-                                                 enable and clear
-   read gates                        18          one AND-OR a bit in front of the read data
-                                                 register's input, behind the access strobe
-   decode, clear and ID gates        about 15    word 0x04 and 0x0C decode, clear strobe,
-                                                 ID bits 1:0
-   repeaters on the long nets        18 to 36    one or two a bit over about 3.7 mm
-   select and enable buffers         6 to 14     the selects, the clear and the scan enable, each
-                                                 gaining 18 loads
-   clock leaf buffers                up to 5     where no leaf near the new flip-flops has room
-   hold buffers                      0 to 20     short shift and load paths next to the tree
-   nets routed again                 240 to 260  one net for each new cell, about 110 base nets
-                                                 that gain a load, and the nets cut for a gate
-   ================================  ==========  ====================================================
-
-So the targets are at most 170 cells added, no base cell moved, and at most
-260 nets routed again. Fill cells that are taken out where a new cell stands
-are listed by the ECO stage and are not counted as added cells. The ECO'd
-top keeps every target of the base.
-
-11.4 Result
+11.2 Island
 -----------
 
-The release run r20 of release 1.1 (``make signoff`` on a clean clone of
-commit 29e713a, with the lock compared) built the 1.0.1 top byte for
-byte as release 1.0.1's run r17, ran the ECO on it and signed the ECO'd
-top off (SIGNOFF PASS, 32 checks, and again with the release bars), with
-``[frozen]`` holding ports, pins, pin order, outline, placement and clock
-tree against the 1.0.1 top.
+An island holds the cells of the small fixes that a register block or a
+control path needs after tape-out, such as the register and read of
+release 1.1's LAST_JOB at a smaller width. The table below gives them.
 
-.. table:: ECO targets and r20's figures
+.. table:: Cells of an island
 
-   ================================  ==========  ==========================================
-   Target                            Required    r20
-   ================================  ==========  ==========================================
-   cells added                       170         140: 36 scan flip-flops, 36 multiplexers,
-                                                 18 AND-OR, 15 decode, 18 repeaters,
-                                                 6 select, 7 scan-enable and 4 clock leaf
-                                                 buffers
-   base cells moved                  0           0, and none resized or removed
-   nets routed again                 260         259: 140 new nets, 119 base nets
-   ================================  ==========  ==========================================
+   ====================  ======  ================================================
+   Cell                  Count   Use in a fix
+   ====================  ======  ================================================
+   ``sg13g2_sdfrbpq_1``  2       a register of up to two bits, with reset and
+                                 scan, on the nearest ``clk`` leaf
+   ``sg13g2_mux2_1``     1       the load multiplexer of a register bit
+   ``sg13g2_nand2_1``    2       decode of a word from an existing decode
+                                 output, a gated control, a second load
+                                 multiplexer with the inverters
+   ``sg13g2_nor2_1``     2       decode, a clear, a gated control
+   ``sg13g2_inv_1``      2       an inverted control, the select of a NAND2
+                                 multiplexer
+   ``sg13g2_a21oi_1``    1       a read gate into an existing AND-OR read
+                                 multiplexer (even islands)
+   ``sg13g2_o21ai_1``    1       the same in OR-AND form (odd islands)
+   ``sg13g2_buf_4``      1       a repeater on a long wire
+   ``sg13g2_tiehi``      1       the island's high tie, and a constant of a fix
+   ``sg13g2_tielo``      1       the island's low tie, and a constant of a fix
+   ====================  ======  ================================================
 
-The estimate's hold buffers were not needed: the new paths had +0.217 ns
-of hold and the shift paths +0.164 ns in the layout tool's timing (run
-r18, whose layout r20 rebuilt byte for byte), and
-sign-off's hold slack stayed at +0.078 ns. Of the estimate's range of
-clock leaf buffers, four were used. The ECO'd top keeps every target of
-the base (Pastorale-HBS release notes, section 4).
+A fix of release 1.1's size, 36 flip-flops with their multiplexers and
+gates, is beyond this plan and stays an all-layer change. A fix of up to
+two register bits, or up to about ten gates, at one place is within reach
+of one to three islands.
+
+11.3 Reach
+----------
+
+A fix wires a spare to the logic that it changes. The reach of an island,
+the radius R within which every function cell of the level stands from an
+island's centre, is set by the delay of one spare stage on that wire. A
+wire between two points at most R apart is at most 1.41 R long with
+Manhattan routing, and is taken at 0.2 fF/um (the flow's 0.17 fF/um and
+the 12% more that sign-off extracts). The delays below are the slow
+library's at an input slew of 0.2 ns.
+
+.. table:: One spare stage over the longest wire of an island's reach
+
+   ============  ======  ===========  =====================  ====================
+   Level         R       Longest      Load with a pin        NAND2 / INV / BUF4
+                         wire         (about 5 fF)           delay
+   ============  ======  ===========  =====================  ====================
+   cluster       150 um  212 um       47 fF                  0.46 / 0.34 / 0.26 ns
+   top           200 um  283 um       62 fF                  0.56 / 0.40 / 0.28 ns
+   ============  ======  ===========  =====================  ====================
+
+A fix that takes a signal out to an island and back through two stages
+costs about 1 ns at the cluster and 1.1 ns at the top, 14 to 15% of the
+7.35 ns period, which the register and control paths that such fixes touch
+can spare. A larger reach would put two stages past 1.5 ns, and a smaller
+one would need islands in proportion to 1/R^2. The cluster has the
+smaller reach because its logic is dense and its paths are near the period.
+
+11.4 Placement
+--------------
+
+The spare stage (``flow/spares.tcl``) runs after global placement and before
+the scan stitch. Islands stand on a staggered grid, whose points lie
+1.73 (R - m) apart along a row and whose rows lie 1.5 (R - m) apart, every
+other row shifted by half a step. Every point of the plane is then within
+R - m of a grid point. An island stands within its margin m of its point,
+so every cell within R - m of a point is within R of its island. The margin
+is 15 um in the cluster and 10 um at the top.
+
+A point takes an island only where a cell of the global placement, or the
+site nearest a signal pin, at which its port buffer will stand, lies within
+R - m of it, so that the store's memories and the open bands of the top
+get none. A cell that no point's island reaches then gets an island at the
+free site nearest it, in a memory channel if no other site is near.
+Islands are placed legally on free rows, clear of macros and their halos,
+blockages and fixed cells, in two rows of about 30 um or one of 59 um, and
+are fixed. Detailed placement then moves the other cells off them.
+
+11.5 Connections and function mode
+----------------------------------
+
+Every spare input is tied through its island's own tie cells, so that a
+fix frees it with a cut of metal. Outputs stay open, except the flip-flops'
+``Q``, which the scan stitch uses. The table below gives the flip-flops'
+pins.
+
+.. table:: Pins of a spare flip-flop
+
+   ===========  ===============================================================
+   Pin          Connection
+   ===========  ===============================================================
+   ``D``        the island's low tie
+   ``RESET_B``  the island's high tie
+   ``CLK``      the level's ``clk`` port net before the clock tree is built, so
+                that the tree puts the flip-flop on its nearest leaf
+   ``SCE``      the ``scan_en`` net, whose buffer tree is built over it
+   ``SCD``      the chain, which the stitch builds by location as for every
+                other scan flip-flop
+   ``Q``        the next scan input of the chain
+   ===========  ===============================================================
+
+In function mode ``scan_en`` is 0, so a spare flip-flop loads 0 at every
+``clk`` edge, and ``Q`` reaches only a scan input that ``scan_en`` holds
+off. A spare flip-flop is not reset, since its ``RESET_B`` is tied high,
+and its ``Q`` is unknown only until the first ``clk`` edge. In shift it is
+a chain member like any other, so the chains keep their order when a fix
+uses one. Every spare cell and tie net is ``dont_touch`` from the spare
+stage on, so that no repair, resizing or buffering changes them, and the
+stitch lifts this only to join a flip-flop's scan input.
+
+A fix that uses a spare flip-flop cuts ``D`` and ``RESET_B`` from the ties
+and joins them to its data and to the nearest net of the core reset tree.
+The flip-flop's clock pin stays on the leaf that the tree gave it, so the
+tree's skew and the flip-flop's hold stand as signed off.
+
+11.6 ID revision
+----------------
+
+``hbs_revision`` gives ID bits 7:0. Each bit has a tie-high and a tie-low
+cell (``u_regport.u_revision.g_bit[i].u_high`` and ``u_low``), and the
+bit's net is on the one that gives revision 3. Both cells are kept by
+synthesis (``keep``), and the spare stage places each pair side by side in
+one row, beside the cell that reads the bit, fixed and ``dont_touch``. The
+stitch's removal of unread ties passes them by. Revision 4 moves the nets
+of bits 0 and 1 from the tie-high to the tie-low cell and that of bit 2
+from the tie-low to the tie-high cell, in metal and vias alone.
 
