@@ -551,8 +551,8 @@ foreach island $island_list {
   lassign $spot cost x y shape
   set cells [island_cells $index]
 
-  set high [odb::dbNet_create [block] spare_${index}_tie_high]
-  set low  [odb::dbNet_create [block] spare_${index}_tie_low]
+  set high [odb::dbNet_create [block] spare_${index}_high]
+  set low  [odb::dbNet_create [block] spare_${index}_low]
   set counts {}
   set insts {}
   foreach cell $cells {

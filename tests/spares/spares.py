@@ -277,8 +277,8 @@ def main():
     # Connections
     faults = []
     for index in sorted(islands):
-        high = "spare_%d_tie_high" % index
-        low = "spare_%d_tie_low" % index
+        high = "spare_%d_high" % index
+        low = "spare_%d_low" % index
         for kind_name, inst in islands[index].items():
             master = cells[components[inst]["master"]]
             for pin, view in master["pins"].items():

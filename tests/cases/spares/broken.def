@@ -54,12 +54,12 @@ END PINS
 
 NETS 13 ;
     - clk_leaf ( spare_0_flop_0 CLK ) ( spare_0_flop_1 CLK ) ( spare_1_flop_0 CLK ) ( spare_1_flop_1 CLK ) ( clkbuf_0 X ) + USE CLOCK ;
-    - spare_0_tie_low ( spare_0_flop_0 D ) ( spare_0_flop_1 D ) ( spare_0_nand2_0 A ) ( spare_0_nand2_1 A ) ( spare_0_nand2_1 B ) ( spare_0_nor2_0 A ) ( spare_0_nor2_0 B ) ( spare_0_nor2_1 A ) ( spare_0_nor2_1 B ) ( spare_0_inv_0 A ) ( spare_0_inv_1 A ) ( spare_0_mux2_0 A0 ) ( spare_0_mux2_0 A1 ) ( spare_0_mux2_0 S ) ( spare_0_a21oi_0 A1 ) ( spare_0_a21oi_0 A2 ) ( spare_0_a21oi_0 B1 ) ( spare_0_buf_0 A ) ( spare_0_tie_low L_LO ) ;
-    - spare_0_tie_high ( spare_0_flop_0 RESET_B ) ( spare_0_flop_1 RESET_B ) ( spare_0_tie_high L_HI ) ;
+    - spare_0_low ( spare_0_flop_0 D ) ( spare_0_flop_1 D ) ( spare_0_nand2_0 A ) ( spare_0_nand2_1 A ) ( spare_0_nand2_1 B ) ( spare_0_nor2_0 A ) ( spare_0_nor2_0 B ) ( spare_0_nor2_1 A ) ( spare_0_nor2_1 B ) ( spare_0_inv_0 A ) ( spare_0_inv_1 A ) ( spare_0_mux2_0 A0 ) ( spare_0_mux2_0 A1 ) ( spare_0_mux2_0 S ) ( spare_0_a21oi_0 A1 ) ( spare_0_a21oi_0 A2 ) ( spare_0_a21oi_0 B1 ) ( spare_0_buf_0 A ) ( spare_0_tie_low L_LO ) ;
+    - spare_0_high ( spare_0_flop_0 RESET_B ) ( spare_0_flop_1 RESET_B ) ( spare_0_tie_high L_HI ) ;
     - scan_en ( spare_0_flop_0 SCE ) ( spare_0_flop_1 SCE ) ( spare_1_flop_0 SCE ) ( spare_1_flop_1 SCE ) ( PIN scan_en ) ;
     - data_0 ( spare_0_nand2_0 B ) ( func_0 Y ) ( func_1 A ) ( func_2 A ) ( func_3 A ) ( func_4 A ) ( func_5 A ) ( func_6 A ) ( func_7 A ) ;
-    - spare_1_tie_low ( spare_1_flop_0 D ) ( spare_1_flop_1 D ) ( spare_1_nand2_0 A ) ( spare_1_nand2_0 B ) ( spare_1_nand2_1 A ) ( spare_1_nand2_1 B ) ( spare_1_nor2_0 A ) ( spare_1_nor2_0 B ) ( spare_1_nor2_1 A ) ( spare_1_nor2_1 B ) ( spare_1_inv_0 A ) ( spare_1_inv_1 A ) ( spare_1_o21ai_0 A1 ) ( spare_1_o21ai_0 A2 ) ( spare_1_o21ai_0 B1 ) ( spare_1_buf_0 A ) ( spare_1_tie_low L_LO ) ;
-    - spare_1_tie_high ( spare_1_flop_0 RESET_B ) ( spare_1_flop_1 RESET_B ) ( spare_1_tie_high L_HI ) ;
+    - spare_1_low ( spare_1_flop_0 D ) ( spare_1_flop_1 D ) ( spare_1_nand2_0 A ) ( spare_1_nand2_0 B ) ( spare_1_nand2_1 A ) ( spare_1_nand2_1 B ) ( spare_1_nor2_0 A ) ( spare_1_nor2_0 B ) ( spare_1_nor2_1 A ) ( spare_1_nor2_1 B ) ( spare_1_inv_0 A ) ( spare_1_inv_1 A ) ( spare_1_o21ai_0 A1 ) ( spare_1_o21ai_0 A2 ) ( spare_1_o21ai_0 B1 ) ( spare_1_buf_0 A ) ( spare_1_tie_low L_LO ) ;
+    - spare_1_high ( spare_1_flop_0 RESET_B ) ( spare_1_flop_1 RESET_B ) ( spare_1_tie_high L_HI ) ;
     - clk ( clkbuf_0 A ) ( PIN clk ) + USE CLOCK ;
     - chain_0 ( PIN scan_in[0] ) ( spare_0_flop_0 SCD ) ;
     - chain_1 ( spare_0_flop_0 Q ) ( spare_0_flop_1 SCD ) ;
