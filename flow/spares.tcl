@@ -268,8 +268,8 @@ puts "revision ties: $revision_placed pairs placed beside their readers"
 # Anchors
 # ------------------------------------------------------------------
 
-# Function cells of the global placement, and the signal pins, at which
-# the port buffers will stand
+# Function cells of the global placement, the signal pins, at which the
+# port buffers will stand, and the free rows
 proc is_function_cell {inst} {
   set master [$inst getMaster]
   if {[$master isBlock] || [string match spare_* [$inst getName]]} {
@@ -296,6 +296,21 @@ foreach bterm [[block] getBTerms] {
         [expr {[lindex $spot 2] + $row_height / 2.0}]
     }
     break
+  }
+}
+
+# Repair and the clock and reset trees later put cells on rows that hold
+# none yet, so the free rows count too, sampled every spare_sample
+set sample [dbu $spare_sample]
+set row_step [expr {max(1, int(round(double($sample) / $row_height)))}]
+set row_index 0
+foreach y [lsort -integer [dict keys $free]] {
+  if {[incr row_index] % $row_step} continue
+  foreach span [dict get $free $y] {
+    lassign $span left right
+    for {set x [expr {$left + $sample / 2}]} {$x < $right} {incr x $sample} {
+      lappend anchors $x [expr {$y + $row_height / 2.0}]
+    }
   }
 }
 
@@ -542,6 +557,40 @@ set island_list [lsort -command {apply {{a b} {
     set by [lindex $b 1 2]
     expr {$ay != $by ? ($ay < $by ? -1 : 1) : [lindex $a 1 1] - [lindex $b 1 1]}}}} $islands]
 
+# Each other clock gets its flip-flops from the island nearest the middle
+# of its own flip-flops, so that a fix on its side of a crossing has
+# registers too
+set island_clocks {}
+foreach other $spare_other_clocks {
+  set net [[[block] findBTerm $other] getNet]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] ne "CLK"} continue
+    lassign [center [[$iterm getInst] getBBox]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no flip-flop on $other"
+  }
+  set best ""
+  set best_distance 1e18
+  set position 0
+  foreach island $island_list {
+    set distance [expr {hypot([lindex $island 2] - $sum_x / $count, [lindex $island 3] - $sum_y / $count)}]
+    if {$distance < $best_distance && ![dict exists $island_clocks $position]} {
+      set best $position
+      set best_distance $distance
+    }
+    incr position
+  }
+  dict set island_clocks $best $net
+  puts "island $best takes $other, [format %.1f [microns $best_distance]] um from its $count flip-flops"
+}
+
 set report [open $build/5_spares.rpt w]
 set spare_count 0
 set index 0
@@ -583,7 +632,7 @@ foreach island $island_list {
         continue
       }
       switch $pin {
-        CLK     { $iterm connect $clock }
+        CLK     { $iterm connect [expr {[dict exists $island_clocks $index] ? [dict get $island_clocks $index] : $clock}] }
         SCE     { $iterm connect $scan_enable }
         SCD     {}
         RESET_B { $iterm connect $high }

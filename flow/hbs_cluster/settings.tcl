@@ -104,6 +104,8 @@ set memory_hold_margin  0.10
 set spare_radius        150.0
 set spare_margin        15.0
 set spare_share         {0.010 0.025}
+set spare_sample        40.0
+set spare_other_clocks  {}
 
 # Cells of even and odd islands, by kind, and the island's own ties
 set spare_cells         {flop sg13g2_sdfrbpq_1 flop sg13g2_sdfrbpq_1 nand2 sg13g2_nand2_1 nand2 sg13g2_nand2_1

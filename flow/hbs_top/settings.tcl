@@ -177,7 +177,11 @@ set memory_hold_margin   0.10
 # island may stand from its grid point.
 set spare_radius        200.0
 set spare_margin        10.0
-set spare_share         {0.010 0.025}
+# The top's cells are spread thin over a band 1 mm high, so its islands
+# are about 2.7% of its function cells against 1.8% in the cluster
+set spare_share         {0.010 0.030}
+set spare_sample        40.0
+set spare_other_clocks  {host_clk}
 
 # Cells of even and odd islands, by kind, and the island's own ties
 set spare_cells         {flop sg13g2_sdfrbpq_1 flop sg13g2_sdfrbpq_1 nand2 sg13g2_nand2_1 nand2 sg13g2_nand2_1

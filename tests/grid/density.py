@@ -104,6 +104,7 @@ def inside(box, x, y):
 def main():
     lef, shapes_path, current_path, net, level, limit, scale = sys.argv[1:8]
     limit, scale = float(limit), float(scale)
+    linear_limit = float(sys.argv[8]) if len(sys.argv) > 8 else None
     order, kinds, limits = read_limits(lef)
     for layer, value in PER_CUT_MA.items():
         if limits.get(layer) != value:
@@ -193,6 +194,10 @@ def main():
             failed = True
         if ratio > limit:
             print(f"{level} {net} {kind} at {100 * ratio:.2f}% is over {100 * limit:g}% of the limit at 125 C")
+            failed = True
+        linear = ratio * DERATING / LINEAR_DERATING
+        if linear_limit is not None and linear > linear_limit:
+            print(f"{level} {net} {kind} at {100 * linear:.2f}% is over {100 * linear_limit:g}% of the limit with n 1")
             failed = True
     print(f"  taps carry {sum(tap_current):.3f} mA in all")
     print(f"  {off_grid} segments on no supply wire or via (cell and macro pins), at most {off_grid_current:.3f} mA")

@@ -56,7 +56,7 @@ def main():
             rows.append((run, rail, f"{label} (% of 125 C limit)", None, take(f"{name}_pct"),
                          density_limits[grid], note))
             rows.append((run, rail, f"{label} (% of 125 C limit with n 1)", None, take(f"{name}_linear_pct"),
-                         2 * density_limits[grid] if grid != "cluster" else None, note))
+                         70.0 if grid != "cluster" else None, note))
             rows.append((run, rail, f"{label} (% of kit 105 C value)", None, take(f"{name}_kit_pct"), None, note))
 
     def text(value):

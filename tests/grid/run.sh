@@ -28,8 +28,9 @@ SCALE=1.25
 DROP_LIMIT=2.0
 # Share of the 125 C current limit (n = 2) allowed on every strap, via and
 # tap: the specification's 70% in the cluster, and 35% at the top and in
-# the merged grid, so that the top stays under 70% with n = 1 too
+# the merged grid, which are also held to 70% of the limit with n = 1
 declare -A DENSITY_LIMIT=([cluster]=0.70 [top]=0.35 [merged]=0.35)
+declare -A LINEAR_LIMIT=([cluster]= [top]=0.70 [merged]=0.70)
 SUPPLY_VOLTS=1.08
 
 # make signoff records its figures under the run's name
@@ -176,7 +177,7 @@ for level in cluster top; do
       continue
     fi
     python3 tests/grid/density.py "$TECH_LEF" "$shapes" "$folder/ir/$net.current.csv" \
-      "$net" "$level" "${DENSITY_LIMIT[$level]}" "$SCALE" | tee -a "$FIGURES"
+      "$net" "$level" "${DENSITY_LIMIT[$level]}" "$SCALE" ${LINEAR_LIMIT[$level]} | tee -a "$FIGURES"
     case $? in
       0) ;;
       1) verdict=FAIL ;;
@@ -235,7 +236,7 @@ PYTHON
         *) cannot_run "the merged $net voltages could not be read" ;;
       esac
       python3 tests/grid/density.py "$TECH_LEF" "$merged/shapes.txt" "$merged/$net.current.csv" \
-        "$net" merged "${DENSITY_LIMIT[merged]}" 1 | tee -a "$FIGURES"
+        "$net" merged "${DENSITY_LIMIT[merged]}" 1 "${LINEAR_LIMIT[merged]}" | tee -a "$FIGURES"
       case $? in
         0) ;;
         1) verdict=FAIL ;;
