@@ -22,8 +22,8 @@ LAST_JOB      = 0x30
 
 HOST_REGISTERS = (ID, HSTATUS)
 
-ID_VALUE      = 0x48425302
-REVISION      = 2
+ID_VALUE      = 0x48425303
+REVISION      = 3
 
 HOLD          = 1 << 0
 CLEAR         = 1 << 1

@@ -304,17 +304,17 @@ class RegisterTest(unittest.TestCase):
     def last_job(self):
         return self.core.read_register(registers.LAST_JOB)
 
-    def test_id_revision_2(self):
-        self.assertEqual(self.core.read_register(registers.ID), 0x48425302)
+    def test_id_revision_3(self):
+        self.assertEqual(self.core.read_register(registers.ID), 0x48425303)
         self.assertEqual(self.core.read_register(registers.ID) & 0xFF, registers.REVISION)
         self.assertEqual(self.core.read_register(registers.ID) >> 8, 0x484253)
         self.core.write_register(registers.ID, 0)
         self.core.core_reset()
-        self.assertEqual(self.core.read_register(registers.ID), 0x48425302)
+        self.assertEqual(self.core.read_register(registers.ID), 0x48425303)
 
     def test_reset_values(self):
         for address in range(0, 0x100, 4):
-            expected = 0x48425302 if address == registers.ID else 0
+            expected = 0x48425303 if address == registers.ID else 0
             self.assertEqual(self.core.read_register(address), expected, f"address {address:02X}")
 
     # LAST_JOB from the header beats of the committed vectors
