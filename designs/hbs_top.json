@@ -54,7 +54,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=sign",
+      "+test=intake_wait,sign",
       "+test=verify",
       "+test=overlap +start=early",
       "+test=overlap +start=midway",
@@ -64,7 +64,7 @@
       "+test=both_resets +seed=3",
       "+test=backpressure +seed=5",
       "+test=malformed",
-      "+test=registers +seed=7"
+      "+test=registers,counting +seed=7"
     ]
   },
   "macros": [

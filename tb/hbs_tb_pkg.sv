@@ -20,11 +20,15 @@ package hbs_tb_pkg;
   localparam logic [7:0] ADDR_COMPRESSIONS = 8'h24;
   localparam logic [7:0] ADDR_LAST_CYCLES  = 8'h28;
   localparam logic [7:0] ADDR_SCRATCH      = 8'h2C;
+  localparam logic [7:0] ADDR_LAST_JOB     = 8'h30;
 
-  localparam logic [31:0] ID_VALUE         = 32'h48425301;
+  // Revision 3 is release 2.0. Release 1.1 reads 0x48425302 with the
+  // same register map, so only this value tells the two apart.
+  localparam logic [31:0] ID_VALUE         = 32'h48425303;
 
   localparam int HOST_LATENCY              = 2;
   localparam int CORE_LATENCY_MAX          = 12;
+  localparam int COUNT_DELAY               = 2;
 
   // ----------------------------------------------------------------
   // Streams
@@ -51,6 +55,16 @@ package hbs_tb_pkg;
     endcase
   endfunction
 
+  // Beats that close a 32-byte store row. Within a descriptor job_ready
+  // may fall only while one of these is the next beat.
+  function automatic bit closes_row(input logic [1:0] op, input int beat);
+    case (op)
+      OP_KEYGEN, OP_SIGN: return beat == 6 || beat == 10;
+      OP_VERIFY:          return beat == 6 || (beat >= 14 && beat <= 278 && beat % 4 == 2);
+      default:            return 1'b0;
+    endcase
+  endfunction
+
   // ----------------------------------------------------------------
   // Job
   // ----------------------------------------------------------------
@@ -71,6 +85,8 @@ package hbs_tb_pkg;
     longint      first_end_cycle;
     longint      last_out_cycle;
     int          out_index;
+    int          ready_waits;
+    int          ready_low_cycles;
 
     function new(string name);
       this.name = name;
@@ -86,6 +102,11 @@ package hbs_tb_pkg;
 
     function longint cycles();
       return last_out_cycle - first_cycle + 1;
+    endfunction
+
+    // op and job_id of the output header, as LAST_JOB holds them
+    function logic [31:0] last_job();
+      return {14'd0, ends[0][63:62], ends[0][47:32]};
     endfunction
 
     // Length, op and job_last position together decide the framing
@@ -155,7 +176,11 @@ package hbs_tb_pkg;
     bit          started;
     realtime     start_time;
     longint      start_cycle;
+    longint      start_core_cycle;
+    longint      earliest;
     realtime     ack_time;
+    longint      ack_core_cycle;
+    longint      ack_host_cycle;
     int          latency;
     int          core_latency;
     bit          after_host_reset;
