@@ -371,6 +371,29 @@ function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD_ROOT)/signoff/$*.function
 
+# The top's bench on the RTL with the start stamp loaded 12,288 cycles
+# short of its wrap, outside sign-off because the load reaches inside the
+# design. bench-stamp-ports runs the same jobs from the ports alone, at
+# cycle 2^27 - 12,288, and takes about half an hour.
+BENCH_STAMP  := $(BUILD_ROOT)/bench_stamp
+BENCH_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
+                  sg13g2_sram/verilog/$(SRAM).v sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                  sg13g2_stdcell/verilog/sg13g2_stdcell.v sg13g2_stdcell/verilog/sg13g2_udp.v)
+
+$(BENCH_STAMP)/hbs_stamp_tb: $(RTL_hbs_top) tb/hbs_tb_pkg.sv tb/hbs_tb.sv tb/hbs_stamp_tb.sv
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module hbs_stamp_tb \
+	  -j $(THREADS) --Mdir $(BENCH_STAMP) -o hbs_stamp_tb $(BENCH_MODELS) $^ > $(BENCH_STAMP).build.log 2>&1
+
+bench-stamp: $(BENCH_STAMP)/hbs_stamp_tb
+	$< +test=stamp +stamp=FFFFD000 +period_ns=7.35 | tee $(BENCH_STAMP)/stamp.log
+	grep -qx "BENCH PASS" $(BENCH_STAMP)/stamp.log
+
+bench-stamp-ports: $(BENCH_STAMP)/hbs_stamp_tb
+	$< +test=stamp +stamp_from=134205440 +period_ns=7.35 | tee $(BENCH_STAMP)/ports.log
+	grep -qx "BENCH PASS" $(BENCH_STAMP)/ports.log
+
+.PHONY: bench-stamp bench-stamp-ports
+
 # Constraints and taps of each level's stitched placement
 early: hbs_cluster-early hbs_top-early
 

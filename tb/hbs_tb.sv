@@ -2141,6 +2141,32 @@ module hbs_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Test: job cycles across the start stamp's wrap
+  // ----------------------------------------------------------------
+
+  // The stamp's upper half is 0 for the first 2^16 cycles after each core
+  // reset, so the jobs start at +stamp_from, 40 cycles unless given, and
+  // hbs_stamp_tb loads the stamp close to its wrap. Three verifications
+  // 12,288 cycles short of a carry into a stamp bit see that bit at 0, at
+  // the carry and at 1.
+  longint stamp_from = 40;
+
+  task automatic test_stamp();
+    hbs_job job;
+    job_idle_pct  = 0;
+    end_ready_pct = 100;
+    while (cycle < stamp_from)
+      @(negedge clk);
+    for (int k = 0; k < 3; k++) begin
+      job = load_job("verify_zero", 'h7A01 + k);
+      submit(job);
+      finish_and_check(job);
+    end
+    wait_idle();
+    expect_counters("after the jobs across the stamp's wrap");
+  endtask
+
+  // ----------------------------------------------------------------
   // Run selection and watchdog
   // ----------------------------------------------------------------
 
@@ -2190,6 +2216,7 @@ module hbs_tb;
       seed = 1;
     if (!$value$plusargs("start=%s", start))
       start = "early";
+    void'($value$plusargs("stamp_from=%d", stamp_from));
     void'($urandom(seed));
     host_phase = 0.5 + 9.0 * real'($urandom_range(1000)) / 1000.0;
 
@@ -2202,6 +2229,7 @@ module hbs_tb;
         "malformed":   watchdog_cycles += 150000;
         "both_resets": watchdog_cycles += 150000;
         "counting":    watchdog_cycles += 150000;
+        "stamp":       watchdog_cycles += 80000 + stamp_from;
         default:       watchdog_cycles += 80000;
       endcase
     configured = 1'b1;
@@ -2230,6 +2258,7 @@ module hbs_tb;
         "malformed":    test_malformed();
         "registers":    test_registers();
         "counting":     test_counting();
+        "stamp":        test_stamp();
         default:        fail($sformatf("unknown test %s", names[k]));
       endcase
 
