@@ -374,22 +374,23 @@ function-%:
 # The top's bench on the RTL with the start stamp loaded 12,288 cycles
 # short of its wrap, outside sign-off because the load reaches inside the
 # design. bench-stamp-ports runs the same jobs from the ports alone, at
-# cycle 2^27 - 12,288, and takes about half an hour.
+# cycle 2^27 - 12,288, and takes several minutes. Both run in the
+# four-state simulator, which compiles in seconds.
 BENCH_STAMP  := $(BUILD_ROOT)/bench_stamp
 BENCH_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/, \
                   sg13g2_sram/verilog/$(SRAM).v sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                   sg13g2_stdcell/verilog/sg13g2_stdcell.v sg13g2_stdcell/verilog/sg13g2_udp.v)
 
-$(BENCH_STAMP)/hbs_stamp_tb: $(RTL_hbs_top) tb/hbs_tb_pkg.sv tb/hbs_tb.sv tb/hbs_stamp_tb.sv
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module hbs_stamp_tb \
-	  -j $(THREADS) --Mdir $(BENCH_STAMP) -o hbs_stamp_tb $(BENCH_MODELS) $^ > $(BENCH_STAMP).build.log 2>&1
+$(BENCH_STAMP)/files.f: $(RTL_hbs_top) tb/hbs_tb_pkg.sv tb/hbs_tb.sv tb/hbs_stamp_tb.sv
+	mkdir -p $(@D)
+	printf '%s\n' +define+FUNCTIONAL $(BENCH_MODELS) $(addprefix $(CURDIR)/,$^) > $@
 
-bench-stamp: $(BENCH_STAMP)/hbs_stamp_tb
-	$< +test=stamp +stamp=FFFFD000 +period_ns=7.35 | tee $(BENCH_STAMP)/stamp.log
+bench-stamp: $(BENCH_STAMP)/files.f
+	CPUS=$(CPUS) $(FOUR_STATE_SIM) $< hbs_stamp_tb +test=stamp +stamp=FFFFD000 +period_ns=7.35 | tee $(BENCH_STAMP)/stamp.log
 	grep -qx "BENCH PASS" $(BENCH_STAMP)/stamp.log
 
-bench-stamp-ports: $(BENCH_STAMP)/hbs_stamp_tb
-	$< +test=stamp +stamp_from=134205440 +period_ns=7.35 | tee $(BENCH_STAMP)/ports.log
+bench-stamp-ports: $(BENCH_STAMP)/files.f
+	CPUS=$(CPUS) $(FOUR_STATE_SIM) $< hbs_stamp_tb +test=stamp +stamp_from=134205440 +period_ns=7.35 | tee $(BENCH_STAMP)/ports.log
 	grep -qx "BENCH PASS" $(BENCH_STAMP)/ports.log
 
 .PHONY: bench-stamp bench-stamp-ports
@@ -459,7 +460,7 @@ run-name:
 	@[ -n "$(RUN_NAME)" ] || { echo "make signoff needs RUN_NAME, the name of the run (for example RUN_NAME=r19)"; exit 1; }
 
 # What continuous integration runs on every landing
-ci: model-test function-hbs_cluster function-hbs_top ci-flow hbs_top-check early
+ci: model-test function-hbs_cluster function-hbs_top bench-stamp ci-flow hbs_top-check early
 
 .PHONY: model-test early ci measure measure-layout signoff run-name
 

@@ -31,7 +31,7 @@ module hbs_stamp_tb;
       @(negedge bench.clk);
       loaded = {bench.dut.cycle_high, bench.dut.cycle_low};
       if (loaded !== preload + 32'd1)
-        $error("start stamp reads %h one cycle after the load of %h", loaded, preload);
+        $fatal(1, "start stamp reads %h one cycle after the load of %h", loaded, preload);
       else
         $display("start stamp loaded with %h at cycle %0d", preload, bench.cycle);
     end
