@@ -1018,11 +1018,10 @@ module hbs_tb;
 
   // The second descriptor's rows wait for bank 1, which the first job's
   // F2 builds and MASK results also use, and the store refuses two of them
-  // twice in a row. The counts of waits and low cycles are exact on
-  // purpose, as in the schedule check: they are those of release 1.0.1,
-  // and a ready that rises before the store has taken the row shows in
-  // them alone. They were measured from reset, so the test must be the
-  // first of its run.
+  // twice in a row. The counts of waits and low cycles are those of
+  // releases 1.0.1 and 1.1 and are exact on purpose, because a ready that
+  // rises before the store has taken the row shows in them alone. They
+  // were measured from reset, so the test must be the first of its run.
   localparam int INTAKE_WAITS      = 7;
   localparam int INTAKE_LOW_CYCLES = 9;
 
