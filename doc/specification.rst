@@ -568,7 +568,8 @@ Two SRAMs side by side would take 1,570 of the 1,640 um and leave no room for
 the pin strip. They are therefore stacked in the south-west corner, the lower
 one mirrored (MX) and the upper one in R0, so that both pin edges face a
 shared channel of 120 um that holds the queue's SRAM registers, a fixed tie
-cell beside each held SRAM pin and no other logic. The plan's 80 um
+cell beside each held SRAM pin and, from release 2.0, spare islands
+(section 11.4), and no other logic. The plan's 80 um
 overflowed at the channel's east mouth, where about 570 wires met 306
 tracks (run r05). The mouth carries the SRAMs' read and write registers,
 resets and buffers, 507 wires at 120 um, and 120 um is the narrowest width
@@ -931,8 +932,9 @@ Metal1 rail of the top named above, at 64.9% of the 125 C limit. With a
 current exponent of 1 the 125 C limit would be a quarter of the kit's value
 and the same rail would stand at 130%, so compliance rested on the choice
 of exponent. Release 2.0 takes every strap, via array and tap of the top to
-35% of the limit with exponent 2 or less, which is under 70% of the limit
-with exponent 1.
+35% of the limit with exponent 2 or less, and to 70% of the limit with
+exponent 1 or less (35% with exponent 2 is 70.04% with exponent 1, so
+both are checked).
 
 A rail collects the current of the cells along it and delivers it to the
 nearest via stack of its net on either side. With the current spread
@@ -963,10 +965,16 @@ other net. The table below gives the order of the lines over one pitch.
    58.8 um     VSS       feeder
    ==========  ========  ========
 
-The largest distance between stacks of one net falls from 75.6 um to
-33.6 um, 44% of it, and the worst rail's estimate from 64.9% to 28.8%. The
-feeders end where the main straps end, at the open areas and the memories'
-halos. The layout stage checks every feeder's net at its offset. The
+Between the main straps the largest distance between stacks of one net
+falls from 75.6 um to 33.6 um, 44% of it. The worst rail of r17 was not
+such a gap but a rail end that ran 70.4 um past its last stack, and with
+the feeders no rail end runs more than 34.3 um past one. Over the store
+the memories' grid takes the place of the core straps, and a rail that
+crosses above a memory's halo can run up to 174 um between stacks, but
+its cells draw less. These are estimates; the grid run on the final
+layout gives the figures (section 9.2). The feeders end where the main
+straps end, at the open areas and the memories' halos. The layout stage
+checks every feeder's net at its offset. The
 feeders take four more lines of each 75.6 um from TopMetal1's signal
 tracks and block Metal2 to Metal5 at their via stacks.
 
@@ -1047,20 +1055,27 @@ library's at an input slew of 0.2 ns.
 
 .. table:: One spare stage over the longest wire of an island's reach
 
-   ============  ======  ===========  =====================  ====================
-   Level         R       Longest      Load with a pin        NAND2 / INV / BUF4
-                         wire         (about 5 fF)           delay
-   ============  ======  ===========  =====================  ====================
-   cluster       150 um  212 um       47 fF                  0.46 / 0.34 / 0.26 ns
-   top           200 um  283 um       62 fF                  0.56 / 0.40 / 0.28 ns
-   ============  ======  ===========  =====================  ====================
+   ==========  ======  =======  =====  ======  =====  =====  =====  =====  =====
+   Level       R       Longest  Load   NAND2   INV    BUF4   NOR2   AOI21  OAI21
+                       wire                                         MUX2
+   ==========  ======  =======  =====  ======  =====  =====  =====  =====  =====
+   cluster     150 um  212 um   47 fF  0.46    0.34   0.26   0.56   0.57   0.67
+                                                                    0.44
+   top         200 um  283 um   62 fF  0.56    0.40   0.28   0.70   0.72   0.83
+                                                                    0.55
+   ==========  ======  =======  =====  ======  =====  =====  =====  =====  =====
 
-A fix that takes a signal out to an island and back through two stages
-costs about 1 ns at the cluster and 1.1 ns at the top, 14 to 15% of the
-7.35 ns period, which the register and control paths that such fixes touch
-can spare. A larger reach would put two stages past 1.5 ns, and a smaller
-one would need islands in proportion to 1/R^2. The cluster has the
-smaller reach because its logic is dense and its paths are near the period.
+The load is the wire and about 5 fF of pin, and delays are in ns. A fix
+that takes a signal out to an island and back through two stages costs
+0.8 to 1.5 ns at the top and 0.7 to 1.2 ns in the cluster, depending on
+the cells. Such a fix fits where its endpoint has that much setup slack,
+which the register block's paths have (3.6 to 4.6 ns at the top), but an
+output register such as ``job_ready``'s has about 0.5 ns. A fix there
+enters at an earlier input of the path, where the slack allows it, and
+the fix's own timing run decides. A larger reach would put two stages
+well past 1.5 ns, and a smaller one would need islands in proportion to
+1/R^2. The cluster has the smaller reach because its logic is dense and
+its paths are near the period.
 
 11.4 Placement
 --------------
@@ -1073,11 +1088,17 @@ R - m of a grid point. An island stands within its margin m of its point,
 so every cell within R - m of a point is within R of its island. The margin
 is 15 um in the cluster and 10 um at the top.
 
-A point takes an island only where a cell of the global placement, or the
-site nearest a signal pin, at which its port buffer will stand, lies within
-R - m of it, so that the store's memories and the open bands of the top
-get none. A cell that no point's island reaches then gets an island at the
-free site nearest it, in a memory channel if no other site is near.
+A point takes an island where a cell of the global placement, the site
+nearest a signal pin, at which its port buffer will stand, or a free row
+site (sampled every 40 um) lies within R - m of it, and a free spot lies
+within m of it. The free rows count because repair and the clock and reset
+trees later put cells where none stood at global placement, and the
+store's memories and the open bands of the top, which have no rows, get
+no islands. A cell or row site that no such island reaches then gets an
+island at the nearest free spot, at a grid point further off or beside
+the cell itself, in a memory channel if no other site is near. These
+islands stand farther than m from a grid point. Each level's check
+measures the final reach (section 11.7).
 Islands are placed legally on free rows, clear of macros and their halos,
 blockages and fixed cells, in two rows of about 30 um or one of 59 um, and
 are fixed. Detailed placement then moves the other cells off them.
@@ -1098,12 +1119,18 @@ pins.
    ``D``        the island's low tie
    ``RESET_B``  the island's high tie
    ``CLK``      the level's ``clk`` port net before the clock tree is built, so
-                that the tree puts the flip-flop on its nearest leaf
+                that the tree puts the flip-flop on its nearest leaf, or
+                ``host_clk`` in one island of the top
    ``SCE``      the ``scan_en`` net, whose buffer tree is built over it
    ``SCD``      the chain, which the stitch builds by location as for every
                 other scan flip-flop
    ``Q``        the next scan input of the chain
    ===========  ===============================================================
+
+The top's island nearest the middle of the register port's ``host_clk``
+flip-flops has its two flip-flops on ``host_clk``, so that a fix on the
+host side of the register crossing has registers too. They join the
+``host_clk`` chain.
 
 In function mode ``scan_en`` is 0, so a spare flip-flop loads 0 at every
 ``clk`` edge, and ``Q`` reaches only a scan input that ``scan_en`` holds
@@ -1117,7 +1144,10 @@ stitch lifts this only to join a flip-flop's scan input.
 A fix that uses a spare flip-flop cuts ``D`` and ``RESET_B`` from the ties
 and joins them to its data and to the nearest net of the core reset tree.
 The flip-flop's clock pin stays on the leaf that the tree gave it, so the
-tree's skew and the flip-flop's hold stand as signed off.
+tree and its skew stand as signed off. Hold into the flip-flop's ``D`` was
+never timed while ``D`` sat on a tie, and is checked by the fix's own
+timing run. Every spare flip-flop stands on an ungated leaf whose arrival
+lies within the range of the function registers near it.
 
 11.6 ID revision
 ----------------
