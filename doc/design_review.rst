@@ -11,8 +11,9 @@ cases worked through it (S1 to S4), and the changes that the
 microarchitecture made to the plan (C1 to C7) and the layout made to it
 (L1 to L8), the change of the top grid to TopMetal2 spines and
 open-area meshes (G1 to G6), the redesign of the top's clock tree
-(K1 to K8), and release 1.1's LAST_JOB register and its ECO on the routed
-top (E1 to E16), and the table below
+(K1 to K8), release 1.1's LAST_JOB register and its ECO on the routed
+top (E1 to E16), and release 2.0's spare islands, ID revision cells and
+rail feeders (P1 to P10), and the table below
 keeps each failing case with its severity, its fix and the test or run that
 covers it. A case that blocks breaks a function or a target, and one that
 costs margin eats into a budget without breaking it.
@@ -589,3 +590,107 @@ costs margin eats into a budget without breaking it.
        to say that the wait can last more than one cycle.
      - release 1.1 bench (the corrected rule in every run; ``intake_wait``
        holds job_ready two cycles ahead of beats 186 and 250)
+   * - P1
+     - A metal-only fix on the ``job_ready`` output register's input: the
+       only island within 200 um is island 55 at 98.6 um, and its MUX2 on
+       the D net (wires of 126 um out and 116 um back) costs 0.589 ns
+       against +0.519 ns of slack, leaving -0.070 ns. Section 11.3 said
+       that the control paths that fixes touch can spare about 1.1 ns.
+     - costs margin
+     - Section 11.3 gives each kind's delay and says that a fix enters where
+       its endpoint has the slack. The same fix made with the island's NOR2
+       and INV on an earlier input of the path keeps +0.519 ns.
+     - the case timed on the clock-stage database of run r21's top; a
+       fix's own sign-off timing
+   * - P2
+     - On the top's clock-stage layout 53 cells stood farther than 200 um
+       from an island (farthest 320 um): repair and reset buffers on the
+       band's bottom rows and a cell that clock-stage repair moved, none of
+       them there at global placement. The spare check failed.
+     - blocks
+     - The spare stage also counts the free rows, sampled every 40 um, so
+       that islands cover the whole standard-cell area.
+     - ``tests/spares`` and the floorplan check on run r21's layouts
+   * - P3
+     - Section 11.3 gave delays of the NAND2, INV and BUF4 alone. At the
+       top's 62 fF the OAI21 takes 0.83 ns, the AOI21 0.72 ns and the NOR2
+       0.70 ns, so an OAI21 and NOR2 fix takes 1.52 ns.
+     - minor
+     - The table gives every kind, and two stages are given as 0.8 to
+       1.5 ns at the top.
+     - none (document)
+   * - P4
+     - The feeders' estimate took the largest distance between stacks as
+       33.6 um. On the grid 1,783 of 3,459 rail segments end up to 34.3 um
+       past their last stack, a rail over the store runs 174 um between
+       stacks, and r17's worst rail was a 70.4 um rail end.
+     - costs margin
+     - Section 9.1 names the rail ends and the rails over the store, and
+       the grid run on the final layout decides.
+     - ``tests/grid`` in run r21
+   * - P5
+     - 35% of the limit derived with exponent 2 is 70.04% of the limit with
+       exponent 1, not under 70%.
+     - minor
+     - The grid check holds the top and the merged grid to both, 35% with
+       exponent 2 and 70% with exponent 1.
+     - ``tests/grid``
+   * - P6
+     - Section 7.2 said that the cluster's SRAM channel holds no other
+       logic, but islands stand in it. Section 11.4 said that every island
+       stands within its margin of a grid point, but 11 stood 73 to 153 um
+       off theirs. Section 11.5 said that hold into a used spare stands as
+       signed off, but its ``D`` was never timed while tied.
+     - minor
+     - The three statements are corrected.
+     - none (document)
+   * - P7
+     - Every spare flip-flop was on ``clk``, so a register fix on the host
+       side of the register port could not be made in metal.
+     - costs margin
+     - The island nearest the register port's ``host_clk`` flip-flops has
+       its flip-flops on ``host_clk``, in the ``host_clk`` chain.
+     - ``tests/spares`` (clock pins), ``tests/scan_shift`` in run r21
+   * - P8
+     - A new 2-bit CONTROL field at islands 25 and 26 taps the CONTROL
+       decode, an X1 gate, to both islands, which breaks the 1.0 ns slew
+       limit (1.42 ns) unless island 25's BUF4 repeats it. Read slack falls
+       from 3.6 to 4.6 ns to 3.05 to 3.75 ns and hold stays at +0.275 ns or
+       more.
+     - minor
+     - None needed. A fix that adds loads to a weak gate repeats it with a
+       spare BUF4, as section 11.2 gives the BUF4 for.
+     - the case timed on the clock-stage database of run r21's top
+   * - P9
+     - Revision 3 to 4 moves bits 0 and 1 to their tie-low cells and bit 2
+       to its tie-high cell. The pairs abut their readers, so the move is a
+       short Metal1 and Metal2 edit, but the RTL parameter, the interface
+       specification's ID table and the bench's expected ID must change
+       with it.
+     - minor
+     - Section 11.6 gives the move. A metal-only release changes the RTL's
+       ``ID_REVISION`` and the bench together, and its equivalence proof
+       compares the layout with the changed RTL.
+     - the revision pairs in the floorplan check; the bench's ID check
+   * - P10
+     - Equivalence and LVS with spares: 96 spare flip-flops with no
+       counterpart in the RTL and spare gates with open outputs.
+     - minor
+     - The checks pair registers freely and compare outputs, so unpaired
+       spares that reach only scan inputs held by ``scan_en`` do not
+       differ. Nothing was found failing.
+     - sign-off ``equiv``, ``rtl``, ``lvs`` and ``structure`` of both levels
+       in run r21; eqcheck in CI on the cluster's stitched placement
+
+The review of release 2.0 also worked three cases that hold. Every spare
+flip-flop at both levels stands on an ungated ``clk`` leaf whose arrival
+lies within the range of the function registers near it, at most
+0.078 ns (top) and 0.089 ns (cluster) ahead of a neighbour, and a
+neighbouring flip-flop wired straight into a spare's ``D`` keeps +0.16 to
++0.19 ns of hold at the fast corner. The spare flip-flops are counted in
+the chains (398 to 399 in the cluster, up to 446 at the top), and a fix
+changes neither a chain's length nor its order, though stored capture
+patterns must be made again. A fix inside the cluster (``sram_enable``
+gated with island 7's MUX2) keeps 3.56 ns of setup and 0.32 ns of hold,
+and reaches no wire of the top, whose wires over a cluster reach only its
+pins.
