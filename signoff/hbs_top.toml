@@ -127,8 +127,9 @@ reason = "each cluster releases rst_n through its own two-flop synchronizer, whi
 # ------------------------------------------------------------------
 
 # The kit's extra rules run on one processor and would take hours on the
-# 30 mm2 die. The top runs the main rules alone, as a release does; the
-# cluster's own run keeps the extra rules.
+# 30 mm2 die. The top runs the main rules alone, as a release does, and
+# hbs_top_extra.toml runs the extra rules on the same layout in a run of
+# their own; the cluster's own run keeps the extra rules.
 [decks]
 extra_rules = false
 

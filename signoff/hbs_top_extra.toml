@@ -1,0 +1,23 @@
+# ------------------------------------------------------------------
+# hbs_top_extra.toml   the top's layout for the kit's extra DRC rules
+# ------------------------------------------------------------------
+
+# The extra rules run on one processor and take hours on the 30 mm2 die,
+# so the top's own configuration leaves them out and this one runs them
+# alone: signoff run signoff/hbs_top_extra.toml --only drc
+include = "signoff/hbs_top.limits.toml"
+design  = "designs/hbs_top.json"
+patience = 4
+
+[files]
+def = "build/hbs_top/11_final.def"
+gds = "build/hbs_top/hbs_top.gds"
+
+[[macro]]
+name = "hbs_cluster"
+lef  = "build/hbs_cluster/views/hbs_cluster.lef"
+gds  = "build/hbs_cluster/views/hbs_cluster.gds"
+lib  = { slow = "build/hbs_cluster/views/hbs_cluster_slow.lib", typical = "build/hbs_cluster/views/hbs_cluster_typ.lib", fast = "build/hbs_cluster/views/hbs_cluster_fast.lib" }
+
+[decks]
+extra_rules = true
