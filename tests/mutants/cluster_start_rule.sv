@@ -99,10 +99,77 @@ module cluster_start_rule
   // Start rule
   // ----------------------------------------------------------------
 
+  logic [LANES-1:0] row4_written;
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic row4_write;
+
+    assign row4_write = u_cluster.row_valid[lane] && (u_cluster.row_index == 3'd4);
+
+    always_ff @(posedge clk or negedge u_cluster.cluster_rst_n) begin
+      if (!u_cluster.cluster_rst_n) begin
+        row4_written[lane] <= 1'b0;
+      end else if (row4_write) begin
+        row4_written[lane] <= 1'b1;
+      end else if (u_cluster.job_start[lane]) begin
+        row4_written[lane] <= 1'b0;
+      end
+    end
+
     always_comb begin
-      start_rule : assert (!(u_cluster.job_start[lane] && u_cluster.row_valid[lane]
-                             && (u_cluster.row_index == 3'd4)));
+      start_rule    : assert (!(u_cluster.job_start[lane] && row4_write));
+      start_written : assert (!u_cluster.job_start[lane] || row4_written[lane]);
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Lane input timing
+  // ----------------------------------------------------------------
+
+  // The lane proof takes lane inputs that change only with a rising edge
+  // or while the lane's reset is low, and a reset that rises only with a
+  // rising edge.
+  logic [LANES-1:0] lane_claim;
+  logic [LANES-1:0] lane_result_taken;
+  logic [LANES-1:0] lane_row_valid;
+  logic [LANES-1:0] past_lane_claim;
+  logic [LANES-1:0] past_lane_result_taken;
+  logic [LANES-1:0] past_lane_row_valid;
+  logic [2:0]       past_row_index;
+  logic [127:0]     past_row_data;
+  job_tag_t         past_row_tag;
+
+  assign lane_claim        = u_cluster.claim;
+  assign lane_result_taken = u_cluster.result_taken;
+  assign lane_row_valid    = u_cluster.row_valid;
+
+  always_ff @(posedge global_clock) begin
+    past_lane_claim        <= lane_claim;
+    past_lane_result_taken <= lane_result_taken;
+    past_lane_row_valid    <= lane_row_valid;
+    past_row_index         <= u_cluster.row_index;
+    past_row_data          <= u_cluster.row_data;
+    past_row_tag           <= u_cluster.row_tag;
+  end
+
+  logic past_cluster_rst_n;
+
+  always_ff @(posedge global_clock) begin
+    past_cluster_rst_n <= u_cluster.cluster_rst_n;
+  end
+
+  always_comb begin
+    if (!first_step && !clk) begin
+      reset_timing : assert (!u_cluster.cluster_rst_n || past_cluster_rst_n);
+    end
+    reset_rows : assert (u_cluster.cluster_rst_n || (u_cluster.row_valid == '0));
+    if (!first_step && !clk && u_cluster.cluster_rst_n) begin
+      input_timing : assert ((lane_claim == past_lane_claim)
+                             && (lane_result_taken == past_lane_result_taken)
+                             && (lane_row_valid == past_lane_row_valid)
+                             && (u_cluster.row_index == past_row_index)
+                             && (u_cluster.row_data == past_row_data)
+                             && (u_cluster.row_tag == past_row_tag));
     end
   end
 
@@ -142,6 +209,9 @@ module cluster_start_rule
       start_full  : assert (!u_cluster.g_lane[lane].u_lane.busy
                             || (u_cluster.g_lane[lane].u_lane.phase != 7'd0) || next_full[lane]);
       claim_full  : assert (!(fetch_pending[lane] && next_full[lane]));
+      full_written : assert (!next_full[lane] || row4_written[lane]);
+      last_written : assert (!(u_cluster.u_queue.issue_valid[2] && u_cluster.u_queue.issue_lane[2][lane]
+                               && (u_cluster.u_queue.issue_row[2] == 3'd5)) || row4_written[lane]);
     end
   end
 

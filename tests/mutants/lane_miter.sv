@@ -100,7 +100,8 @@ module lane_miter
   // ----------------------------------------------------------------
 
   // clk toggles at every step, starting high in reset. Inputs change
-  // only with a rising edge, but the reset may fall at either edge.
+  // only with a rising edge or while the reset is low, and the reset may
+  // fall at either edge.
   always_comb begin
     if (first_step) begin
       assume (clk);
@@ -109,6 +110,8 @@ module lane_miter
       assume (clk != past_clk);
       if (!clk) begin
         assume (!rst_n || past_rst_n);
+      end
+      if (!clk && rst_n) begin
         assume (claim == past_claim);
         assume (row_valid == past_row_valid);
         assume (row_index == past_row_index);
@@ -119,10 +122,29 @@ module lane_miter
     end
   end
 
-  // The start rule: row 4 is never written in the cycle of a job start
+  // The start rule: row 4 is written after each reset and job start and
+  // before the next job start, and never in the cycle of a job start.
+  logic row4_written;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row4_written <= 1'b0;
+    end else if (row4_write) begin
+      row4_written <= 1'b1;
+    end else if (design_job_start) begin
+      row4_written <= 1'b0;
+    end
+  end
+
+  // The queue's row valid is reset with the lane
+  always_comb begin
+    assume (rst_n || !row_valid);
+  end
+
 `ifndef NO_START_RULE
   always_comb begin
     assume (!(design_job_start && row4_write));
+    assume (!design_job_start || row4_written);
   end
 `endif
 
@@ -182,9 +204,11 @@ module lane_miter
   // Register correspondence
   // ----------------------------------------------------------------
 
-  // Every register but row 4 matches at every step. Row 4 differs only
+  // Every register but row 4 matches at every step. Row 4 differs
   // between the falling and the rising edge of a cycle that writes it,
-  // when the mutant already holds the row's data.
+  // when the mutant already holds the row's data. A reset that falls in
+  // that half cycle stops the design's write, so row 4 may then differ
+  // until it is written again.
   logic        control_same;
   logic        tags_same;
   logic        round_same;
@@ -228,7 +252,7 @@ module lane_miter
                               == u_mutant.g_next_row[row].u_row_gate.u_cell.enable_latched);
     end else begin : g_shifted
       assign row_same[row] = (clk || !row4_write)
-                           ? (u_design.g_next_row[4].stored == u_mutant.g_next_row[4].stored)
+                           ? ((u_design.g_next_row[4].stored == u_mutant.g_next_row[4].stored) || !row4_written)
                            : (u_mutant.g_next_row[4].stored == row_data);
     end
   end
