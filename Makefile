@@ -371,6 +371,12 @@ function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD_ROOT)/signoff/$*.function
 
+# Equivalence proofs of the sign-off survivors, with their bad inputs
+mutant-proofs:
+	$(PINNED) tests/mutants/run.sh
+
+.PHONY: mutant-proofs
+
 # Constraints and taps of each level's stitched placement
 early: hbs_cluster-early hbs_top-early
 
