@@ -117,7 +117,8 @@ module end_output_miter
   // ----------------------------------------------------------------
 
   // clk toggles at every step, starting high in reset. Inputs change
-  // only with a rising edge, but the reset may fall at either edge.
+  // only with a rising edge or while the reset is low, and the reset may
+  // fall at either edge.
   always_comb begin
     if (first_step) begin
       assume (clk);
@@ -126,6 +127,8 @@ module end_output_miter
       assume (clk != past_clk);
       if (!clk) begin
         assume (!rst_n || past_rst_n);
+      end
+      if (!clk && rst_n) begin
         assume (end_ready == past_end_ready);
         assume (context_started == past_context_started);
         assume (older_context == past_older_context);
