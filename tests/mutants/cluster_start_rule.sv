@@ -1,5 +1,5 @@
 // ------------------------------------------------------------------
-// cluster_start_rule.sv   no row 4 write in a lane's start cycle
+// cluster_start_rule.sv   lane input rules proved on hbs_cluster
 // ------------------------------------------------------------------
 
 module cluster_start_rule
