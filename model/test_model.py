@@ -238,7 +238,7 @@ def expected_output(op, job_id, address, pub_seed, descriptor):
 
 
 # Folders of cases that other checks write for themselves
-OWN_FOLDERS = ("grid_em",)
+OWN_FOLDERS = ("grid_em", "mutants")
 
 
 class VectorTest(unittest.TestCase):
