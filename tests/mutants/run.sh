@@ -17,7 +17,7 @@ cannot_run() {
 }
 
 cd "$ROOT" || cannot_run "no repository root"
-for tool in yosys sby yosys-smtbmc yosys-abc z3 yices-smt2 patch; do
+for tool in yosys sby yosys-smtbmc z3 patch; do
   command -v "$tool" > /dev/null || cannot_run "$tool not found"
 done
 
@@ -85,6 +85,7 @@ RUNS=(
   "lane.sby       round            PASS"
   "lane.sby       ports            PASS"
   "lane.sby       h0_gate          FAIL"
+  "lane.sby       h0_gate_group    FAIL"
   "lane.sby       no_start_rule    FAIL"
 )
 
