@@ -399,6 +399,12 @@ bench-stamp-ports: $(BENCH_STAMP)/files.f
 
 .PHONY: bench-stamp bench-stamp-ports
 
+# Equivalence proofs of the sign-off survivors, with their bad inputs
+mutant-proofs:
+	$(PINNED) tests/mutants/run.sh
+
+.PHONY: mutant-proofs
+
 # Constraints and taps of each level's stitched placement
 early: hbs_cluster-early hbs_top-early
 
@@ -446,8 +452,8 @@ measure-netlist:
 
 .PHONY: measure-netlist
 
-# Every level from its sources to GDS, the whole sign-off of each, and
-# the project's own measurements. Each step runs even when one before it
+# Every level from its sources to GDS, the whole sign-off of each, the
+# project's own measurements and the mutant proofs. Each step runs even when one before it
 # fails, so that every miss is seen, and the target fails if any did.
 # SIGNOFF_ARGS passes options to both sign-off runs, such as --record for
 # the run whose figures become the record in runs/signoff.csv; the release
@@ -463,6 +469,7 @@ signoff: run-name hbs_cluster cluster-views hbs_top handoff-files
 	status=0; \
 	$(MAKE) handoff-check || status=1; \
 	$(MAKE) measure || status=1; \
+	$(MAKE) mutant-proofs || status=1; \
 	signoff run signoff/hbs_cluster.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD_ROOT)/signoff/hbs_cluster || status=1; \
 	signoff run signoff/hbs_top.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD_ROOT)/signoff/hbs_top || status=1; \
 	$(MAKE) measure-layout RUN_NAME_REQUIRED=1 || status=1; \
