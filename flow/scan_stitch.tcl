@@ -283,6 +283,16 @@ foreach {domain chain_count} $scan_domains {
       set after {}
     }
 
+    # A spare flip-flop is dont_touch, so the scan input's port buffer
+    # would not be put in front of it: the chain starts at its first
+    # function unit instead
+    set names [lmap flop $before {$flop getName}]
+    set first [lsearch -not -glob $names spare_*]
+    if {$first > 0} {
+      set last [expr {[string match *first_stage* [lindex $names $first]] ? $first + 1 : $first}]
+      set before [concat [lrange $before $first $last] [lreplace $before $first $last]]
+    }
+
     set length [expr {[llength $before] + $block_length + [llength $after]}]
     if {$length > $scan_chain_limit} {
       error "chain $chain_index holds $length flip-flops, over $scan_chain_limit"
