@@ -332,7 +332,19 @@ handoff-commit: handoff
 pin-map: $(BUILD_ROOT)/hbs_top/11_final.odb
 	python3 doc/pin_table.py $(BUILD_ROOT)/hbs_top/11_final.def doc/integration.rst
 
-.PHONY: handoff handoff-files handoff-check handoff-commit pin-map
+# Outline and pins of both levels' abstracts against release 1.1's, whose
+# floorplan integration holds
+VIEWS_BASE := 29e713a
+
+views-compare: handoff-files
+	mkdir -p $(BUILD_ROOT)/views_base
+	git show $(VIEWS_BASE):handoff/hbs_cluster/hbs_cluster.lef > $(BUILD_ROOT)/views_base/hbs_cluster.lef
+	git show $(VIEWS_BASE):handoff/hbs_top_eco/hbs_top.lef > $(BUILD_ROOT)/views_base/hbs_top.lef
+	python3 tests/views/compare_lef.py \
+	  $(BUILD_ROOT)/views_base/hbs_cluster.lef $(HANDOFF)/hbs_cluster/hbs_cluster.lef \
+	  $(BUILD_ROOT)/views_base/hbs_top.lef $(HANDOFF)/hbs_top/hbs_top.lef
+
+.PHONY: handoff handoff-files handoff-check handoff-commit pin-map views-compare
 
 # ------------------------------------------------------------------
 # Supply sources
@@ -453,7 +465,8 @@ measure-netlist:
 .PHONY: measure-netlist
 
 # Every level from its sources to GDS, the whole sign-off of each, the
-# project's own measurements and the mutant proofs. Each step runs even when one before it
+# project's own measurements, the comparison of the abstracts with
+# release 1.1's and the mutant proofs. Each step runs even when one before it
 # fails, so that every miss is seen, and the target fails if any did.
 # SIGNOFF_ARGS passes options to both sign-off runs, such as --record for
 # the run whose figures become the record in runs/signoff.csv; the release
@@ -468,6 +481,7 @@ signoff: run-name hbs_cluster cluster-views hbs_top handoff-files
 	git diff --exit-code --stat signoff/hbs_cluster.toml signoff/hbs_top.toml
 	status=0; \
 	$(MAKE) handoff-check || status=1; \
+	$(MAKE) views-compare || status=1; \
 	$(MAKE) measure || status=1; \
 	$(MAKE) mutant-proofs || status=1; \
 	signoff run signoff/hbs_cluster.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD_ROOT)/signoff/hbs_cluster || status=1; \
