@@ -10,7 +10,7 @@
 # the level's registers at every corner (slow, typical, fast, in ns).
 #
 #   clock     pin                                      arrival            mean
-#   clk       u_queue.g_tag[39].stored[6]$_DFF_P_/CLK  1.684 1.085 0.733  1.685 1.085 0.733
+#   clk       g_lane[0].u_lane.g_next_row[5].stored[10]$_DFF_P_/CLK 1.519 0.990 0.680  1.519 0.990 0.681
 
 # ------------------------------------------------------------------
 # Clock clk
@@ -52,42 +52,54 @@ set_load 0.010 [all_outputs]
 # Dispatch port
 # ------------------------------------------------------------------
 
-set_input_delay -clock clk -reference_pin [get_pins {u_queue.g_tag[39].stored[6]$_DFF_P_/CLK}] \
-    -max 4.0 [get_ports {disp_valid disp_tag[*] disp_data[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_queue.g_tag[39].stored[6]$_DFF_P_/CLK}] \
-    -min 0.0 [get_ports {disp_valid disp_tag[*] disp_data[*]}]
+set_input_delay -clock clk \
+    -reference_pin [get_pins {g_lane[0].u_lane.g_next_row[5].stored[10]$_DFF_P_/CLK}] -max 4.0 \
+    [get_ports {disp_valid disp_tag[*] disp_data[*]}]
+set_input_delay -clock clk \
+    -reference_pin [get_pins {g_lane[0].u_lane.g_next_row[5].stored[10]$_DFF_P_/CLK}] -min 0.0 \
+    [get_ports {disp_valid disp_tag[*] disp_data[*]}]
 
-set_output_delay -clock clk -reference_pin [get_pins {u_queue.g_tag[39].stored[6]$_DFF_P_/CLK}] \
-    -max 4.0 [get_ports {disp_credit disp_buffer_credit}]
-set_output_delay -clock clk -reference_pin [get_pins {u_queue.g_tag[39].stored[6]$_DFF_P_/CLK}] \
-    -min 0.0 [get_ports {disp_credit disp_buffer_credit}]
+set_output_delay -clock clk \
+    -reference_pin [get_pins {g_lane[0].u_lane.g_next_row[5].stored[10]$_DFF_P_/CLK}] -max 4.0 \
+    [get_ports {disp_credit disp_buffer_credit}]
+set_output_delay -clock clk \
+    -reference_pin [get_pins {g_lane[0].u_lane.g_next_row[5].stored[10]$_DFF_P_/CLK}] -min 0.0 \
+    [get_ports {disp_credit disp_buffer_credit}]
 
 # ------------------------------------------------------------------
 # Return port
 # ------------------------------------------------------------------
 
-set_output_delay -clock clk -reference_pin [get_pins {u_queue.g_tag[39].stored[6]$_DFF_P_/CLK}] \
-    -max 4.0 [get_ports {ret_valid ret_tag[*] ret_data[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_queue.g_tag[39].stored[6]$_DFF_P_/CLK}] \
-    -min 0.0 [get_ports {ret_valid ret_tag[*] ret_data[*]}]
+set_output_delay -clock clk \
+    -reference_pin [get_pins {g_lane[0].u_lane.g_next_row[5].stored[10]$_DFF_P_/CLK}] -max 4.0 \
+    [get_ports {ret_valid ret_tag[*] ret_data[*]}]
+set_output_delay -clock clk \
+    -reference_pin [get_pins {g_lane[0].u_lane.g_next_row[5].stored[10]$_DFF_P_/CLK}] -min 0.0 \
+    [get_ports {ret_valid ret_tag[*] ret_data[*]}]
 
-set_input_delay -clock clk -reference_pin [get_pins {u_queue.g_tag[39].stored[6]$_DFF_P_/CLK}] \
-    -max 4.0 [get_ports ret_credit]
-set_input_delay -clock clk -reference_pin [get_pins {u_queue.g_tag[39].stored[6]$_DFF_P_/CLK}] \
-    -min 0.0 [get_ports ret_credit]
+set_input_delay -clock clk \
+    -reference_pin [get_pins {g_lane[0].u_lane.g_next_row[5].stored[10]$_DFF_P_/CLK}] -max 4.0 \
+    [get_ports ret_credit]
+set_input_delay -clock clk \
+    -reference_pin [get_pins {g_lane[0].u_lane.g_next_row[5].stored[10]$_DFF_P_/CLK}] -min 0.0 \
+    [get_ports ret_credit]
 
 # ------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------
 
-set_input_delay -clock clk -reference_pin [get_pins {u_queue.g_tag[39].stored[6]$_DFF_P_/CLK}] \
-    -max 4.0 [get_ports {scan_in[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_queue.g_tag[39].stored[6]$_DFF_P_/CLK}] \
-    -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_queue.g_tag[39].stored[6]$_DFF_P_/CLK}] \
-    -max 4.0 [get_ports {scan_out[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_queue.g_tag[39].stored[6]$_DFF_P_/CLK}] \
-    -min 0.0 [get_ports {scan_out[*]}]
+set_input_delay -clock clk \
+    -reference_pin [get_pins {g_lane[0].u_lane.g_next_row[5].stored[10]$_DFF_P_/CLK}] -max 4.0 \
+    [get_ports {scan_in[*]}]
+set_input_delay -clock clk \
+    -reference_pin [get_pins {g_lane[0].u_lane.g_next_row[5].stored[10]$_DFF_P_/CLK}] -min 0.0 \
+    [get_ports {scan_in[*]}]
+set_output_delay -clock clk \
+    -reference_pin [get_pins {g_lane[0].u_lane.g_next_row[5].stored[10]$_DFF_P_/CLK}] -max 4.0 \
+    [get_ports {scan_out[*]}]
+set_output_delay -clock clk \
+    -reference_pin [get_pins {g_lane[0].u_lane.g_next_row[5].stored[10]$_DFF_P_/CLK}] -min 0.0 \
+    [get_ports {scan_out[*]}]
 
 # ------------------------------------------------------------------
 # Reset
