@@ -104,7 +104,15 @@ def inside(box, x, y):
 def main():
     lef, shapes_path, current_path, net, level, limit, scale = sys.argv[1:8]
     limit, scale = float(limit), float(scale)
-    linear_limit = float(sys.argv[8]) if len(sys.argv) > 8 else None
+    linear_limit = float(sys.argv[8]) if len(sys.argv) > 8 and sys.argv[8] else None
+
+    # Shapes inside a hardened block keep the block's own limit
+    blocks, block_limit = [], None
+    if len(sys.argv) > 10:
+        blocks = [tuple(float(value) for value in line.split()) for line in open(sys.argv[9]) if line.strip()]
+        block_limit = float(sys.argv[10])
+        if not blocks:
+            cannot_run(f"no block outline in {sys.argv[9]}")
     order, kinds, limits = read_limits(lef)
     for layer, value in PER_CUT_MA.items():
         if limits.get(layer) != value:
@@ -113,18 +121,21 @@ def main():
 
     # Worst use of the 125 C limit by kind: (ratio, current mA, kit limit
     # mA at 105 C, where)
-    worst = {"strap": (0.0, 0.0, 0.0, "none"), "via": (0.0, 0.0, 0.0, "none"), "tap": (0.0, 0.0, 0.0, "none")}
+    worst = {(kind, region): (0.0, 0.0, 0.0, "none") for kind in ("strap", "via", "tap") for region in ("", "_blocks")}
     counted = defaultdict(int)
     off_grid = 0
     off_grid_current = 0.0
     tap_current = [0.0] * len(pins)
     array_current = defaultdict(float)
 
-    def judge(kind, current, allowed, where):
-        counted[kind] += 1
+    # TopMetal2 and its vias over a block are the top's own
+    def judge(kind, current, allowed, where, x, y, layer):
+        within = layer not in ("TopMetal2", "TopVia2") and any(inside(box, x, y) for box in blocks)
+        region = "_blocks" if within else ""
+        counted[kind, region] += 1
         ratio = current / (allowed * DERATING)
-        if ratio > worst[kind][0]:
-            worst[kind] = (ratio, current, allowed, where)
+        if ratio > worst[kind, region][0]:
+            worst[kind, region] = (ratio, current, allowed, where)
 
     for row in csv.reader(open(current_path)):
         if row[0] == "Node0 Layer":
@@ -149,7 +160,7 @@ def main():
                 off_grid_current = max(off_grid_current, current)
                 continue
             judge("strap", current, limits[layer0] * max(widths),
-                  f"{layer0} ({middle_x:.2f}, {middle_y:.2f}), {max(widths):.2f} um wide")
+                  f"{layer0} ({middle_x:.2f}, {middle_y:.2f}), {max(widths):.2f} um wide", middle_x, middle_y, layer0)
             continue
 
         low, high = sorted((order.index(layer0), order.index(layer1)))
@@ -172,33 +183,40 @@ def main():
     for (layer, box, count), current in array_current.items():
         judge("via", current, limits[layer] * count,
               f"{layer} ({(box[0] + box[2]) / 2:.2f}, {(box[1] + box[3]) / 2:.2f}), "
-              f"{count} cuts of {limits[layer]:g} mA")
+              f"{count} cuts of {limits[layer]:g} mA", (box[0] + box[2]) / 2, (box[1] + box[3]) / 2, layer)
 
     for (layer, box), current in zip(pins, tap_current):
         width = min(box[2] - box[0], box[3] - box[1])
         judge("tap", current, limits[layer] * width,
-              f"{layer} ({(box[0] + box[2]) / 2:.2f}, {(box[1] + box[3]) / 2:.2f}), {width:.2f} um wide")
+              f"{layer} ({(box[0] + box[2]) / 2:.2f}, {(box[1] + box[3]) / 2:.2f}), {width:.2f} um wide",
+              (box[0] + box[2]) / 2, (box[1] + box[3]) / 2, layer)
 
     failed = False
     print(f"  limit at {USE_KELVIN - 273.15:g} C: {DERATING:.4f} of the kit's {KIT_KELVIN - 273.15:g} C value "
           f"(Ea {ACTIVATION_EV:g} eV, n {CURRENT_EXPONENT:g}), {LINEAR_DERATING:.4f} with n 1")
-    for kind in ("strap", "via", "tap"):
-        ratio, current, allowed, where = worst[kind]
-        print(f"FIGURE em_{level}_{net}_{kind}_pct {100 * ratio:.2f}")
-        print(f"FIGURE em_{level}_{net}_{kind}_kit_pct {100 * ratio * DERATING:.2f}")
-        print(f"FIGURE em_{level}_{net}_{kind}_linear_pct {100 * ratio * DERATING / LINEAR_DERATING:.2f}")
-        print(f"  {counted[kind]} {kind}s, worst {current:.3f} mA of {allowed * DERATING:.3f} mA at 125 C "
-              f"({allowed:.3f} mA at 105 C) at {where}")
-        if counted[kind] == 0 and kind != "tap":
-            print(f"no {kind} of {net} was found in the current file")
-            failed = True
-        if ratio > limit:
-            print(f"{level} {net} {kind} at {100 * ratio:.2f}% is over {100 * limit:g}% of the limit at 125 C")
-            failed = True
-        linear = ratio * DERATING / LINEAR_DERATING
-        if linear_limit is not None and linear > linear_limit:
-            print(f"{level} {net} {kind} at {100 * linear:.2f}% is over {100 * linear_limit:g}% of the limit with n 1")
-            failed = True
+    regions = [("", limit, linear_limit)] + ([("_blocks", block_limit, None)] if blocks else [])
+    for region, region_limit, region_linear_limit in regions:
+        name = level + region
+        for kind in ("strap", "via", "tap"):
+            if region and kind == "tap":
+                continue
+            ratio, current, allowed, where = worst[kind, region]
+            print(f"FIGURE em_{name}_{net}_{kind}_pct {100 * ratio:.2f}")
+            print(f"FIGURE em_{name}_{net}_{kind}_kit_pct {100 * ratio * DERATING:.2f}")
+            print(f"FIGURE em_{name}_{net}_{kind}_linear_pct {100 * ratio * DERATING / LINEAR_DERATING:.2f}")
+            print(f"  {counted[kind, region]} {kind}s, worst {current:.3f} mA of {allowed * DERATING:.3f} mA "
+                  f"at 125 C ({allowed:.3f} mA at 105 C) at {where}")
+            if counted[kind, region] == 0 and kind != "tap":
+                print(f"no {kind} of {net} was found in the current file")
+                failed = True
+            if ratio > region_limit:
+                print(f"{name} {net} {kind} at {100 * ratio:.2f}% is over {100 * region_limit:g}% of the limit at 125 C")
+                failed = True
+            linear = ratio * DERATING / LINEAR_DERATING
+            if region_linear_limit is not None and linear > region_linear_limit:
+                print(f"{name} {net} {kind} at {100 * linear:.2f}% is over {100 * region_linear_limit:g}% "
+                      f"of the limit with n 1")
+                failed = True
     print(f"  taps carry {sum(tap_current):.3f} mA in all")
     print(f"  {off_grid} segments on no supply wire or via (cell and macro pins), at most {off_grid_current:.3f} mA")
     sys.exit(1 if failed else 0)

@@ -14,12 +14,14 @@ DROPS = (
     ("drop, sum of both levels", "ir_drop_sum", True),
     ("drop, merged grid at the taps", "ir_drop_merged", True),
 )
-DENSITIES = [(f"{kind}, {grid}", grid, kind) for grid in ("top", "cluster", "merged") for kind in KINDS]
+DENSITIES = ([(f"{kind}, {grid}", grid, kind) for grid in ("top", "cluster", "merged") for kind in KINDS]
+             + [(f"{kind}, merged, in the clusters", "merged_blocks", kind) for kind in ("strap", "via")])
 
 
 def main():
     log, run, scale, drop_limit = sys.argv[1:5]
     density_limits = dict(zip(("top", "cluster", "merged"), (100 * float(value) for value in sys.argv[5:8])))
+    density_limits["merged_blocks"] = density_limits["cluster"]
     output = sys.argv[8]
     scale, drop_limit = float(scale), float(drop_limit)
     values, sources = {}, {}
@@ -56,7 +58,7 @@ def main():
             rows.append((run, rail, f"{label} (% of 125 C limit)", None, take(f"{name}_pct"),
                          density_limits[grid], note))
             rows.append((run, rail, f"{label} (% of 125 C limit with n 1)", None, take(f"{name}_linear_pct"),
-                         70.0 if grid != "cluster" else None, note))
+                         70.0 if grid in ("top", "merged") else None, note))
             rows.append((run, rail, f"{label} (% of kit 105 C value)", None, take(f"{name}_kit_pct"), None, note))
 
     def text(value):

@@ -27,8 +27,9 @@ PINNED=()
 SCALE=1.25
 DROP_LIMIT=2.0
 # Share of the 125 C current limit (n = 2) allowed on every strap, via and
-# tap: the specification's 70% in the cluster, and 35% at the top and in
-# the merged grid, which are also held to 70% of the limit with n = 1
+# tap: the specification's 70% in the cluster, and 35% at the top, which is
+# also held to 70% of the limit with n = 1. In the merged grid the
+# clusters' own shapes keep the cluster's limit.
 declare -A DENSITY_LIMIT=([cluster]=0.70 [top]=0.35 [merged]=0.35)
 declare -A LINEAR_LIMIT=([cluster]= [top]=0.70 [merged]=0.70)
 SUPPLY_VOLTS=1.08
@@ -214,6 +215,19 @@ if [ -n "${CURRENT[cluster]:-}" ] && [ -n "${CURRENT[top]:-}" ]; then
     cannot_run "no supply shapes from $merged/merged.def, see $merged/shapes.log"
   else
     grep "power counted" "$merged/analysis.log"
+
+    # Outlines of the clusters, whose own shapes keep the cluster's limit
+    python3 - "$TOP_SIGNOFF/layout/final.def" "$CLUSTER_LEF" > "$merged/blocks.txt" <<'PYTHON'
+import re, sys
+top, lef = open(sys.argv[1]).read(), open(sys.argv[2]).read()
+width, height = (float(value) for value in re.search(r"SIZE ([\d.]+) BY ([\d.]+)", lef).groups())
+units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", top).group(1))
+for x, y, orient in re.findall(r"\s- \S+ hbs_cluster .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", top):
+    if orient not in ("N", "FN", "S", "FS"):
+        sys.exit(f"cluster turned {orient}")
+    print(int(x) / units, int(y) / units, int(x) / units + width, int(y) / units + height)
+PYTHON
+    [ -s "$merged/blocks.txt" ] || cannot_run "no cluster outline in $TOP_SIGNOFF/layout/final.def"
     for net in VDD VSS; do
       python3 - "$merged/$net.voltage.csv" "$net" "$SUPPLY_VOLTS" "$SCALE" "$DROP_LIMIT" <<'PYTHON' | tee -a "$FIGURES"
 import csv, sys
@@ -236,7 +250,8 @@ PYTHON
         *) cannot_run "the merged $net voltages could not be read" ;;
       esac
       python3 tests/grid/density.py "$TECH_LEF" "$merged/shapes.txt" "$merged/$net.current.csv" \
-        "$net" merged "${DENSITY_LIMIT[merged]}" 1 "${LINEAR_LIMIT[merged]}" | tee -a "$FIGURES"
+        "$net" merged "${DENSITY_LIMIT[merged]}" 1 "${LINEAR_LIMIT[merged]}" \
+        "$merged/blocks.txt" "${DENSITY_LIMIT[cluster]}" | tee -a "$FIGURES"
       case $? in
         0) ;;
         1) verdict=FAIL ;;
