@@ -17,17 +17,14 @@ grid. Ports, formats, registers and resets are given in the Pastorale-HBS
 interface specification, and the design, clocks, floorplan and grid in the
 Pastorale-HBS specification.
 
-These notes are for release 1.1 (commit 29e713a, run r20). Its top
-is the release 1.0.1 top after a functional ECO that adds the core
-register LAST_JOB and ID revision 2 (Pastorale-HBS interface
-specification, section 5.2; Pastorale-HBS specification, section 11).
-The ECO keeps 1.0.1's outline, ports, pin shapes and order, supply taps,
-the place of every base cell and the clock tree, and the cluster is
-1.0.1's. r20 rebuilt the 1.0.1 top byte for byte as release 1.0.1's run
-r17, whose layouts are release 1.0's run r16's, ran the ECO on it and
-signed off all three. Figures that name r16 or r17 are the 1.0.1 top's
-and hold for the ECO'd top where section 2.3 or a figure of r20 does not
-say otherwise.
+These notes are for release 2.0 (commit @REL@, run r22). Release 2.0
+is a new layout of both levels from RTL that holds release 1.1's LAST_JOB
+register as ordinary logic and reads ID revision 3, with islands of spare
+cells at both levels for a later fix in metal and vias alone (Pastorale-HBS
+specification, section 11) and rail feeders in the top's grid (section
+9.1). The outlines, pins, pin order and supply taps of both levels are
+release 1.1's, so the chip's floorplan and grid take the block unchanged.
+Figures name the run that made them.
 
 2 Views
 =======
@@ -115,41 +112,39 @@ Delays and exceptions are counted as the timer writes them, one delay per
 port and bound, and with exceptions of one kind merged where they share
 their points.
 
-2.3 Views of release 1.1
-------------------------
+2.3 Views to use
+----------------
 
-Use the ECO'd top's views for chip integration: the committed text views
-in ``handoff/hbs_top_eco`` and the GDS, routed netlist and parasitics
-that ``make eco-handoff`` writes into ``build/handoff/hbs_top_eco``, all
-under the design's own name, ``hbs_top``, with the same files as the
-1.0.1 top of section 2.1 and the renewed scan chain list
-``hbs_top_scan_chains.rpt``. Below the top level, read the cluster's
-views in ``handoff/hbs_cluster`` and ``build/handoff/hbs_cluster``, which
-are 1.0.1's. The views in ``handoff/hbs_top`` are release 1.0.1's, which
-make still builds as the ECO's base; they are not the release 1.1 top.
+Use the committed text views in ``handoff/hbs_top`` and
+``handoff/hbs_cluster`` with the GDS, routed netlists and parasitics that
+``make handoff`` writes into ``build/handoff``. The views of releases
+1.0.1 and 1.1 are built from their own commits (d25aef8 and 29e713a).
+The abstracts' outlines and pins equal release 1.1's (``make
+views-compare``, run r22), while the obstructions, antenna figures,
+timing views, netlists, parasitics and GDS are new. Test patterns must be
+made again for the new chains, which ``build/LEVEL/scan_chains.rpt``
+lists, since the chains hold spare flip-flops (section 7).
 
-The outline, pins, pin order and supply taps are 1.0.1's, so the chip's
-floorplan and grid take the ECO'd top unchanged. The netlist,
-parasitics, GDS and timing views change, and the abstract's obstructions
-change with the new wires. Both modes' hand-off constraints read alone on
-the ECO'd netlist and equal the committed constraints (run r20); their
-headers give the reference pins of section 5.2. Sign-off's ``rebuilt``
-check found the committed text views of the ECO'd top equal to r20's
-rebuild, 6 of 6.
+2.4 ID revision and spare cells
+-------------------------------
 
-Four scan chains are longer by the new flip-flops, so test patterns must
-be made again from the renewed chain list.
+ID reads 0x48425303 (revision 3). The register map is release 1.1's, so
+software tells 2.0 silicon from 1.1 by this revision alone, and software
+that uses LAST_JOB checks for revision 2 or higher (Pastorale-HBS
+interface specification, section 5.2).
 
-.. table:: Chains lengthened by the ECO
-
-   =====  =======  =====
-   Chain  1.0.1    1.1
-   =====  =======  =====
-   0      439      448
-   2      439      448
-   80     438      447
-   83     438      447
-   =====  =======  =====
+Both levels carry islands of 13 spare cells: two scan flip-flops with
+reset, two NAND2, two NOR2, two inverters, a MUX2, an AOI21 or OAI21, a
+BUF4 and their own tie-high and tie-low cells. Every function cell stands
+within 150 um of an island in the cluster and within 200 um at the top.
+Their inputs are tied through the island's ties, their outputs are open
+but for the flip-flops' scan outputs, and the flip-flops sit on ``clk``
+leaves (one island of the top on ``host_clk``) and in the scan chains.
+ID bits 7:0 come from a tie-high and tie-low cell per bit, side by side.
+A later release can therefore fix a small fault, or set another
+revision, in metal and vias alone, with the transistor and contact layers
+of this release kept. The plan, its reach and cost are given in the
+Pastorale-HBS specification, section 11.
 
 3 Supply
 ========

@@ -40,6 +40,7 @@ and DRC of a routed run are sign-off's.
    r18   hbs_top      ECO of 1.1, sign-off groups    ce77395             +0.214    0          +0.078  0.471 f   3.894 f    0         0      938,827
    r19   hbs_top      ECO'd top, whole sign-off      0077165             +0.214    0          +0.078  0.471 f   3.894 f    0         0      938,827
    r20   all three    make signoff, clean clone      29e713a             +0.214    0          +0.078  0.471 f   3.894 f    0         0      938,827 (ECO'd top)
+   r21   both         whole sign-off (failed)        3426784             +0.205    0          +0.037  0.514 f   3.898 f    0         0      982,445 (top)
    ====  ===========  =============================  ==================  ========  =========  ======  ========  =========  ========  =====  ====================
 
 Each run's record in this folder carries its number and a short name.
