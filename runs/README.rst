@@ -41,14 +41,19 @@ and DRC of a routed run are sign-off's.
    r19   hbs_top      ECO'd top, whole sign-off      0077165             +0.214    0          +0.078  0.471 f   3.894 f    0         0      938,827
    r20   all three    make signoff, clean clone      29e713a             +0.214    0          +0.078  0.471 f   3.894 f    0         0      938,827 (ECO'd top)
    r21   both         whole sign-off (failed)        3426784             +0.205    0          +0.037  0.514 f   3.898 f    0         0      982,445 (top)
+   r22   both         cluster sign-off (stopped)     9ff1fe5             +0.564    0          +0.084  n/a       n/a        n/a       0      780,865 (cluster)
+   r23   both         make signoff, clean clone      33474e9             +0.196    0          +0.078  0.456 f   3.779 f    n/a       0      982,695 (top)
    ====  ===========  =============================  ==================  ========  =========  ======  ========  =========  ========  =====  ====================
 
-Each run's record in this folder carries its number and a short name.
-Pictures of the layouts are in ``pictures/``. ``hbs_top_final.png`` and
-``hbs_cluster_final.png`` show r16's final layouts, and
-``hbs_top_clock.png`` and ``hbs_cluster_clock.png`` their clock nets and
-clock cells. r17 rebuilt the same layouts byte for byte and drew the same
-four pictures.
+Each run's record in this folder carries its number and a short name;
+r22 is described in r23's record. Overflow is n/a for r23 because the
+routed repair's incremental global route leaves congestion that the
+detailed route then clears (0 violations at sign-off); r20's logs show
+the same. Pictures of the layouts are in ``pictures/``.
+``hbs_top_final.png`` and ``hbs_cluster_final.png`` show r23's final
+layouts of release 2.0, and ``hbs_top_clock.png`` and
+``hbs_cluster_clock.png`` their clock nets and clock cells. The pictures
+of r16's layouts are in the commits of release 1.0.
 
 ``hbs_top_eco_final.png`` shows the ECO'd top of r18 and r19, which r20
 rebuilt byte for byte and drew again the same, as it did the four
