@@ -978,6 +978,40 @@ checks every feeder's net at its offset. The
 feeders take four more lines of each 75.6 um from TopMetal1's signal
 tracks and block Metal2 to Metal5 at their via stacks.
 
+9.2 Grid figures of release 2.0
+-------------------------------
+
+The table below gives the release run r23's grid figures at 1.25 times
+the workload power, over each bench's saturated window (236.80 mW for the
+block, each cluster counted with the 47.32 mW of its own bench). Current
+shares are of the limit at 125 C with exponent 2 and, in brackets, with
+exponent 1.
+
+.. table:: Grid figures at 1.25 times the workload power, run r23
+
+   ==================================  ==================  ==================  ==============
+   Figure                              VDD                 VSS                 Limit
+   ==================================  ==================  ==================  ==============
+   drop, top                           0.713%              0.699%              1.5%
+   drop, cluster                       0.138%              0.110%              0.5%
+   drop, sum of both levels            0.852%              0.809%              2.0%
+   drop, merged grid                   0.725%              0.704%              2.0%
+   top, worst strap                    36.16% (72.35%)     32.72% (65.47%)     35% (70%)
+   top, worst via array                13.22% (26.45%)     12.78% (25.57%)     35% (70%)
+   top, worst tap                      30.40% (60.83%)     25.16% (50.34%)     35% (70%)
+   cluster, worst strap                32.48% (65.00%)     25.87% (51.77%)     70%
+   cluster, worst via array            7.72% (15.44%)      6.60% (13.20%)      70%
+   ==================================  ==================  ==================  ==============
+
+Every figure but one is within its limit. The top's worst VDD rail stands
+in the 30 um gap between the store's first two SRAM pairs, at (3106.14,
+1753.92), whose rows of 20 um reach only the one VDD feeder that passes
+through the gap. Its 36.16% is over the 35% of section 9.1, and 72.35% is
+over 70% with exponent 1. Outside the store the feeders held the rails
+under 33% in r21 and r23. The gaps between the pairs need a second
+feeder of each net, or rows that end at a stack on both sides, and the
+item stays open.
+
 10 Scan
 =======
 
@@ -1161,3 +1195,56 @@ stitch's removal of unread ties passes them by. Revision 4 moves the nets
 of bits 0 and 1 from the tie-high to the tie-low cell and that of bit 2
 from the tie-low to the tie-high cell, in metal and vias alone.
 
+
+11.7 Cost
+---------
+
+The table below gives the islands of the release run r23 and what they
+cost. Power is the spares' own, over each bench's saturated window, and
+is the clock power of their flip-flops. Their gates and ties draw only
+leakage, of the order of nanowatts.
+
+.. table:: Spare islands and their cost, run r23
+
+   =====================================  ==============  ==============
+   Figure                                 Cluster         Top
+   =====================================  ==============  ==============
+   islands                                50              124
+   spare cells                            650             1,612
+   spare flip-flops (clock pins added)    100             248
+   function cells of the final layout     37,048          59,498
+   spares' share of them                  1.75%           2.71%
+   farthest function cell from an island  135.0 um        189.7 um
+   reach R                                150 um          200 um
+   spare cell area                        11,160 um2      27,670 um2
+   spares' power over the window          0.49 mW         1.16 mW
+   level's power over the window          47.32 mW        236.80 mW
+   longest scan chain                     399             447 (with the
+                                                          cluster chain)
+   cluster utilization with spares        51.56%
+   =====================================  ==============  ==============
+
+The top's share is higher than the cluster's because its cells are spread
+thin over a band about 1 mm high and 7 mm long, so that covering it within
+200 um takes islands in proportion to its area rather than its cells. The
+block's four clusters and its top carry 3.11 mW of spare power together,
+1.3% of the block's 236.80 mW. The top's islands take 0.09% of its core
+area. The spare flip-flops add 100 clock pins to each cluster's tree of
+7,879 registers and 248 to the top's of 6,724 (``host_clk`` takes two of
+them).
+
+11.8 A metal-only change
+------------------------
+
+A later release that fixes 2.0 in metal alone starts from 2.0's routed and
+filled database. The fix is made by query on named spare cells: their
+ties are cut, their pins joined to the fix's nets, and only the touched
+nets are routed again on the metal and via layers, with every other net
+held. Its sign-off configuration keeps the base layers with ``[frozen]``
+(``keep = ["base_layers", "ports", "pins", "pin_order", "outline"]``),
+so that the same cells stand in the same places with the same fill, and
+its equivalence reference is the changed RTL, synthesized with this
+release's settings. The spare cells' names are listed in the routed
+netlist and in ``build/LEVEL/5_spares.rpt`` with their places. A fix
+that uses a spare flip-flop keeps the chains' order and length, but test
+patterns must be made again for the changed logic.
