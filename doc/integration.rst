@@ -17,7 +17,7 @@ grid. Ports, formats, registers and resets are given in the Pastorale-HBS
 interface specification, and the design, clocks, floorplan and grid in the
 Pastorale-HBS specification.
 
-These notes are for release 2.0 (commit @REL@, run r22). Release 2.0
+These notes are for release 2.0, built from commit 33474e9 by run r23. Release 2.0
 is a new layout of both levels from RTL that holds release 1.1's LAST_JOB
 register as ordinary logic and reads ID revision 3, with islands of spare
 cells at both levels for a later fix in metal and vias alone (Pastorale-HBS
@@ -120,7 +120,7 @@ Use the committed text views in ``handoff/hbs_top`` and
 ``make handoff`` writes into ``build/handoff``. The views of releases
 1.0.1 and 1.1 are built from their own commits (d25aef8 and 29e713a).
 The abstracts' outlines and pins equal release 1.1's (``make
-views-compare``, run r22), while the obstructions, antenna figures,
+views-compare``, run r23), while the obstructions, antenna figures,
 timing views, netlists, parasitics and GDS are new. Test patterns must be
 made again for the new chains, which ``build/LEVEL/scan_chains.rpt``
 lists, since the chains hold spare flip-flops (section 7).
@@ -153,7 +153,7 @@ VDD and VSS enter only at the ten TopMetal2 taps below, each a 25 um
 square on the die's edge. The chip's core ring must join the block at
 these squares alone. Every other top-metal supply shape keeps 5 um from
 the die's edges. Positions are the tap's west and east edges from the
-die's west edge, and the block's workload draws about 0.21 A a rail at
+die's west edge, and the block's workload draws about 0.22 A a rail at
 1.08 V, which the taps share.
 
 .. table:: Supply taps
@@ -176,7 +176,9 @@ die's west edge, and the block's workload draws about 0.21 A a rail at
 The block's own static drop is held to 2% of the supply at 1.25 times
 the workload power, measured from these taps, so the core ring's own
 drop comes on top of it. Current is held under 70% of the DC limit at
-125 C at the same power, on every strap, via array and tap. The kit's
+125 C at the same power in the cluster, and under 35% of it at the top,
+which is 70% of the limit derived with a current exponent of 1, on every
+strap, via array and tap. The kit's
 technology LEF gives the limits without a unit. They are read as the
 SG13G2 Process Specification, Rev. 1.2, section 2.15 (Maximum Current
 Densities) gives them, per micron of line width for the metals and per
@@ -190,28 +192,25 @@ carry the tap currents below within the same limits.
 Sign-off's drops and currents at the workload power are multiplied by
 1.25, since a static analysis is linear, and the grid of the top and the
 four clusters merged into one is analysed at 1.25 times the power, fed at
-the ten taps alone. The figures below are the ECO'd top's from run r20,
-each level's drop from its own sign-off and the rest from ``tests/grid``.
-The ECO keeps the grid; the 1.0.1 top's figures (r17) differ by at most
-0.3 mW, 0.3 mA and 0.002 points of drop.
+the ten taps alone. The figures below are r23's, each level's drop from
+its own sign-off and the rest from ``tests/grid``.
 
-.. table:: Supply figures of the ECO'd top at 1.25 times the workload power, run r20
+.. table:: Supply figures at 1.25 times the workload power, run r23
 
    ==================================  ===========  ===========
    Figure                              VDD          VSS
    ==================================  ===========  ===========
-   block power                         284.4 mW     284.4 mW
-   current through the taps            263.3 mA     263.3 mA
-   worst tap                           59.9 mA      58.7 mA
-   static drop, top                    0.830%       0.827%
-   static drop, cluster                0.143%       0.127%
-   static drop, sum of both levels     0.973%       0.954%
-   static drop, merged grid            0.821%       0.819%
+   block power                         296.0 mW     296.0 mW
+   worst tap                           60.8 mA      62.7 mA
+   static drop, top                    0.713%       0.699%
+   static drop, cluster                0.138%       0.110%
+   static drop, sum of both levels     0.852%       0.809%
+   static drop, merged grid            0.725%       0.704%
    ==================================  ===========  ===========
 
 The worst tap is the larger of the top's own analysis and the merged
 grid's. A tap's 25 um of TopMetal2 is allowed 200 mA at 125 C (400 mA at
-105 C), so the worst tap uses 30.0% of it (15.0% of the kit's value).
+105 C), so the worst tap uses 31.4% of it (15.7% of the kit's value).
 
 4 Pins
 ======
@@ -276,41 +275,18 @@ their budget are given in the Pastorale-HBS specification, section 8.2.
 ``host_clk`` enters beside the register port with a small tree of its
 own. Both clocks are propagated in every hand-off constraint file.
 
-The table gives the insertion of ``clk`` from its pin at the slow corner
-in the function mode, measured flat over both levels on sign-off's
-netlists and slow-corner parasitics (``tests/clock_tree``, r16).
-
-.. table:: Insertion of clk, flat over both levels (tests/clock_tree, r16)
-
-   ===============================  ===========  ============================================
-   Sinks                            Insertion    First and last sink
-   ===============================  ===========  ============================================
-   all                              3.423 to     SRAM clock pin in ``u_cluster3``,
-                                    3.894 ns     ``u_queue.row_data[57]`` in ``u_cluster1``
-   top's own registers and SRAMs    3.501 to     SRAM clock pin of ``u_store.u_bank0_sram0``,
-                                    3.803 ns     ``u_builder.g_stream[1].low_half[63]``
-   clusters' registers and SRAMs    3.423 to     as for all sinks
-                                    3.894 ns
-   clusters' clock pins             1.897 to     ``u_cluster3``, ``u_cluster1``
-                                    1.919 ns
-   ===============================  ===========  ============================================
-
-The last sink lies 1.206 ns inside the specification's 5.1 ns. The flat
-skew is 0.471 ns against 0.8 ns, and 0.449 ns within each cluster against
-0.6 ns. Of the budget, the trunk takes 1.919 ns of its 2.0 ns to the
-latest cluster clock pin. The cluster's own tree takes 1.560 to 2.009 ns
-from its pin when the cluster is timed alone, within its 2.1 ns share. It
-grew from 1.47 ns in r12 when the tree was built to sharper edges and the
-kit's via resistance was extracted. The worst transition over
-the 52,758 clock network pins is 0.241 ns at the slow corner and 0.180 ns
-at the fast corner, both at the input of the trunk buffer
-``trunk_top_0``, and the shift mode gives the same figures.
-
-The ECO'd top gives the same insertion, skew and transition figures
-(``tests/clock_tree``, r20). Its 36 new flip-flops hang on existing
-leaves of the top's tree and on four new leaf buffers of the same branch,
-and arrive at 3.545 to 3.737 ns at the slow corner, within the top's own
-sinks (layout of run r18, which r20 rebuilt byte for byte).
+The insertion of ``clk`` from its pin at the slow corner in the function
+mode, measured flat over both levels on sign-off's netlists and
+slow-corner parasitics (``tests/clock_tree``, r23), runs from 3.323 to
+3.779 ns. The top's own registers and SRAMs see 3.323 to 3.764 ns, and the
+clusters' clock pins 1.971 to 1.984 ns. The last sink lies 1.321 ns inside
+the specification's 5.1 ns. The flat skew is 0.456 ns against 0.8 ns, and
+0.329 ns within each cluster against 0.6 ns. The cluster's own tree takes
+1.502 to 1.831 ns from its pin when the cluster is timed alone, within its
+2.1 ns share. The worst transition over the clock network pins of both
+levels is 0.282 ns at the slow corner and 0.187 ns at the fast corner, in
+both modes. Every spare flip-flop hangs on an ungated leaf of its level's
+tree.
 
 5.2 Latency seen by the chip
 ----------------------------
@@ -318,32 +294,30 @@ sinks (layout of run r18, which r20 rebuilt byte for byte).
 The chip's clock tree sees each clock pin of the block as one sink. Its
 latency is the mean arrival at the block's registers, from which the port
 budgets count. The table gives that mean as sign-off measured it and as
-the headers of the hand-off constraints give it, beside the clock tree
-paths that the timing views carry (rising edge, with an ideal edge at the
-pin).
+the headers of the hand-off constraints give it (rising edge, with an
+ideal edge at the pin).
 
-.. table:: Clock latency of the ECO'd top (r20)
+.. table:: Clock latency of hbs_top (r23)
 
-   ============  ======  ==============  ===============  ===================
-   Clock         Corner  Mean, sign-off  Mean, hand-off   Views' tree paths
+   ============  ======  ==============  ===============
+   Clock         Corner  Mean, sign-off  Mean, hand-off
                                          constraints
-   ============  ======  ==============  ===============  ===================
-   ``clk``       slow    3.451 ns        3.394 ns         3.095 to 3.522 ns
-   ``clk``       typ     2.254 ns        2.199 ns         2.024 to 2.301 ns
-   ``clk``       fast    1.574 ns        1.515 ns         1.403 to 1.599 ns
-   ``host_clk``  slow    0.399 ns        0.385 ns         0.227 to 0.231 ns
-   ``host_clk``  typ     0.253 ns        0.249 ns         0.151 to 0.154 ns
-   ``host_clk``  fast    0.167 ns        0.167 ns         0.109 to 0.112 ns
-   ============  ======  ==============  ===============  ===================
+   ============  ======  ==============  ===============
+   ``clk``       slow    3.370 ns        3.297 ns
+   ``clk``       typ     2.214 ns        2.148 ns
+   ``clk``       fast    1.552 ns        1.485 ns
+   ``host_clk``  slow    0.525 ns        0.505 ns
+   ``host_clk``  typ     0.332 ns        0.327 ns
+   ``host_clk``  fast    0.221 ns        0.223 ns
+   ============  ======  ==============  ===============
 
-The 1.0.1 top's figures (r16) were 3.450, 2.253 and 1.573 ns for ``clk``
-and 0.391, 0.248 and 0.164 ns for ``host_clk`` by sign-off, and its
-hand-off constraints and views differ from the table by 0.007 ns or
-less. The ECO'd top's port registers lie within 0.108 ns of sign-off's
-mean on ``clk`` at the slow corner (0.099 ns in 1.0.1; sign-off's port
-skew, against 0.5 ns). The hand-off constraints' mean is about 0.06 ns
-lower on ``clk`` at every corner, because the layout tool computes it on
-its own extraction and delay calculation and sign-off on its own.
+The port registers lie within 0.153 ns of sign-off's mean on ``clk`` at
+the slow corner (sign-off's port skew, against 0.5 ns). The hand-off
+constraints' mean is about 0.07 ns lower on ``clk`` at every corner,
+because the layout tool computes it on its own extraction and delay
+calculation and sign-off on its own. Release 1.1's top had 3.451, 2.254
+and 1.574 ns on ``clk`` by sign-off, so the chip's clock tree sees the
+block about 0.08 ns earlier.
 
 6 Resets
 ========
@@ -381,28 +355,28 @@ specification, section 6.
 In the shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run
 at 40 ns. The 88 chains are driven from ``scan_in`` and read at
 ``scan_out`` on the south edge. Every chain of both levels shifted
-through in ``tests/scan_shift`` on r16's netlists after scan stitching,
-88 chains of the top and 20 of the cluster, the longest of 439 and 394
-flip-flops.
+through in ``tests/scan_shift`` on r23's netlists after scan stitching,
+88 chains of the top and 20 of the cluster, the longest of 447 and 399
+flip-flops. The chains hold the spare flip-flops (100 in each cluster,
+248 at the top, two of them on ``host_clk``).
 
-.. table:: Scan chains of hbs_top (r16)
+.. table:: Scan chains of hbs_top (r23)
 
    ===========  ============  ===============  ================================
    Chains       Clock         Flip-flops       Path
    ===========  ============  ===============  ================================
-   0 to 79      ``clk``       438 or 439 each  through one cluster chain, 0 to
+   0 to 79      ``clk``       up to 447 each   through one cluster chain, 0 to
                                                19 in ``u_cluster0``, 20 to 39
                                                in ``u_cluster1`` and so on
-   80 to 86     ``clk``       438 each         top only
-   87           ``host_clk``  81               top only
+   80 to 86     ``clk``       up to 447 each   top only
+   87           ``host_clk``  83               top only
    ===========  ============  ===============  ================================
 
-Seventeen chains hold 439 flip-flops and seventy 438, against the limit of
-450. In the ECO'd top chains 0 and 2 hold 448 and chains 80 and 83 hold
-447 (section 2.3), and all 88 chains shifted through on its final netlist
-(``tests/scan_shift``, r20). Each cluster has 20 chains of 393 or 394 flip-flops, which the top's
+Each cluster has 20 chains of 398 or 399 flip-flops, which the top's
 chains 0 to 79 enter and leave through a top flip-flop beside the
-cluster's pin strip. In the function mode ``test_mode`` and ``scan_en``
+cluster's pin strip. No chain starts at a spare flip-flop, so every scan
+input has its port buffer. ``build/LEVEL/scan_chains.rpt`` lists every
+chain with its ends. In the function mode ``test_mode`` and ``scan_en``
 are held at 0 by case analysis.
 
 8 Port budgets
@@ -432,42 +406,44 @@ period of the receiving clock in each direction and has no hold check.
 9 Power
 =======
 
-The ECO'd top draws 227.53 mW at the slow corner (1.08 V, 125 C) on
-the release 1.1 top testbench's workload run (``+test=workload``, two key
-generations back to back) over its saturated window, 2.50 to 342.39 us
-of the 344.7 us run, in which every lane of every cluster is busy, in the
-function mode, with the activity of that run annotated on every one of
-the 186,324 pins (sign-off, r20). Of this 191.6 mW is in the SRAMs and
-the four clusters, each cluster counted with the 45.99 mW of its own
-bench's window (1.35 to 173.47 us of 175.2 us), and 9.6 mW in the
-top's clock network. The 1.0.1 top drew 227.27 mW over the same window
-(r17 and r20), and over the whole runs the same layouts drew 225.4 mW for
-the block and 45.58 mW a cluster (run r16). The static drop at this power
+The block draws 236.80 mW at the slow corner (1.08 V, 125 C) on the top
+testbench's workload run (``+test=workload``, two key generations back to
+back) over its saturated window, 2.50 to 342.39 us of the run, in which
+every lane of every cluster is busy, in the function mode, with the
+activity of that run annotated on every pin (sign-off, r23). Each cluster
+counts with the 47.32 mW of its own bench's window (1.35 to 173.47 us),
+and the top's clock network draws 11.4 mW. The spare cells draw 3.11 mW
+of the block's power, the clock power of their flip-flops. Release 1.1
+drew 227.53 mW over the same window (r20). The static drop at this power
 is given in section 3.
 
 10 Open items
 =============
 
-All three configurations passed sign-off in r20, with the release bars,
-and every project check of the run passed. Nothing is open beyond the
-weaknesses below.
+Both levels passed sign-off in r23, with the release bars, and every
+project check of the run passed but the top's current density. The
+items below are open or stay listed as weaknesses.
 
-.. table:: Weaknesses of the release
+.. table:: Open items and weaknesses of the release
 
    ===============================  ===================================================
    Item                             State
    ===============================  ===================================================
+   top's current density            open: a Metal1 rail in the gap between the store's
+                                    first two SRAM pairs reads 36.16% of the limit at
+                                    125 C (72.35% with exponent 1), over the 35%
+                                    (70%) target (section 3)
+   kit's extra DRC rules at the     open: not run to the end on the top's GDS; the
+   top                              cluster's runs keep them and pass
    unit of the cut layers' limits   the kit's LEF gives no unit, and the limits are
                                     read per via, as the process specification gives
-                                    them (section 3), not per square micron of cut
+                                    them, not per square micron of cut
    DC limits at 125 C               an estimate from the kit's 105 C values by Black's
-                                    equation (n = 2, Ea = 0.9 eV); the worst Metal1
-                                    rail reads 64.9% of it at 1.25 times the power,
-                                    and would read 130% with an exponent of 1
-   hold slack at sign-off           +0.078 ns in the ECO'd top and +0.071 ns in the
-                                    cluster, both at the fast corner, after 0.05 ns
-                                    of uncertainty
-   test patterns                    four chains of the ECO'd top are longer than in
-                                    1.0.1 (section 2.3), so patterns made for 1.0.1
-                                    do not apply
+                                    equation (n = 2, Ea = 0.9 eV); the cluster's worst
+                                    rail reads 65.00% with an exponent of 1
+   hold slack at sign-off           +0.078 ns at the top and +0.084 ns in the cluster,
+                                    both at the fast corner, after 0.05 ns of
+                                    uncertainty
+   test patterns                    the chains hold the spare flip-flops, so patterns
+                                    made for 1.1 do not apply
    ===============================  ===================================================
