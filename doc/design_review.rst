@@ -12,8 +12,9 @@ microarchitecture made to the plan (C1 to C7) and the layout made to it
 (L1 to L8), the change of the top grid to TopMetal2 spines and
 open-area meshes (G1 to G6), the redesign of the top's clock tree
 (K1 to K8), release 1.1's LAST_JOB register and its ECO on the routed
-top (E1 to E16), and release 2.0's spare islands, ID revision cells and
-rail feeders (P1 to P10), and the table below
+top (E1 to E16), release 2.0's spare islands, ID revision cells and
+rail feeders (P1 to P10), and the feeders at the memories' halos (H1 to
+H6), and the table below
 keeps each failing case with its severity, its fix and the test or run that
 covers it. A case that blocks breaks a function or a target, and one that
 costs margin eats into a budget without breaking it.
@@ -681,6 +682,59 @@ costs margin eats into a budget without breaking it.
        differ. Nothing was found failing.
      - sign-off ``equiv``, ``rtl``, ``lvs`` and ``structure`` of both levels
        in run r21; eqcheck in CI on the cluster's stitched placement
+   * - H1
+     - The first version took the gaps' rails within the memories' height
+       (1,167.18 to 1,951.66 um), so the VDD rail at 1,164.24 um and the VSS
+       rail at 1,954.26 um, whose rows lie beside the memories too, kept
+       runs of up to 15.68 um, and the printed runs left them out.
+     - blocks
+     - Rails are taken by their ends, at a memory's halo within 9 um of its
+       height, and each feeder spans its own net's rails.
+     - the grid stage's printed runs in the working build before run r24
+   * - H2
+     - The stage failed only over 16.8 um, which every gap of r23 passed
+       (13.42, 15.68 and 14.92 um), and no failure of it had been seen.
+     - blocks
+     - The reach is 12 um, derived from r23's 2.7 points per micron in
+       section 9.1, and the failing measure is the current density itself
+       (``tests/grid``). The stage fails if a feeder is left without a
+       TopVia2 array, which it did on a feeder under a VSS spine at
+       4,261.78 um in the working build before the spines were avoided.
+     - ``tests/grid`` in run r24; the grid stage
+   * - H3
+     - Rails ending at the halos in the 120 um channels and at the store's
+       ends ran 20 to 34 um to a stack (30.16 um beside the fourth pair),
+       with cell densities near the gaps', and r23's worst VSS rail stood
+       in such a channel.
+     - blocks
+     - Every rail that ends at a memory's halo is treated, in the channels
+       and at the store's ends as in the gaps. A stretch that stays over
+       12 um lies under a spine of the other net, and its part beyond 12 um
+       of a stack is a placement blockage (eight strips, section 9.1). In
+       a working build without the strips the VDD rail at the west end of
+       the fourth pair's channel read 45.53%.
+     - ``tests/grid`` in run r24
+   * - H4
+     - A gap rail with one stack hands its whole current through that
+       stack, and a 2.0 um feeder's TopVia1 has one cut.
+     - costs margin
+     - None needed. The grid check judges every via array, and the worst
+       (13.22% in r23) is far from the 35%.
+     - ``tests/grid`` in run r24
+   * - H5
+     - The 2.2 um clearance kept by the pattern's pairs left no room for a
+       VSS feeder in the second and third gaps, though the kit's TopMetal1
+       spacing is 1.64 um.
+     - costs margin
+     - Feeders at the halos keep the kit's 1.64 um.
+     - the grid stage; sign-off ``drc`` in run r24
+   * - H6
+     - TopVia2 arrays were counted before the spines went in, so a feeder
+       under a spine of the other net could lose all of them unnoticed.
+     - costs margin
+     - Feeders go in after the spines, away from the other net's, and
+       each is checked for a TopVia2 array after the clean-up.
+     - the grid stage
 
 The review of release 2.0 also worked three cases that hold. Every spare
 flip-flop at both levels stands on an ungated ``clk`` leaf whose arrival

@@ -978,6 +978,59 @@ checks every feeder's net at its offset. The
 feeders take four more lines of each 75.6 um from TopMetal1's signal
 tracks and block Metal2 to Metal5 at their via stacks.
 
+The rows beside the store's SRAMs end at the memories' 5 um halos. They
+carry the densest loads of the top, and the pattern above puts stacks
+near their ends only where its offsets happen to fall. In r23 the worst
+rail of the top stood in the 30 um gap between the first two SRAM pairs,
+whose VDD rails ran 13.42 um from their west end to the only VDD stack
+(36.16%), and the worst VSS rail in the 120 um channel between the first
+pair's two SRAMs, 7.4 um from a stack in a stretch of 33.6 um between two
+(32.72%).
+Per micron of run the gap's rail drew 2.7 points of the limit, so a run of
+12 um or less keeps such a rail under 32.4%.
+
+The grid stage therefore treats every rail that ends at a memory's halo.
+For each net and each group of rails of one extent it takes the stretch
+with the longest run from a point of the rail to a stack of its net (a
+rail end at a halo counts, and so do the stretches between stacks where
+both ends lie at halos), and splits it with a further 2.0 um TopMetal1
+feeder where the run left is least, until no run exceeds 12 um
+(``halo_rail_reach``) or no place shortens it. A feeder keeps the kit's
+TopMetal1 spacing of 1.64 um from every line, stays out of the other net's
+spines (25 um, with TopMetal2's 2 um spacing on each side), and gets a via
+stack on every rail of its net in the group and TopVia2 arrays to the
+TopMetal2 straps and spines of its net. The stage fails if a feeder is
+left without a TopVia2 array once the spines stand.
+
+Where a run stays over 12 um, the stretch lies under a spine of the other
+net, where no feeder can reach TopMetal2. The part of such a stretch
+farther than 12 um from a stack becomes a placement blockage over the
+rows of the group, so that no cell draws current beyond reach. Eight
+strips of 3.8 to 18.2 um, 57,545 um2 in all, are kept free of cells, out
+of the store's channels of 110 um. The table below gives the longest runs
+before the blockages and the strips, as the stage prints them on every
+run.
+
+.. table:: Longest run from a rail ending at a memory's halo to a stack of its net
+
+   =========================  ====================  ============================  ========
+   Rails (x)                  VDD                   VSS                           Feeders
+   =========================  ====================  ============================  ========
+   10 to 2,725 um, west       17.48 -> 5.78 um      34.28 -> 11.38 um             2
+   2,854 to 2,964 um          16.80 um, 1 strip     21.40 -> 10.50 um             3
+   3,093 to 3,113 um          13.36 -> 6.32 um      10.52 um                      1
+   3,242 to 3,351 um          18.08 um, 3 strips    22.28 -> 11.56 um             2
+   3,480 to 3,500 um          15.68 -> 5.80 um      11.84 um                      1
+   3,629 to 3,739 um          27.92 -> 10.50 um     23.20 -> 16.80 um, 1 strip    3
+   3,868 to 3,888 um          14.92 -> 5.00 um      10.96 um                      1
+   4,017 to 4,127 um          30.16 um, 2 strips    20.48 -> 10.50 um             3
+   4,256 to 6,971 um, east    18.40 um, 1 strip     22.60 -> 7.50 um              1
+   =========================  ====================  ============================  ========
+
+The rails of the channels between the clusters end at the clusters'
+halos too, but hold no cells. The floorplan check finds no cell in a
+placement blockage.
+
 9.2 Grid figures of release 2.0
 -------------------------------
 

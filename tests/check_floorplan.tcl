@@ -208,7 +208,7 @@ if {$level eq "hbs_top"} {
       }
     }
   }
-  check {$open == 0} "no cell in the band over the clusters or south of the store ($open found)"
+  check {$open == 0} "no cell in a placement blockage: the band over the clusters, south of the store and the rails' stretches out of a stack's reach ($open found)"
 }
 
 # ------------------------------------------------------------------

@@ -506,6 +506,270 @@ foreach spine $spines {
   add_shape $net $top_metal2 $area
 }
 
+# ------------------------------------------------------------------
+# Feeders at the memories
+# ------------------------------------------------------------------
+
+# Rails that end at a memory's halo get further feeders. They go in once
+# the spines stand, away from the other net's spines, which take out the
+# TopVia2 arrays beneath them.
+
+# Stretches of the rails as {from to run kind} and the run from their
+# points to a stack of the rails' net. An end at a memory's halo counts, and
+# so do the stretches between stacks where both ends do. A rail with an end
+# in the logic keeps the pattern's stacks there.
+proc stretches {stacks low high low_end high_end} {
+  set stacks [lsort -integer $stacks]
+  if {![llength $stacks]} {
+    return [list [list $low $high [expr {$high - $low}] whole]]
+  }
+  set found {}
+  if {$low_end} {
+    lappend found [list $low [lindex $stacks 0] [expr {[lindex $stacks 0] - $low}] west]
+  }
+  if {$high_end} {
+    lappend found [list [lindex $stacks end] $high [expr {$high - [lindex $stacks end]}] east]
+  }
+  if {$low_end && $high_end} {
+    foreach a [lrange $stacks 0 end-1] b [lrange $stacks 1 end] {
+      lappend found [list $a $b [expr {($b - $a) / 2}] between]
+    }
+  }
+  return [lsort -integer -index 2 -decreasing $found]
+}
+
+# Run left in a stretch with a further stack at x. A west or east stretch
+# runs from the rail's end to a stack, a whole one has no stack.
+proc split_run {a b x kind} {
+  set left  [expr {$kind in {west whole} ? $x - $a : ($x - $a) / 2}]
+  set right [expr {$kind in {east whole} ? $b - $x : ($b - $x) / 2}]
+  expr {max($left, $right)}
+}
+
+# Part of a stretch beyond reach of its stacks
+proc beyond_reach {a b kind reach} {
+  switch $kind {
+    whole   {return [list $a $b]}
+    west    {return [list $a [expr {$b - $reach}]]}
+    east    {return [list [expr {$a + $reach}] $b]}
+    default {return [list [expr {$a + $reach}] [expr {$b - $reach}]]}
+  }
+}
+
+# One Metal1 to TopMetal1 via stack of a net, as pdngen drew it where a
+# feeder crosses a rail
+proc feeder_stack {net} {
+  global feeder_width_tm1
+  set feeders {}
+  foreach box [straps $net TopMetal1] {
+    if {[$box getDX] == [dbu $feeder_width_tm1] && [$box getDY] > [$box getDX]} {
+      dict set feeders [expr {([$box xMin] + [$box xMax]) / 2}] 1
+    }
+  }
+  set stacks {}
+  foreach swire [[[block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      lassign [$box getViaXY] x y
+      if {![dict exists $feeders $x]} continue
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      dict lappend stacks "$x $y" $via
+    }
+  }
+  dict for {place vias} $stacks {
+    set bottoms [lmap via $vias {[$via getBottomLayer] getName}]
+    set tops    [lmap via $vias {[$via getTopLayer] getName}]
+    if {"Metal1" in $bottoms && "TopMetal1" in $tops} {
+      return $vias
+    }
+  }
+  error "no $net via stack from Metal1 to TopMetal1 under a feeder"
+}
+
+# Rails that end at a memory's halo, grouped by their extent
+set halo     [dbu $macro_halo]
+set margin   [expr {$halo + [dbu 4.0]}]
+set tolerance [dbu 1.0]
+set memory_boxes {}
+foreach inst [macros] {
+  if {[[$inst getMaster] getName] in $memory_cells} {
+    lappend memory_boxes [corners [$inst getBBox]]
+  }
+}
+proc at_halo {x y side} {
+  global memory_boxes halo margin tolerance
+  foreach box $memory_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$y < $y0 - $margin || $y > $y1 + $margin} continue
+    set edge [expr {$side eq "east" ? $x1 + $halo : $x0 - $halo}]
+    if {abs($x - $edge) <= $tolerance} {
+      return 1
+    }
+  }
+  return 0
+}
+set groups {}
+foreach net {VDD VSS} {
+  foreach box [straps $net Metal1] {
+    if {[$box getDX] <= [$box getDY]} continue
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set low_end  [at_halo [$box xMin] $y east]
+    set high_end [at_halo [$box xMax] $y west]
+    if {$low_end || $high_end} {
+      dict lappend groups [list [$box xMin] [$box xMax] $low_end $high_end] [list $net [corners $box]]
+    }
+  }
+}
+
+set feeder_width [dbu $feeder_width_tm1]
+set clearance    [$top_metal1 getSpacing]
+set reach        [dbu $halo_rail_reach]
+set step         [dbu 0.1]
+set tile         [dbu $spine_via_pitch]
+foreach net {VDD VSS} {
+  set stack($net) [feeder_stack $net]
+}
+set vertical_lines {}
+foreach net {VDD VSS} {
+  foreach box [straps $net TopMetal1] {
+    if {[$box getDY] > [$box getDX]} {
+      lappend vertical_lines [list $net [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set halo_feeders {}
+set worst {VDD 0 VSS 0}
+set blocked {}
+dict for {group members} $groups {
+  lassign $group low high low_end high_end
+  set bottom [tcl::mathfunc::min {*}[lmap member $members {lindex $member 1 1}]]
+  set top    [tcl::mathfunc::max {*}[lmap member $members {lindex $member 1 3}]]
+
+  # TopMetal1 lines beside the rails, of both nets
+  set lines {}
+  foreach line $vertical_lines {
+    lassign $line - x0 y0 x1 y1
+    if {$y1 > $bottom - $clearance && $y0 < $top + $clearance && $x1 > $low - $clearance && $x0 < $high + $clearance} {
+      lappend lines $line
+    }
+  }
+
+  foreach net {VDD VSS} {
+    set rails [lmap member $members {
+      if {[lindex $member 0] ne $net} continue
+      lindex $member 1
+    }]
+    if {![llength $rails]} continue
+    set span_bottom [tcl::mathfunc::min {*}[lmap rail $rails {lindex $rail 1}]]
+    set span_top    [tcl::mathfunc::max {*}[lmap rail $rails {lindex $rail 3}]]
+    set stacks {}
+    foreach line $lines {
+      lassign $line own x0 y0 x1 y1
+      set x [expr {($x0 + $x1) / 2}]
+      if {$own eq $net && $x >= $low && $x <= $high && $y0 <= $span_bottom && $y1 >= $span_top} {
+        lappend stacks $x
+      }
+    }
+
+    set before [lindex [stretches $stacks $low $high $low_end $high_end] 0 2]
+    set added 0
+
+    # Each further feeder splits the stretch with the longest run where it
+    # leaves the least, at the kit's TopMetal1 spacing from every line
+    while {[set longest [lindex [stretches $stacks $low $high $low_end $high_end] 0]] ne ""
+           && [lindex $longest 2] > $reach} {
+      lassign $longest a b run kind
+      set best {}
+      set first [expr {max($a, $low + $feeder_width / 2)}]
+      set last  [expr {min($b, $high - $feeder_width / 2)}]
+      for {set x $first} {$x <= $last} {incr x $step} {
+        set clear 1
+        foreach line $lines {
+          lassign $line - x0 - x1
+          if {$x + $feeder_width / 2 + $clearance > $x0 && $x - $feeder_width / 2 - $clearance < $x1} {
+            set clear 0
+            break
+          }
+        }
+        foreach spine $spines {
+          lassign $spine own area
+          if {$own eq $net} continue
+          lassign [grow $area $end_space] x0 y0 x1 y1
+          if {$x + $feeder_width / 2 > $x0 && $x - $feeder_width / 2 < $x1 && $y1 > $span_bottom && $y0 < $span_top} {
+            set clear 0
+            break
+          }
+        }
+        if {!$clear} continue
+        set left [split_run $a $b $x $kind]
+        if {![llength $best] || $left < [lindex $best 0]} {
+          set best [list $left $x]
+        }
+      }
+      if {![llength $best] || [lindex $best 0] >= $run} {
+        break
+      }
+      set x [lindex $best 1]
+      set line [list [expr {$x - $feeder_width / 2}] $span_bottom [expr {$x + $feeder_width / 2}] $span_top]
+      add_shape $net $top_metal1 $line
+      foreach rail $rails {
+        set y [expr {([lindex $rail 1] + [lindex $rail 3]) / 2}]
+        foreach via $stack($net) {
+          odb::dbSBox_create [wire_of $net] $via $x $y STRIPE
+        }
+      }
+      foreach box [straps $net TopMetal2] {
+        set inside [overlap $line [corners $box]]
+        if {[$box getDY] == $strap_height && [llength $inside]} {
+          join_overlap $net $inside $tile {}
+        }
+      }
+      lappend stacks $x
+      lappend lines [list $net {*}$line]
+      lappend halo_feeders [list $net $line]
+      incr added
+    }
+
+    set run [lindex [stretches $stacks $low $high $low_end $high_end] 0 2]
+    if {$run > [dict get $worst $net]} {
+      dict set worst $net $run
+    }
+
+    # Where no feeder could go, no cell may stand beyond reach of a stack
+    foreach stretch [stretches $stacks $low $high $low_end $high_end] {
+      lassign $stretch a b length kind
+      if {$length <= $reach} continue
+      lassign [beyond_reach $a $b $kind $reach] from to
+      lappend blocked [list $from $bottom $to $top]
+    }
+    if {$run > $reach || $run < $before} {
+      puts [format "%s: rails x %.2f to %.2f um, y %.2f to %.2f um, run %.2f -> %.2f um, %d feeders" \
+              $net [microns $low] [microns $high] [microns $span_bottom] [microns $span_top] \
+              [microns $before] [microns $run] $added]
+    }
+  }
+}
+if {![dict size $groups]} {
+  error "no rail ends at a memory's halo"
+}
+set blocked_area 0
+foreach area $blocked {
+  lassign $area x0 y0 x1 y1
+  odb::dbBlockage_create [block] $x0 $y0 $x1 $y1
+  set blocked_area [expr {$blocked_area + ($x1 - $x0) * double($y1 - $y0)}]
+  puts [format "no cells in x %.2f to %.2f um, y %.2f to %.2f um" \
+          [microns $x0] [microns $x1] [microns $y0] [microns $y1]]
+}
+puts [format "%d stretches beyond reach of a stack kept free of cells, %.0f um2" \
+        [llength $blocked] [expr {$blocked_area / [[ord::get_db_tech] getDbUnitsPerMicron] ** 2}]]
+foreach net {VDD VSS} {
+  puts [format "%s: %d feeders at the memories, longest run %.2f um before the blockages" $net \
+          [llength [lsearch -all -index 0 $halo_feeders $net]] [microns [dict get $worst $net]]]
+}
+
 # Unjoined strap pieces
 foreach net {VDD VSS} {
   set joins [lmap box [top_vias $net] {corners $box}]
@@ -600,6 +864,21 @@ foreach net {VDD VSS} {
     }
   }
   puts "$net: $dangling TopVia2 arrays without TopMetal1 removed"
+}
+
+# Every feeder at the memories keeps a TopVia2 array after the spines
+foreach feeder $halo_feeders {
+  lassign $feeder net line
+  set joins 0
+  foreach box [top_vias $net] {
+    if {[llength [overlap [corners $box] $line]]} {
+      incr joins
+    }
+  }
+  if {$joins == 0} {
+    error [format "the %s feeder at x %.2f um meets no TopMetal2 strap of its net" \
+             $net [microns [expr {([lindex $line 0] + [lindex $line 2]) / 2}]]]
+  }
 }
 
 # ------------------------------------------------------------------

@@ -69,6 +69,12 @@ set feeder_width_tm1    2.0
 set feeder_spacing_tm1  2.2
 set feeder_straps       {VSS 16.8 VDD 21.0 VDD 54.6 VSS 58.8}
 
+# Rails that end at a memory's halo carry the memories' neighbours, the
+# densest loads of the top, and reach only the stacks that the pattern
+# happens to put near them. Further feeders go there until no point of such
+# a rail lies farther than this from a stack of its net.
+set halo_rail_reach     12.0
+
 # TopMetal2 straps across the die, and a spine on every third column
 # line through the clusters and the logic
 set strap_width_tm2     16.0
