@@ -124,7 +124,7 @@ set setup_margin        0.05
 
 # Setup slack kept in hand on routed wires, because sign-off extracts them
 # with 12% more capacitance at the slow corner than the flow's rules give
-set routed_setup_margin 0.50
+set routed_setup_margin 0.70
 
 # ------------------------------------------------------------------
 # Clock trunk and trees
