@@ -10,8 +10,8 @@
 # the level's registers at every corner (slow, typical, fast, in ns).
 #
 #   clock     pin                                      arrival            mean
-#   clk       u_builder.g_stream[0].low_half[104]$_DFF_PP0_/CLK 3.298 2.147 1.484  3.297 2.148 1.485
-#   host_clk  u_regport.reg_rdata[10]$_DFF_PP0_/CLK    0.505 0.327 0.223  0.505 0.327 0.223
+#   clk       u_scheduler.mask_back[55]$_DFFE_PP0P_/CLK 3.235 2.113 1.462  3.236 2.112 1.463
+#   host_clk  u_regport.command_wdata[29]$_DFFE_PP_/CLK 0.581 0.374 0.259  0.581 0.374 0.259
 
 # ------------------------------------------------------------------
 # Clocks
@@ -54,17 +54,15 @@ set_load 0.010 [all_outputs]
 # Job stream
 # ------------------------------------------------------------------
 
-set_input_delay -clock clk \
-    -reference_pin [get_pins {u_builder.g_stream[0].low_half[104]$_DFF_PP0_/CLK}] -max 3.3 \
-    [get_ports {job_valid job_last job_data[*]}]
-set_input_delay -clock clk \
-    -reference_pin [get_pins {u_builder.g_stream[0].low_half[104]$_DFF_PP0_/CLK}] -min 0.0 \
-    [get_ports {job_valid job_last job_data[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_scheduler.mask_back[55]$_DFFE_PP0P_/CLK}] \
+    -max 3.3 [get_ports {job_valid job_last job_data[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_scheduler.mask_back[55]$_DFFE_PP0P_/CLK}] \
+    -min 0.0 [get_ports {job_valid job_last job_data[*]}]
 set_output_delay -clock clk \
-    -reference_pin [get_pins {u_builder.g_stream[0].low_half[104]$_DFF_PP0_/CLK}] -max 3.3 \
+    -reference_pin [get_pins {u_scheduler.mask_back[55]$_DFFE_PP0P_/CLK}] -max 3.3 \
     [get_ports job_ready]
 set_output_delay -clock clk \
-    -reference_pin [get_pins {u_builder.g_stream[0].low_half[104]$_DFF_PP0_/CLK}] -min 0.0 \
+    -reference_pin [get_pins {u_scheduler.mask_back[55]$_DFFE_PP0P_/CLK}] -min 0.0 \
     [get_ports job_ready]
 
 # ------------------------------------------------------------------
@@ -72,33 +70,31 @@ set_output_delay -clock clk \
 # ------------------------------------------------------------------
 
 set_output_delay -clock clk \
-    -reference_pin [get_pins {u_builder.g_stream[0].low_half[104]$_DFF_PP0_/CLK}] -max 2.9 \
+    -reference_pin [get_pins {u_scheduler.mask_back[55]$_DFFE_PP0P_/CLK}] -max 2.9 \
     [get_ports {end_valid end_last end_data[*]}]
 set_output_delay -clock clk \
-    -reference_pin [get_pins {u_builder.g_stream[0].low_half[104]$_DFF_PP0_/CLK}] -min 0.0 \
+    -reference_pin [get_pins {u_scheduler.mask_back[55]$_DFFE_PP0P_/CLK}] -min 0.0 \
     [get_ports {end_valid end_last end_data[*]}]
-set_input_delay -clock clk \
-    -reference_pin [get_pins {u_builder.g_stream[0].low_half[104]$_DFF_PP0_/CLK}] -max 2.9 \
-    [get_ports end_ready]
-set_input_delay -clock clk \
-    -reference_pin [get_pins {u_builder.g_stream[0].low_half[104]$_DFF_PP0_/CLK}] -min 0.0 \
-    [get_ports end_ready]
+set_input_delay -clock clk -reference_pin [get_pins {u_scheduler.mask_back[55]$_DFFE_PP0P_/CLK}] \
+    -max 2.9 [get_ports end_ready]
+set_input_delay -clock clk -reference_pin [get_pins {u_scheduler.mask_back[55]$_DFFE_PP0P_/CLK}] \
+    -min 0.0 [get_ports end_ready]
 
 # ------------------------------------------------------------------
 # Register port
 # ------------------------------------------------------------------
 
 set_input_delay -clock host_clk \
-    -reference_pin [get_pins {u_regport.reg_rdata[10]$_DFF_PP0_/CLK}] -max 10.0 \
+    -reference_pin [get_pins {u_regport.command_wdata[29]$_DFFE_PP_/CLK}] -max 10.0 \
     [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set_input_delay -clock host_clk \
-    -reference_pin [get_pins {u_regport.reg_rdata[10]$_DFF_PP0_/CLK}] -min 0.0 \
+    -reference_pin [get_pins {u_regport.command_wdata[29]$_DFFE_PP_/CLK}] -min 0.0 \
     [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set_output_delay -clock host_clk \
-    -reference_pin [get_pins {u_regport.reg_rdata[10]$_DFF_PP0_/CLK}] -max 10.0 \
+    -reference_pin [get_pins {u_regport.command_wdata[29]$_DFFE_PP_/CLK}] -max 10.0 \
     [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay -clock host_clk \
-    -reference_pin [get_pins {u_regport.reg_rdata[10]$_DFF_PP0_/CLK}] -min 0.0 \
+    -reference_pin [get_pins {u_regport.command_wdata[29]$_DFFE_PP_/CLK}] -min 0.0 \
     [get_ports {reg_ack reg_rdata[*]}]
 
 # ------------------------------------------------------------------
@@ -109,8 +105,8 @@ set_output_delay -clock host_clk \
 # clk. The chains do not shift in function, where their ports get 1 ns of
 # their clock outside, which leaves time for the wire from the south-west
 # corner and covers them without an exception.
-set_input_delay -clock clk \
-    -reference_pin [get_pins {u_builder.g_stream[0].low_half[104]$_DFF_PP0_/CLK}] -max 1.0 \
+set_input_delay -clock clk -reference_pin [get_pins {u_scheduler.mask_back[55]$_DFFE_PP0P_/CLK}] \
+    -max 1.0 \
     [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] \
         scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] \
         scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] \
@@ -124,8 +120,8 @@ set_input_delay -clock clk \
         scan_in[70] scan_in[71] scan_in[72] scan_in[73] scan_in[74] scan_in[75] scan_in[76] \
         scan_in[77] scan_in[78] scan_in[79] scan_in[80] scan_in[81] scan_in[82] scan_in[83] \
         scan_in[84] scan_in[85] scan_in[86]}]
-set_input_delay -clock clk \
-    -reference_pin [get_pins {u_builder.g_stream[0].low_half[104]$_DFF_PP0_/CLK}] -min 0.0 \
+set_input_delay -clock clk -reference_pin [get_pins {u_scheduler.mask_back[55]$_DFFE_PP0P_/CLK}] \
+    -min 0.0 \
     [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] \
         scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] \
         scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] \
@@ -140,7 +136,7 @@ set_input_delay -clock clk \
         scan_in[77] scan_in[78] scan_in[79] scan_in[80] scan_in[81] scan_in[82] scan_in[83] \
         scan_in[84] scan_in[85] scan_in[86]}]
 set_output_delay -clock clk \
-    -reference_pin [get_pins {u_builder.g_stream[0].low_half[104]$_DFF_PP0_/CLK}] -max 1.0 \
+    -reference_pin [get_pins {u_scheduler.mask_back[55]$_DFFE_PP0P_/CLK}] -max 1.0 \
     [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] \
         scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] \
         scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] \
@@ -157,7 +153,7 @@ set_output_delay -clock clk \
         scan_out[79] scan_out[80] scan_out[81] scan_out[82] scan_out[83] scan_out[84] \
         scan_out[85] scan_out[86]}]
 set_output_delay -clock clk \
-    -reference_pin [get_pins {u_builder.g_stream[0].low_half[104]$_DFF_PP0_/CLK}] -min 0.0 \
+    -reference_pin [get_pins {u_scheduler.mask_back[55]$_DFFE_PP0P_/CLK}] -min 0.0 \
     [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] \
         scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] \
         scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] \
@@ -174,16 +170,16 @@ set_output_delay -clock clk \
         scan_out[79] scan_out[80] scan_out[81] scan_out[82] scan_out[83] scan_out[84] \
         scan_out[85] scan_out[86]}]
 set_input_delay -clock host_clk \
-    -reference_pin [get_pins {u_regport.reg_rdata[10]$_DFF_PP0_/CLK}] -max 1.0 \
+    -reference_pin [get_pins {u_regport.command_wdata[29]$_DFFE_PP_/CLK}] -max 1.0 \
     [get_ports {scan_in[87]}]
 set_input_delay -clock host_clk \
-    -reference_pin [get_pins {u_regport.reg_rdata[10]$_DFF_PP0_/CLK}] -min 0.0 \
+    -reference_pin [get_pins {u_regport.command_wdata[29]$_DFFE_PP_/CLK}] -min 0.0 \
     [get_ports {scan_in[87]}]
 set_output_delay -clock host_clk \
-    -reference_pin [get_pins {u_regport.reg_rdata[10]$_DFF_PP0_/CLK}] -max 1.0 \
+    -reference_pin [get_pins {u_regport.command_wdata[29]$_DFFE_PP_/CLK}] -max 1.0 \
     [get_ports {scan_out[87]}]
 set_output_delay -clock host_clk \
-    -reference_pin [get_pins {u_regport.reg_rdata[10]$_DFF_PP0_/CLK}] -min 0.0 \
+    -reference_pin [get_pins {u_regport.command_wdata[29]$_DFFE_PP_/CLK}] -min 0.0 \
     [get_ports {scan_out[87]}]
 
 # ------------------------------------------------------------------
