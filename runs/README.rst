@@ -43,16 +43,18 @@ and DRC of a routed run are sign-off's.
    r21   both         whole sign-off (failed)        3426784             +0.205    0          +0.037  0.514 f   3.898 f    0         0      982,445 (top)
    r22   both         cluster sign-off (stopped)     9ff1fe5             +0.564    0          +0.084  n/a       n/a        n/a       0      780,865 (cluster)
    r23   both         make signoff, clean clone      33474e9             +0.196    0          +0.078  0.456 f   3.779 f    n/a       0      982,695 (top)
+   r24   both         make signoff, clean clone      5599eb6             +0.094    0          +0.083  0.514 f   3.810 f    n/a       0      977,461 (top)
    ====  ===========  =============================  ==================  ========  =========  ======  ========  =========  ========  =====  ====================
 
 Each run's record in this folder carries its number and a short name;
-r22 is described in r23's record. Overflow is n/a for r23 because the
+r22 is described in r23's record. Overflow is n/a for r23 and r24 because the
 routed repair's incremental global route leaves congestion that the
 detailed route then clears (0 violations at sign-off); r20's logs show
 the same. Pictures of the layouts are in ``pictures/``.
-``hbs_top_final.png`` and ``hbs_cluster_final.png`` show r23's final
-layouts of release 2.0, and ``hbs_top_clock.png`` and
-``hbs_cluster_clock.png`` their clock nets and clock cells. The pictures
+``hbs_top_final.png`` and ``hbs_top_clock.png`` show r24's final top of
+release 2.0 and its clock nets and clock cells, and
+``hbs_cluster_final.png`` and ``hbs_cluster_clock.png`` the cluster, which
+r23 and r24 built byte for byte alike. The pictures
 of r16's layouts are in the commits of release 1.0.
 
 ``hbs_top_eco_final.png`` shows the ECO'd top of r18 and r19, which r20

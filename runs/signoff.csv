@@ -21,19 +21,19 @@ hbs_top,bench_keygen_second_cycles,46647
 hbs_top,bench_saturated_cycles,46243
 hbs_top,bench_saturated_from_ns,2499
 hbs_top,bench_saturated_to_ns,342385
-hbs_top,cell_area_um2,982695
+hbs_top,cell_area_um2,977461
 hbs_top,core_area_um2,3.02067e+07
 hbs_top,die_area_um2,3.04613e+07
 hbs_top,excepted_endpoints,14450
 hbs_top,exceptions,20
-hbs_top,hold_slack_ns,0.078098
+hbs_top,hold_slack_ns,0.082627
 hbs_top,max_delays_ns,67.35
 hbs_top,period_ns,7.35
-hbs_top,power_mw,236.797
-hbs_top,setup_slack_ns,0.196181
+hbs_top,power_mw,236.568
+hbs_top,setup_slack_ns,0.093557
 hbs_top,synth_cells,34092
-hbs_top,timed_endpoints,44156
-hbs_top,wire_length_um,9.84575e+06
+hbs_top,timed_endpoints,44152
+hbs_top,wire_length_um,9.82274e+06
 hbs_top_eco,bench_keygen_cycles,23743
 hbs_top_eco,bench_keygen_second_cycles,46647
 hbs_top_eco,bench_saturated_cycles,46243

@@ -2,9 +2,11 @@
 # hbs_top_extra.toml   the top's layout for the kit's extra DRC rules
 # ------------------------------------------------------------------
 
-# The extra rules run on one processor and take hours on the 30 mm2 die,
-# so the top's own configuration leaves them out and this one runs them
-# alone: signoff run signoff/hbs_top_extra.toml --only drc
+# The extra rules take hours on the 30 mm2 die, so the top's own
+# configuration leaves them out and this one runs them apart. With -j 1
+# the deck runs whole in one process, which grew past 19 GB; with -j 3 it
+# runs in six parts, three at a time, of up to 6 GB each:
+# signoff run signoff/hbs_top_extra.toml --only drc -j 3
 include = "signoff/hbs_top.limits.toml"
 design  = "designs/hbs_top.json"
 patience = 4
