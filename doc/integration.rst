@@ -17,12 +17,13 @@ grid. Ports, formats, registers and resets are given in the Pastorale-HBS
 interface specification, and the design, clocks, floorplan and grid in the
 Pastorale-HBS specification.
 
-These notes are for release 2.0, built from commit 33474e9 by run r23. Release 2.0
+These notes are for release 2.0, built from commit 5599eb6 by run r24. Release 2.0
 is a new layout of both levels from RTL that holds release 1.1's LAST_JOB
 register as ordinary logic and reads ID revision 3, with islands of spare
 cells at both levels for a later fix in metal and vias alone (Pastorale-HBS
-specification, section 11) and rail feeders in the top's grid (section
-9.1). The outlines, pins, pin order and supply taps of both levels are
+specification, section 11) and rail feeders in the top's grid, with
+further feeders and eight cell-free strips where rows end at the store's
+memory halos (section 9.1). The outlines, pins, pin order and supply taps of both levels are
 release 1.1's, so the chip's floorplan and grid take the block unchanged.
 Figures name the run that made them.
 
@@ -120,7 +121,7 @@ Use the committed text views in ``handoff/hbs_top`` and
 ``make handoff`` writes into ``build/handoff``. The views of releases
 1.0.1 and 1.1 are built from their own commits (d25aef8 and 29e713a).
 The abstracts' outlines and pins equal release 1.1's (``make
-views-compare``, run r23), while the obstructions, antenna figures,
+views-compare``, run r24), while the obstructions, antenna figures,
 timing views, netlists, parasitics and GDS are new. Test patterns must be
 made again for the new chains, which ``build/LEVEL/scan_chains.rpt``
 lists, since the chains hold spare flip-flops (section 7).
@@ -192,25 +193,25 @@ carry the tap currents below within the same limits.
 Sign-off's drops and currents at the workload power are multiplied by
 1.25, since a static analysis is linear, and the grid of the top and the
 four clusters merged into one is analysed at 1.25 times the power, fed at
-the ten taps alone. The figures below are r23's, each level's drop from
+the ten taps alone. The figures below are r24's, each level's drop from
 its own sign-off and the rest from ``tests/grid``.
 
-.. table:: Supply figures at 1.25 times the workload power, run r23
+.. table:: Supply figures at 1.25 times the workload power, run r24
 
    ==================================  ===========  ===========
    Figure                              VDD          VSS
    ==================================  ===========  ===========
-   block power                         296.0 mW     296.0 mW
-   worst tap                           60.8 mA      62.7 mA
-   static drop, top                    0.713%       0.699%
+   block power                         295.7 mW     295.7 mW
+   worst tap                           60.7 mA      62.6 mA
+   static drop, top                    0.627%       0.727%
    static drop, cluster                0.138%       0.110%
-   static drop, sum of both levels     0.852%       0.809%
-   static drop, merged grid            0.725%       0.704%
+   static drop, sum of both levels     0.765%       0.838%
+   static drop, merged grid            0.723%       0.724%
    ==================================  ===========  ===========
 
 The worst tap is the larger of the top's own analysis and the merged
 grid's. A tap's 25 um of TopMetal2 is allowed 200 mA at 125 C (400 mA at
-105 C), so the worst tap uses 31.4% of it (15.7% of the kit's value).
+105 C), so the worst tap uses 31.3% of it (15.7% of the kit's value).
 
 4 Pins
 ======
@@ -277,14 +278,14 @@ own. Both clocks are propagated in every hand-off constraint file.
 
 The insertion of ``clk`` from its pin at the slow corner in the function
 mode, measured flat over both levels on sign-off's netlists and
-slow-corner parasitics (``tests/clock_tree``, r23), runs from 3.323 to
-3.779 ns. The top's own registers and SRAMs see 3.323 to 3.764 ns, and the
-clusters' clock pins 1.971 to 1.984 ns. The last sink lies 1.321 ns inside
-the specification's 5.1 ns. The flat skew is 0.456 ns against 0.8 ns, and
+slow-corner parasitics (``tests/clock_tree``, r24), runs from 3.296 to
+3.810 ns. The top's own registers and SRAMs see 3.296 to 3.761 ns, and the
+clusters' clock pins 1.952 to 2.016 ns. The last sink lies 1.290 ns inside
+the specification's 5.1 ns. The flat skew is 0.514 ns against 0.8 ns, and
 0.329 ns within each cluster against 0.6 ns. The cluster's own tree takes
 1.502 to 1.831 ns from its pin when the cluster is timed alone, within its
 2.1 ns share. The worst transition over the clock network pins of both
-levels is 0.282 ns at the slow corner and 0.187 ns at the fast corner, in
+levels is 0.240 ns at the slow corner and 0.184 ns at the fast corner, in
 both modes. Every spare flip-flop hangs on an ungated leaf of its level's
 tree.
 
@@ -297,27 +298,27 @@ budgets count. The table gives that mean as sign-off measured it and as
 the headers of the hand-off constraints give it (rising edge, with an
 ideal edge at the pin).
 
-.. table:: Clock latency of hbs_top (r23)
+.. table:: Clock latency of hbs_top (r24)
 
    ============  ======  ==============  ===============
    Clock         Corner  Mean, sign-off  Mean, hand-off
                                          constraints
    ============  ======  ==============  ===============
-   ``clk``       slow    3.370 ns        3.297 ns
-   ``clk``       typ     2.214 ns        2.148 ns
-   ``clk``       fast    1.552 ns        1.485 ns
-   ``host_clk``  slow    0.525 ns        0.505 ns
-   ``host_clk``  typ     0.332 ns        0.327 ns
-   ``host_clk``  fast    0.221 ns        0.223 ns
+   ``clk``       slow    3.319 ns        3.236 ns
+   ``clk``       typ     2.177 ns        2.112 ns
+   ``clk``       fast    1.521 ns        1.463 ns
+   ``host_clk``  slow    0.592 ns        0.581 ns
+   ``host_clk``  typ     0.377 ns        0.374 ns
+   ``host_clk``  fast    0.259 ns        0.259 ns
    ============  ======  ==============  ===============
 
-The port registers lie within 0.153 ns of sign-off's mean on ``clk`` at
+The port registers lie within 0.149 ns of sign-off's mean on ``clk`` at
 the slow corner (sign-off's port skew, against 0.5 ns). The hand-off
-constraints' mean is about 0.07 ns lower on ``clk`` at every corner,
+constraints' mean is about 0.06 to 0.08 ns lower on ``clk`` at every corner,
 because the layout tool computes it on its own extraction and delay
 calculation and sign-off on its own. Release 1.1's top had 3.451, 2.254
 and 1.574 ns on ``clk`` by sign-off, so the chip's clock tree sees the
-block about 0.08 ns earlier.
+block about 0.13 ns earlier.
 
 6 Resets
 ========
@@ -355,12 +356,12 @@ specification, section 6.
 In the shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run
 at 40 ns. The 88 chains are driven from ``scan_in`` and read at
 ``scan_out`` on the south edge. Every chain of both levels shifted
-through in ``tests/scan_shift`` on r23's netlists after scan stitching,
+through in ``tests/scan_shift`` on r24's netlists after scan stitching,
 88 chains of the top and 20 of the cluster, the longest of 447 and 399
 flip-flops. The chains hold the spare flip-flops (100 in each cluster,
-248 at the top, two of them on ``host_clk``).
+256 at the top, two of them on ``host_clk``).
 
-.. table:: Scan chains of hbs_top (r23)
+.. table:: Scan chains of hbs_top (r24)
 
    ===========  ============  ===============  ================================
    Chains       Clock         Flip-flops       Path
@@ -406,44 +407,46 @@ period of the receiving clock in each direction and has no hold check.
 9 Power
 =======
 
-The block draws 236.80 mW at the slow corner (1.08 V, 125 C) on the top
+The block draws 236.57 mW at the slow corner (1.08 V, 125 C) on the top
 testbench's workload run (``+test=workload``, two key generations back to
 back) over its saturated window, 2.50 to 342.39 us of the run, in which
 every lane of every cluster is busy, in the function mode, with the
-activity of that run annotated on every pin (sign-off, r23). Each cluster
-counts with the 47.32 mW of its own bench's window (1.35 to 173.47 us),
-and the top's clock network draws 11.4 mW. The spare cells draw 3.11 mW
-of the block's power, the clock power of their flip-flops. Release 1.1
+activity of that run annotated on every pin (sign-off, r24). Each cluster
+counts with the 47.32 mW of its own bench's window (1.35 to 173.47 us).
+In r23 the top's clock network drew 11.4 mW, and the spare cells 3.11 mW
+of the block's power, the clock power of their flip-flops; neither was
+measured again in r24. Release 1.1
 drew 227.53 mW over the same window (r20). The static drop at this power
 is given in section 3.
 
 10 Open items
 =============
 
-Both levels passed sign-off in r23, with the release bars, and every
-project check of the run passed but the top's current density. The
-items below are open or stay listed as weaknesses.
+Both levels passed sign-off in r24, with the release bars, every
+project check of the run passed, and the kit's extra DRC rules passed on
+the top's final GDS. No item of the release is open. The items below stay
+listed as weaknesses.
 
-.. table:: Open items and weaknesses of the release
+.. table:: Weaknesses of the release
 
    ===============================  ===================================================
    Item                             State
    ===============================  ===================================================
-   top's current density            open: a Metal1 rail in the gap between the store's
-                                    first two SRAM pairs reads 36.16% of the limit at
-                                    125 C (72.35% with exponent 1), over the 35%
-                                    (70%) target (section 3)
-   kit's extra DRC rules at the     open: not run to the end on the top's GDS; the
-   top                              cluster's runs keep them and pass
+   top's current density            30.35% of the limit at 125 C (60.74% with exponent
+                                    1) against 35% (70%); eight strips of the store's
+                                    rows are kept free of cells, since the other
+                                    net's spines leave no room for feeders there
+   clusters' rails in the merged    40.56% of the limit (81.17% with exponent 1),
+   grid                             within the cluster's 70%
    unit of the cut layers' limits   the kit's LEF gives no unit, and the limits are
                                     read per via, as the process specification gives
                                     them, not per square micron of cut
    DC limits at 125 C               an estimate from the kit's 105 C values by Black's
                                     equation (n = 2, Ea = 0.9 eV); the cluster's worst
                                     rail reads 65.00% with an exponent of 1
-   hold slack at sign-off           +0.078 ns at the top and +0.084 ns in the cluster,
+   hold slack at sign-off           +0.083 ns at the top and +0.084 ns in the cluster,
                                     both at the fast corner, after 0.05 ns of
-                                    uncertainty
+                                    uncertainty; +0.059 ns flat over both levels
    test patterns                    the chains hold the spare flip-flops, so patterns
                                     made for 1.1 do not apply
    ===============================  ===================================================

@@ -18,13 +18,12 @@ as one hardened block of 6,981.12 x 4,363.38 um, with the views of the
 cluster ``hbs_cluster`` that it contains. Its ports, clocks, resets, scan,
 budgets and power are given in the Pastorale-HBS integration notes.
 
-Release 2.0 is built from commit 33474e9 by run r23, in which both levels
-gave SIGNOFF PASS with the lock compared and again with the release bars.
-Two items stay open (section 6): a rail of the top's grid over the 35%
-current target, and the kit's extra DRC rules on the top's GDS, which have
-not run to the end. Until both are closed, 2.0 is not signed off as the
-next tape-out base. The figures of these notes come from r23 and name it,
-unless another run is named.
+Release 2.0 is built from commit 5599eb6 by run r24, in which both levels
+gave SIGNOFF PASS with the lock compared and again with the release bars,
+and every project check passed. The kit's extra DRC rules passed on the
+top's final GDS in a run of their own. No item of the release is open
+(section 6), so 2.0 is signed off as the next tape-out base. The figures
+of these notes come from r24 and name it, unless another run is named.
 
 2 Changes since 1.1
 ===================
@@ -59,23 +58,23 @@ with every input tied through the island's ties and the flip-flops on
 section 11). Every function cell stands within 150 um of an island in the
 cluster and within 200 um at the top, so that one spare stage over the
 longest wire of an island's reach costs 0.3 to 0.8 ns at the slow
-corner, by cell. The table below gives r23's islands.
+corner, by cell. The table below gives r24's islands.
 
-.. table:: Spare islands of r23
+.. table:: Spare islands of r24 (spares' power of r23)
 
    ===============================  ==============  ==============
    Figure                           Cluster         Top
    ===============================  ==============  ==============
-   islands                          50              124
-   spare cells                      650             1,612
-   spare flip-flops                 100             248
-   share of the function cells      1.75%           2.71%
+   islands                          50              128
+   spare cells                      650             1,664
+   spare flip-flops                 100             256
+   share of the function cells      1.75%           2.82%
    farthest function cell           135.0 um        189.7 um
    spares' power over the window    0.49 mW         1.16 mW
    ===============================  ==============  ==============
 
-The islands cost 3.11 mW over the block, 1.3%, of the workload power and add two clock
-pins each to the trees. ``tests/spares`` measures them on each final
+In r23 the islands cost 3.11 mW over the block, 1.3% of the workload
+power, and they add two clock pins each to the trees. ``tests/spares`` measures them on each final
 layout and fails where the specification's figures are not met.
 
 2.3 Rail feeders at the top
@@ -85,13 +84,16 @@ In 1.x the worst current of the grid was a Metal1 rail of the top at
 64.9% of the DC limit at 125 C derived with a current exponent of 2,
 which would read 130% with an exponent of 1. Two 2.0 um TopMetal1 feeders
 of each net now stand between the top's main straps, so that no rail
-carries current more than 33.6 um to its via stack (Pastorale-HBS
-specification, section 9.1). Outside the store every
-rail of the top stays under 33% of the limit, but a rail in the 30 um gap
-between the store's first two SRAM pairs reads 36.16% (72.35% with
-exponent 1), over the 35% (70%) target, since the gap's rows reach one
-feeder of each net only. Every via array and tap of the top stays within
-the target (13.22% and 30.40%).
+carries current more than 33.6 um to its via stack, and the rails that
+end at the store's memory halos, which carry the densest loads of the top,
+get 17 further feeders until no point of them lies more than 12 um from a
+stack of its net. Where a spine of the other net leaves no room for a
+feeder, the part of the rails beyond 12 um is a placement blockage (eight
+strips, 57,545 um2, in the store's 110 um channels and at its east end).
+Pastorale-HBS specification, section 9.1, derives both. In r24 the top's
+worst strap reads 30.35% of the limit (60.74% with exponent 1),
+its worst via array 10.49% and its worst tap 30.35%, all within the
+35% (70%) target.
 
 2.4 Floorplan kept
 ------------------
@@ -99,7 +101,7 @@ the target (13.22% and 30.40%).
 The outlines, pins, pin order and supply taps of both levels are 1.1's,
 so the chip's floorplan and grid take the block unchanged. ``make
 views-compare`` compares the hand-off abstracts with release 1.1's, and
-in r23 the outline and every one of the cluster's 467 and the top's 393
+in r24 the outline and every one of the cluster's 467 and the top's 393
 pins were equal in name, direction, use, layers and shapes. Utilization
 of the cluster is 51.56% with spares counted, against the
 specification's 52%.
@@ -124,17 +126,20 @@ specification's 52%.
 3 Sign-off
 ==========
 
-Run r23 was ``make signoff THREADS=6 CPUS=0-5 RUN_NAME=r23
-SIGNOFF_ARGS=--record`` on a clean clone of commit 33474e9 with an empty
+Run r24 was ``make signoff THREADS=6 CPUS=0-5 RUN_NAME=r24
+SIGNOFF_ARGS=--record`` on a clean clone of commit 5599eb6 with an empty
 ``HOME`` and an empty build folder, placed where sign-off compares the
 project with the locked limits. It built both levels from the RTL to GDS,
 wrote and checked the hand-off files, compared the abstracts with release
 1.1's, found the supply sources equal to the committed ones, ran ``make
 measure``, the mutant proofs, the sign-off of both levels with
 ``--record`` and ``make measure-layout``. ``signoff run --release`` then
-ran on each level in the same clone.
+ran on each level in the same clone. The kit's extra DRC rules ran on the
+top's final GDS (SHA-256 5128d1e6, equal to r24's) with
+``signoff run signoff/hbs_top_extra.toml --only drc -j 3`` in a run of
+their own.
 
-.. table:: Sign-off verdicts of release 2.0 (r23)
+.. table:: Sign-off verdicts of release 2.0 (r24)
 
    ==============================  ===================================================
    Run                             Verdict
@@ -147,6 +152,8 @@ ran on each level in the same clone.
                                    applicable: frozen, levels, faults
    ``hbs_top``, ``--release``      SIGNOFF PASS hbs_top: 32 passed; not applicable:
                                    frozen, faults
+   ``hbs_top_extra``, ``drc``      PASS drc, 3 of 3 items, 862 rules, 0 violations
+                                   counted, 8,660 s
    ==============================  ===================================================
 
 Both levels passed every check that applies, DRC, LVS, equivalence with
@@ -155,8 +162,12 @@ level) among them, and ``lock`` passed at both. The spares needed no
 ``[[allow]]`` entry: ``structure`` takes their open outputs and tied
 inputs, and ``equiv`` and ``rtl`` leave the unpaired spare flip-flops,
 whose outputs reach only scan inputs held by ``scan_en``, out of the
-comparison. Of the project's checks, every one passed but the top's
-current density (section 6).
+comparison. Every project check passed. The extra rules' parts reported
+one marker that sign-off did not count, M3.d on a Via3 pad inside
+``u_cluster2``'s outline: in the GDS the pad stands on a 788 um Metal3
+wire of the cluster, which the checked copy leaves out with the rest of
+the black-boxed cluster, and the cluster's own runs keep the extra rules
+and pass (run record r24, section 4).
 
 4 Targets
 =========
@@ -173,7 +184,7 @@ gives release 1.1's figures (the ECO'd top with 1.0.1's cluster).
 
    * - Target
      - Required
-     - 2.0 (r23)
+     - 2.0 (r24)
      - 1.1 (r20)
    * - cluster sign-off
      - SIGNOFF PASS
@@ -201,19 +212,19 @@ gives release 1.1's figures (the ECO'd top with 1.0.1's cluster).
      - +0.483 ns, +0.071 ns
    * - top setup and hold
      - 0 or more
-     - +0.196 ns, +0.078 ns
+     - +0.094 ns, +0.083 ns
      - +0.214 ns, +0.078 ns
    * - flat setup and hold, both modes and corners
      - 0 or more
-     - +0.123 ns, +0.078 ns
+     - +0.089 ns, +0.059 ns
      - +0.254 ns, +0.094 ns
    * - clock insertion, flat over both levels
      - 5.1 ns
-     - 3.779 ns
+     - 3.810 ns
      - 3.894 ns
    * - clock skew, flat over both levels
      - 0.8 ns
-     - 0.456 ns
+     - 0.514 ns
      - 0.471 ns
    * - clock skew within a cluster
      - 0.6 ns
@@ -221,31 +232,31 @@ gives release 1.1's figures (the ECO'd top with 1.0.1's cluster).
      - 0.449 ns
    * - clock-path transition, every clock net, both modes, slow and fast
      - 0.30 ns (constraints)
-     - 0.282 ns slow, 0.187 ns fast
+     - 0.240 ns slow, 0.184 ns fast
      - 0.241 ns, 0.180 ns
    * - register clock-pin slew at typical
      - 150 ps (sign-off)
-     - cluster 110 ps, top 108 ps
+     - cluster 110 ps, top 118 ps
      - top 112 ps
    * - port skew
      - 0.5 ns (sign-off, with macros)
-     - cluster 0.110 ns, top 0.153 ns
+     - cluster 0.110 ns, top 0.149 ns
      - top 0.108 ns
    * - workload power, saturated window (every lane busy)
      - none
-     - 236.80 mW over 2.50 to 342.39 us; cluster 47.32 mW over 1.35 to 173.47 us
+     - 236.57 mW over 2.50 to 342.39 us; cluster 47.32 mW over 1.35 to 173.47 us
      - 227.53 mW; cluster 45.99 mW
    * - static drop, summed over both levels, at 1.25 times the window's power
      - 2% per rail
-     - 0.852% VDD, 0.809% VSS
+     - 0.765% VDD, 0.838% VSS
      - 0.973%, 0.954%
    * - merged grid, fed only at the ten taps, at 1.25 times the power
      - 2% drop
-     - 0.725% VDD, 0.704% VSS
+     - 0.723% VDD, 0.724% VSS
      - 0.821%, 0.819%
    * - current density of the top at 1.25 times the power, exponent 2 (exponent 1)
      - 35% (70%) of the 125 C limit
-     - strap 36.16% (72.35%), over; via array 13.22% (26.45%); tap 30.40% (60.83%)
+     - strap 30.35% (60.74%); via array 10.49% (20.99%); tap 30.35% (60.74%)
      - strap 64.92% (129.9%), via 15.55%, tap 29.93%
    * - current density of the cluster at 1.25 times the power
      - 70% of the 125 C limit
@@ -253,7 +264,7 @@ gives release 1.1's figures (the ECO'd top with 1.0.1's cluster).
      - strap 32.92%
    * - spare islands: reach, share
      - 150 um cluster, 200 um top; 1 to 2.5% cluster, 1 to 3% top
-     - cluster 50 islands, farthest cell 135.0 um, 1.75%; top 124 islands, 189.7 um, 2.71%
+     - cluster 50 islands, farthest cell 135.0 um, 1.75%; top 128 islands, 189.7 um, 2.82%
      - none
    * - ID revision tie pairs
      - beside their readers, fixed
@@ -297,7 +308,7 @@ gives release 1.1's figures (the ECO'd top with 1.0.1's cluster).
      - ECO'd top's both
    * - kit's extra DRC rules on the top's GDS
      - run once, markers fixed or listed
-     - not run to the end (ended by the out-of-memory killer)
+     - passed on the final GDS, 862 rules, 0 violations counted
      - not run
 
 5 Deliverables
@@ -307,51 +318,39 @@ The text views of both levels are committed under ``handoff/``, and
 ``make handoff`` writes the GDS, routed netlists and parasitics into
 ``build/handoff`` and lists them in its ``SHA256SUMS``.
 
-.. table:: Built hand-off files of r23
+.. table:: Built hand-off files of r24
 
    ==================================  ===========  ================================================================
    File                                Bytes        SHA-256
    ==================================  ===========  ================================================================
-   ``hbs_top/hbs_top.gds``             193,173,918  9e384e3c52587f8266f036457ff0754ed5ef58067d7d02ce4d485ab0096b838f
-   ``hbs_top/hbs_top.v``               21,625,120   f5d26c81976bbe68ef7fe0803e9cc90bc708ed11fceaa7056a67486ed662baa8
-   ``hbs_top/hbs_top.spef``            34,819,992   04890a1040a3ed6d0a5e0773fcec9e89a44485bdbad2a09d9b4fd233d6daca8d
+   ``hbs_top/hbs_top.gds``             194,603,364  5128d1e649f7b1ef6cac38f0014885cb5af27b1a5611ed0b4ba6fee255fbb808
+   ``hbs_top/hbs_top.v``               21,495,748   9d942b6d365c6c5ce71f7513ca982e7583ee1f46c6d42f898f6d78808a8866e4
+   ``hbs_top/hbs_top.spef``            34,689,702   eac2862a2d8a44155d3642c765eac0c4bd2055b6f7bd129cda64147519affed3
    ``hbs_cluster/hbs_cluster.gds``     52,334,604   f8db205e7e12f95da24b49edfc7654c5873805a4994ad6614193ea6b6510b585
    ``hbs_cluster/hbs_cluster.v``       8,184,252    c91acc9c6841262aa435e8b52d5db054762ec938ff8eab4f775b733d3cae70a8
    ``hbs_cluster/hbs_cluster.spef``    19,858,814   23d5956b69d9b15295d70d1293c6ff63aa930d4c47d1a79d47b76daee3185c7b
    ==================================  ===========  ================================================================
 
-The GDS is written without time stamps. A working build of the same
-commit's layout inputs (commit 909304d, built at six threads in stages
-from two earlier builds) gave the same files byte for byte.
+The GDS is written without time stamps. The working build of commit
+d34e48c, from which the committed top views came, gave the same top
+files byte for byte, and the cluster's files equal r23's.
 
 6 Open items
 ============
 
-Both levels passed sign-off in r23. Two items of the release stay open
-and stand in ``signoff/pending``:
-
-- The top's current density. A Metal1 rail in the 30 um gap between the
-  store's first two SRAM pairs, at (3106.14, 1753.92), reads 36.16% of the
-  DC limit at 125 C with exponent 2 and 72.35% with exponent 1, over the
-  35% (70%) target of the Pastorale-HBS specification, section 9.1. The
-  gap's rows reach only the one feeder of each net that passes through
-  it. The gaps need a second feeder of each net, or rows that end at a
-  stack on both sides.
-- The kit's extra DRC rules on the top's GDS. The run on r23's GDS
-  (``signoff run signoff/hbs_top_extra.toml --only drc``) was ended by the
-  out-of-memory killer after 80 minutes at 18 GB, with the release run
-  beside it, as was an earlier run on a working build's GDS. It must run
-  alone on the machine. The cluster's own run keeps the extra rules and
-  passes.
-
-The weaknesses below stay listed, with their figures in the integration
+No item of the release is open, and ``signoff/pending`` is empty. The
+weaknesses below stay listed, with their figures in the integration
 notes, section 10:
 
 - The DC limit at 125 C is an estimate from the kit's 105 C values by
-  Black's equation. With a current exponent of 1 the cluster's worst rail
-  reads 65.00% of the limit (32.48% with exponent 2, against 70%).
-- The hold slack at sign-off is a few tens of picoseconds in both levels,
-  and the flat setup slack is +0.123 ns.
+  Black's equation. With a current exponent of 1 the top's worst strap
+  reads 60.74% of the limit (30.35% with exponent 2, against 35%), the
+  cluster's worst rail 65.00% (32.48%, against 70%), and the clusters'
+  own worst rail in the merged grid 81.17% (40.56%).
+- Eight strips of the store's rows, 57,545 um2, are kept free of cells,
+  where a spine of the other net leaves no room for a feeder.
+- The hold slack at sign-off is a few tens of picoseconds in both levels
+  (+0.059 ns flat), and the flat setup slack is +0.089 ns.
 - The cut layers' DC limits are read per via, since the kit's LEF gives
   them without a unit.
 - Test patterns must be made again for the 2.0 chains, which hold spare
@@ -360,7 +359,8 @@ notes, section 10:
 Sign-off noted what it did not check, as listed below.
 
 - DRC did not check density, and at the top, with over 10,000 cells, the
-  kit's extra rules are left to the separate run above.
+  kit's extra rules are left to their own run (section 3), which holds
+  the clusters and the kit's SRAMs as black boxes.
 - The top's comparison with the RTL rests 7 of its 23,208 compare points
   (``u_digits.part_sum`` among them) on 20,000 random cycles instead of
   a proof.
@@ -381,8 +381,10 @@ if any step does. ``RUN_NAME`` names the run in the grid's figures,
 ``THREADS`` and ``CPUS`` set the threads and processors. The release
 bars then compare each level's figures with that record; sign-off refuses
 ``--record`` and ``--release`` in one run. The kit's extra DRC rules on
-the top's GDS run in a run of their own, since they take hours on one
-processor.
+the top's GDS run in a run of their own, since they take nearly three
+hours. At ``-j 3`` sign-off runs the deck in six parts, three at a time,
+of up to 6 GB each; at ``-j 1`` it runs whole in one process, which the
+out-of-memory killer ended twice past 19 GB.
 
 ::
 
@@ -390,7 +392,7 @@ processor.
    for c in hbs_cluster hbs_top; do
      signoff run signoff/$c.toml --release --out build/signoff/$c-release
    done
-   signoff run signoff/hbs_top_extra.toml --only drc -j 1 --out build/signoff/hbs_top_extra
+   signoff run signoff/hbs_top_extra.toml --only drc -j 3 --out build/signoff/hbs_top_extra
 
 Release 1.1 is rebuilt from a clean clone of its commit 29e713a, release
 1.0.1 from d25aef8 and release 1.0 from 3f5625b, each with

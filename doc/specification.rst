@@ -1034,36 +1034,38 @@ placement blockage.
 9.2 Grid figures of release 2.0
 -------------------------------
 
-The table below gives the release run r23's grid figures at 1.25 times
-the workload power, over each bench's saturated window (236.80 mW for the
+The table below gives the release run r24's grid figures at 1.25 times
+the workload power, over each bench's saturated window (236.57 mW for the
 block, each cluster counted with the 47.32 mW of its own bench). Current
 shares are of the limit at 125 C with exponent 2 and, in brackets, with
 exponent 1.
 
-.. table:: Grid figures at 1.25 times the workload power, run r23
+.. table:: Grid figures at 1.25 times the workload power, run r24
 
    ==================================  ==================  ==================  ==============
    Figure                              VDD                 VSS                 Limit
    ==================================  ==================  ==================  ==============
-   drop, top                           0.713%              0.699%              1.5%
+   drop, top                           0.627%              0.727%              1.5%
    drop, cluster                       0.138%              0.110%              0.5%
-   drop, sum of both levels            0.852%              0.809%              2.0%
-   drop, merged grid                   0.725%              0.704%              2.0%
-   top, worst strap                    36.16% (72.35%)     32.72% (65.47%)     35% (70%)
-   top, worst via array                13.22% (26.45%)     12.78% (25.57%)     35% (70%)
-   top, worst tap                      30.40% (60.83%)     25.16% (50.34%)     35% (70%)
+   drop, sum of both levels            0.765%              0.838%              2.0%
+   drop, merged grid                   0.723%              0.724%              2.0%
+   top, worst strap                    30.35% (60.74%)     28.98% (57.99%)     35% (70%)
+   top, worst via array                6.10% (12.21%)      10.49% (20.99%)     35% (70%)
+   top, worst tap                      30.35% (60.74%)     25.10% (50.23%)     35% (70%)
+   merged, worst tap                   29.99% (60.00%)     31.34% (62.71%)     35% (70%)
+   merged, clusters' own straps        40.56% (81.17%)     30.03% (60.08%)     70%
    cluster, worst strap                32.48% (65.00%)     25.87% (51.77%)     70%
    cluster, worst via array            7.72% (15.44%)      6.60% (13.20%)      70%
    ==================================  ==================  ==================  ==============
 
-Every figure but one is within its limit. The top's worst VDD rail stands
-in the 30 um gap between the store's first two SRAM pairs, at (3106.14,
-1753.92), whose rows of 20 um reach only the one VDD feeder that passes
-through the gap. Its 36.16% is over the 35% of section 9.1, and 72.35% is
-over 70% with exponent 1. Outside the store the feeders held the rails
-under 33% in r21 and r23. The gaps between the pairs need a second
-feeder of each net, or rows that end at a stack on both sides, and the
-item stays open.
+Every figure is within its limit. The top's worst strap is a TopMetal2
+spine beside a north tap, at 30.35%, and its worst rail a VSS rail in the
+store's second 30 um gap, whose VSS rails keep 11.84 um to their stack,
+at 28.98%. In r23, before the feeders at the halos, the worst rail stood
+in the first gap at 36.16% (72.35% with exponent 1). In the merged grid
+the clusters' own worst strap reads 40.56% of the limit, within the
+cluster's 70%, and 81.17% with exponent 1, for which the cluster has no
+target.
 
 10 Scan
 =======
@@ -1252,26 +1254,27 @@ from the tie-low to the tie-high cell, in metal and vias alone.
 11.7 Cost
 ---------
 
-The table below gives the islands of the release run r23 and what they
+The table below gives the islands of the release run r24 and what they
 cost. Power is the spares' own, over each bench's saturated window, and
-is the clock power of their flip-flops. Their gates and ties draw only
-leakage, of the order of nanowatts.
+is the clock power of their flip-flops, measured in r23 on 50 and 124
+islands and not again in r24. Their gates and ties draw only leakage, of
+the order of nanowatts.
 
-.. table:: Spare islands and their cost, run r23
+.. table:: Spare islands and their cost, run r24 (spares' power of r23)
 
    =====================================  ==============  ==============
    Figure                                 Cluster         Top
    =====================================  ==============  ==============
-   islands                                50              124
-   spare cells                            650             1,612
-   spare flip-flops (clock pins added)    100             248
-   function cells of the final layout     37,048          59,498
-   spares' share of them                  1.75%           2.71%
+   islands                                50              128
+   spare cells                            650             1,664
+   spare flip-flops (clock pins added)    100             256
+   function cells of the final layout     37,048          59,100
+   spares' share of them                  1.75%           2.82%
    farthest function cell from an island  135.0 um        189.7 um
    reach R                                150 um          200 um
-   spare cell area                        11,160 um2      27,670 um2
-   spares' power over the window          0.49 mW         1.16 mW
-   level's power over the window          47.32 mW        236.80 mW
+   spare cell area                        11,160 um2      28,560 um2
+   spares' power over the window, r23     0.49 mW         1.16 mW
+   level's power over the window          47.32 mW        236.57 mW
    longest scan chain                     399             447 (with the
                                                           cluster chain)
    cluster utilization with spares        51.56%
@@ -1280,11 +1283,11 @@ leakage, of the order of nanowatts.
 The top's share is higher than the cluster's because its cells are spread
 thin over a band about 1 mm high and 7 mm long, so that covering it within
 200 um takes islands in proportion to its area rather than its cells. The
-block's four clusters and its top carry 3.11 mW of spare power together,
-1.3% of the block's 236.80 mW. The top's islands take 0.09% of its core
-area. The spare flip-flops add 100 clock pins to each cluster's tree of
-7,879 registers and 248 to the top's of 6,724 (``host_clk`` takes two of
-them).
+block's four clusters and its top carried 3.11 mW of spare power together
+in r23, 1.3% of the block's power. The top's islands take 0.09% of its
+core area. The spare flip-flops add 100 clock pins to each cluster's tree
+of 7,879 registers and 256 to the top's of 6,724 (``host_clk`` takes two
+of them).
 
 11.8 A metal-only change
 ------------------------

@@ -11,38 +11,41 @@ host controls the engine through a 32-bit register port on its own clock.
 
 ## Release 2.0
 
-Release 2.0 is built from commit 33474e9 as the next tape-out base. It holds release
+Release 2.0 is built from commit 5599eb6 as the next tape-out base. It holds release
 1.1's register LAST_JOB in the RTL as ordinary logic and reads ID revision
 3 (0x48425303), and both levels are laid out again from the RTL with
 islands of spare cells, so that a later fix after tape-out can be made in
 metal and vias alone, and with ID bits 7:0 on tie-cell pairs that a metal
 change can swap (specification, section 11). The top's grid gains
-TopMetal1 rail feeders, which take its worst Metal1 rail from 64.9% to
-36.16% (72.35% with a current exponent of 1) of the DC limit at 125 C (specification, section 9.1).
-Outlines, pins, pin order and supply taps of both levels are release
-1.1's, so integration's floorplan holds.
+TopMetal1 rail feeders, and further feeders where rows end at the store's
+memory halos, with eight strips of those rows kept free of cells where no
+feeder fits; they take the top's worst strap from 64.9% to 30.35%
+(60.74% with a current exponent of 1) of the DC limit at 125 C
+(specification, section 9.1). Outlines, pins, pin order and supply taps
+of both levels are release 1.1's, so integration's floorplan holds.
 
-Run r23, `make signoff SIGNOFF_ARGS=--record` on a clean clone of that
+Run r24, `make signoff SIGNOFF_ARGS=--record` on a clean clone of that
 commit with an empty `HOME` and the lock compared, built both levels from
-the RTL to GDS and gave SIGNOFF PASS for `hbs_cluster` (30 checks) and `hbs_top` (31), with `lock` passing at both levels; `signoff run --release` then passed on both in the same clone. The run record is
-`runs/r23_release.rst`, and the figures below are r23's unless another
-run is named. Two items stay open, so 2.0 is not yet signed off as a
-tape-out base: one rail of the top's grid is over the 35% current target,
-and the kit's extra DRC rules have not run to the end on the top's GDS
-(below). Later commits change only documents, records and
-`signoff/pending`. The release notes (`doc/release_notes.rst`) say what changed
-and why, and the integration notes (`doc/integration.rst`) name the views
-to use and the spare plan for a later change.
+the RTL to GDS and gave SIGNOFF PASS for `hbs_cluster` (30 checks) and
+`hbs_top` (31), with `lock` passing at both levels and every project
+check passing; `signoff run --release` then passed on both in the same
+clone. The kit's extra DRC rules passed on the top's final GDS in a run
+of their own. The run record is `runs/r24_release.rst`, and the figures
+below are r24's unless another run is named. No item is open. Later
+commits change only documents and records. The release notes
+(`doc/release_notes.rst`) say what changed and why, and the integration
+notes (`doc/integration.rst`) name the views to use and the spare plan
+for a later change.
 
 Release 1.1 (commit 29e713a, run r20), 1.0.1 (d25aef8, r17) and 1.0
 (3f5625b, r16) stay buildable from their own commits.
 
 ## Targets and results
 
-The 2.0 column gives r23's figures for both levels; the 1.1 column gives
+The 2.0 column gives r24's figures for both levels; the 1.1 column gives
 release 1.1's (r20: the ECO'd top with 1.0.1's cluster).
 
-| Target | Required | 2.0 (r23) | 1.1 (r20) |
+| Target | Required | 2.0 (r24) | 1.1 (r20) |
 |---|---|---|---|
 | cluster sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, lock compared, recorded; release bars passed (31) | SIGNOFF PASS, 30 checks |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, lock compared, recorded; release bars passed (32); DRC and LVS clean | SIGNOFF PASS, 32 checks (ECO'd top) |
@@ -50,20 +53,20 @@ release 1.1's (r20: the ECO'd top with 1.0.1's cluster).
 | turnaround, last result to the dependent job | 11 port cycles (14 lane to queue) | 9 in every case, on the RTL and the placed and the final netlists | 9 |
 | lane interval | 68 cycles | 68 in all 8,681 saturated intervals | 68 |
 | cluster setup and hold | 0 or more | +0.564 ns, +0.084 ns | +0.483 ns, +0.071 ns |
-| top setup and hold | 0 or more | +0.196 ns, +0.078 ns | +0.214 ns, +0.078 ns |
-| flat setup and hold, both modes and corners | 0 or more | +0.123 ns, +0.078 ns | +0.254 ns, +0.094 ns |
-| clock insertion, flat over both levels | 5.1 ns | 3.779 ns | 3.894 ns |
-| clock skew, flat over both levels | 0.8 ns | 0.456 ns | 0.471 ns |
+| top setup and hold | 0 or more | +0.094 ns, +0.083 ns | +0.214 ns, +0.078 ns |
+| flat setup and hold, both modes and corners | 0 or more | +0.089 ns, +0.059 ns | +0.254 ns, +0.094 ns |
+| clock insertion, flat over both levels | 5.1 ns | 3.810 ns | 3.894 ns |
+| clock skew, flat over both levels | 0.8 ns | 0.514 ns | 0.471 ns |
 | clock skew within a cluster | 0.6 ns | 0.329 ns | 0.449 ns |
-| clock-path transition, every clock net, both modes, slow and fast | 0.30 ns (constraints) | 0.282 ns slow, 0.187 ns fast | 0.241 ns, 0.180 ns |
-| register clock-pin slew at typical | 150 ps (sign-off) | cluster 110 ps, top 108 ps | top 112 ps |
-| port skew | 0.5 ns (sign-off, with macros) | cluster 0.110 ns, top 0.153 ns | top 0.108 ns |
-| workload power, saturated window (every lane busy) | none | 236.80 mW over 2.50 to 342.39 us; cluster 47.32 mW over 1.35 to 173.47 us | 227.53 mW; cluster 45.99 mW |
-| static drop, summed over both levels, at 1.25 times the window's power | 2% per rail | 0.852% VDD, 0.809% VSS | 0.973%, 0.954% |
-| merged grid, fed only at the ten taps, at 1.25 times the power | 2% drop | 0.725% VDD, 0.704% VSS | 0.821%, 0.819% |
-| current density of the top at 1.25 times the power, exponent 2 (exponent 1) | 35% (70%) of the 125 C limit | strap 36.16% (72.35%), **over**; via array 13.22% (26.45%); tap 30.40% (60.83%) | strap 64.92% (129.9%), via 15.55%, tap 29.93% |
+| clock-path transition, every clock net, both modes, slow and fast | 0.30 ns (constraints) | 0.240 ns slow, 0.184 ns fast | 0.241 ns, 0.180 ns |
+| register clock-pin slew at typical | 150 ps (sign-off) | cluster 110 ps, top 118 ps | top 112 ps |
+| port skew | 0.5 ns (sign-off, with macros) | cluster 0.110 ns, top 0.149 ns | top 0.108 ns |
+| workload power, saturated window (every lane busy) | none | 236.57 mW over 2.50 to 342.39 us; cluster 47.32 mW over 1.35 to 173.47 us | 227.53 mW; cluster 45.99 mW |
+| static drop, summed over both levels, at 1.25 times the window's power | 2% per rail | 0.765% VDD, 0.838% VSS | 0.973%, 0.954% |
+| merged grid, fed only at the ten taps, at 1.25 times the power | 2% drop | 0.723% VDD, 0.724% VSS | 0.821%, 0.819% |
+| current density of the top at 1.25 times the power, exponent 2 (exponent 1) | 35% (70%) of the 125 C limit | strap 30.35% (60.74%); via array 10.49% (20.99%); tap 30.35% (60.74%) | strap 64.92% (129.9%), via 15.55%, tap 29.93% |
 | current density of the cluster at 1.25 times the power | 70% of the 125 C limit | strap 32.48% (65.00% with exponent 1), via 7.72%, tap 19.20% | strap 32.92% |
-| spare islands: reach, share | 150 um cluster, 200 um top; 1 to 2.5% cluster, 1 to 3% top | cluster 50 islands, farthest cell 135.0 um, 1.75%; top 124 islands, 189.7 um, 2.71% | none |
+| spare islands: reach, share | 150 um cluster, 200 um top; 1 to 2.5% cluster, 1 to 3% top | cluster 50 islands, farthest cell 135.0 um, 1.75%; top 128 islands, 189.7 um, 2.82% | none |
 | ID revision tie pairs | beside their readers, fixed | 8 of 8 | none |
 | plain channels between clusters | 30 um or narrower | 29.76 um, all three | 29.76 um |
 | TopMetal2 spacing (TM2.bR), plates, edges, feed points, drawing grid | none | none | none |
@@ -74,7 +77,7 @@ release 1.1's (r20: the ECO'd top with 1.0.1's cluster).
 | scan chains | 450 flip-flops or fewer, shift through each | cluster 399, top 447; all 20 and 88 chains shift | top 448 |
 | no control output unknown after reset | none | none, each reset and both | none |
 | hand-off constraints stand alone | no source of a tool's file | all four read alone and equal the constraints | ECO'd top's both |
-| kit's extra DRC rules on the top's GDS | run once, markers fixed or listed | **not run to the end** (ended by the out-of-memory killer) | not run |
+| kit's extra DRC rules on the top's GDS | run once, markers fixed or listed | passed on the final GDS (862 rules, 0 violations counted) | not run |
 
 The DC limit at 125 C is an estimate: the kit gives its limits for 105 C,
 and the project derates them by Black's equation with a current exponent
@@ -84,37 +87,32 @@ estimate's largest uncertainty (specification, section 9).
 
 ## What is closed and what is open
 
-Closed (run r23, commit 33474e9): both levels of release 2.0 give SIGNOFF
+Closed (run r24, commit 5599eb6): both levels of release 2.0 give SIGNOFF
 PASS from a clean clone with the lock compared, and again with the
-release bars. LAST_JOB and ID revision 3 are RTL, the spare islands and
-the ID revision pairs stand at both levels and pass the spare check, the
-abstracts keep release 1.1's outlines and pins, and every project check
-of `make measure` and `make measure-layout` passes but the top's current
-density. The mutants that earlier benches left as equivalent by reading
-(10, 11 and 93) are proved equivalent at the ports.
+release bars. Every project check of `make measure` and `make
+measure-layout` passes, the top's current density among them (worst
+strap 30.35% of the 125 C limit, 60.74% with exponent 1). The kit's
+extra DRC rules passed on the top's final GDS, which equals r24's. LAST_JOB and
+ID revision 3 are RTL, the spare islands and the ID revision pairs stand
+at both levels and pass the spare check, and the abstracts keep release
+1.1's outlines and pins. The mutants that earlier benches left as
+equivalent by reading (10, 11 and 93) are proved equivalent at the
+ports. `signoff/pending` is empty.
 
-Open, in `signoff/pending`:
-
-- The top's current density. The rail feeders took the top's worst Metal1
-  rail from 64.92% to under 33% outside the store, but a rail in the
-  30 um gap between the store's first two SRAM pairs reads 36.16% of the
-  125 C limit (72.35% with exponent 1), over the 35% (70%) target. The
-  gaps' rows reach one feeder of each net only (specification, section
-  9.2). The layout is otherwise final, so release 2.0 is not yet signed
-  off as the next tape-out base.
-- The kit's extra DRC rules have not run to the end on the top's GDS: the
-  run on r23's GDS was ended by the out-of-memory killer after 80 minutes
-  at 18 GB with the release run beside it. It must run alone on the
-  machine.
+Open: nothing of the release.
 
 Weaknesses that stay listed:
 
-- The DC limit at 125 C is an estimate, and the cluster's worst rail reads
-  65.00% of the limit with exponent 1 (32.48% with exponent 2, against
-  the cluster's 70%).
-- Hold at sign-off is +0.084 ns in the cluster and +0.078 ns at the top,
-  a few tens of picoseconds beyond the 0.05 ns uncertainty, and the flat
-  setup slack fell from +0.254 ns to +0.123 ns.
+- The DC limit at 125 C is an estimate. With exponent 1 the cluster's
+  worst rail reads 65.00% of the limit (32.48% with exponent 2, against
+  the cluster's 70%), and the clusters' own worst rail in the merged grid
+  81.17% (40.56%).
+- Eight strips of the store's rows (57,545 um2) are kept free of cells,
+  because a spine of the other net leaves no room for a rail feeder
+  there.
+- Hold at sign-off is +0.084 ns in the cluster, +0.083 ns at the top and
+  +0.059 ns flat over both levels, a few tens of picoseconds after the 0.05 ns
+  uncertainty, and the flat setup slack is +0.089 ns.
 - Mutant 106 of the top's draw (a held result that the top never
   produces) survives with a written argument, not a proof, and the
   cluster's survivor 99 loads an equal tag.
@@ -141,7 +139,7 @@ are the layout's, runs `make measure`, the mutant proofs, the whole
 sign-off of both levels and `make measure-layout`, which includes the
 spare check. A release run passes `SIGNOFF_ARGS=--record` and then runs
 `signoff run --release` on each level, and the kit's extra DRC rules run
-on the top apart (release notes, section 7). `make hbs_cluster` and
+on the top apart, at `-j 3` (release notes, section 7). `make hbs_cluster` and
 `make hbs_top` build each level into `build/`, `make handoff` gathers the
 views of both into `build/handoff/`, and after a change of the layout
 `make handoff-commit` copies the text views into `handoff/` for the next
