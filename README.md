@@ -32,7 +32,8 @@ check passing; `signoff run --release` then passed on both in the same
 clone. The kit's extra DRC rules passed on the top's final GDS in a run
 of their own. The run record is `runs/r24_release.rst`, and the figures
 below are r24's unless another run is named. No item is open. Later
-commits change only documents and records. The release notes
+commits change only documents, records, `signoff/pending` and a comment
+of `signoff/hbs_top_extra.toml`. The release notes
 (`doc/release_notes.rst`) say what changed and why, and the integration
 notes (`doc/integration.rst`) name the views to use and the spare plan
 for a later change.
