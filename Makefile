@@ -509,3 +509,10 @@ clean:
 
 FORCE:
 .PHONY: FORCE tool-versions clean
+
+# ------------------------------------------------------------------
+# Release 2.1
+# ------------------------------------------------------------------
+
+# The metal fix of the routed 2.0 top
+include eco/eco.mk
