@@ -203,11 +203,12 @@ returns to its reset value when the core is reset.
    =======  ============  ======  ======  ====================================================
    Address  Name          Domain  Access  Contents
    =======  ============  ======  ======  ====================================================
-   0x00     ID            host    R       0x48425303 (revision 3)
+   0x00     ID            host    R       0x48425304 (revision 4)
    0x04     HSTATUS       host    R       bit 0: core in reset
    0x10     CONTROL       core    RW      bit 0: hold intake; bit 1: clear counters, reads 0
    0x14     STATUS        core    R/W1C   bits 1:0 contexts busy; bit 2 output active;
-                                          bit 8 dropped (write 1 to clear)
+                                          bit 8 dropped (write 1 to clear);
+                                          bit 9 waited (write 1 to clear)
    0x18     JOBS_IN       core    R       descriptors accepted, malformed ones included
    0x1C     JOBS_OUT      core    R       jobs whose last output beat has left
    0x20     JOBS_DROPPED  core    R       malformed descriptors
@@ -236,13 +237,28 @@ ones. The revisions are listed below.
    1         0x48425301  1.0 and 1.0.1    without LAST_JOB, address 0x30 reads 0
                                           like every address that the table does
                                           not list
-   2         0x48425302  1.1              the table above, LAST_JOB at 0x30
+   2         0x48425302  1.1              LAST_JOB at 0x30, STATUS bit 9 reads 0
    3         0x48425303  2.0              the same as revision 2
+   4         0x48425304  2.1              the table above, STATUS bit 9 waited
    ========  ==========  ===============  ==========================================
 
 Revision 3 changes no register. It tells the 2.0 layout apart from 1.1,
 for example where a later fix of one of them is known by its revision.
-Software that uses LAST_JOB checks for revision 2 or higher.
+Software that uses LAST_JOB checks for revision 2 or higher, and software
+that uses STATUS bit 9 checks for revision 4 or higher.
+
+STATUS bit 9 (waited) is set at the end of every ``clk`` cycle in which
+``job_valid`` is 1 and ``job_ready`` is 0, that is in every cycle in which
+a beat is offered and not taken. It shows software that the key store has
+held the job stream off, whether because both contexts were busy, CONTROL
+bit 0 held the intake, or a store row was still waiting (section 3.2). A
+write of 1 to bit 9 clears it in the cycle in which the core performs the
+write (section 5.1), and a beat that waits in that cycle leaves it set.
+Writes of 0 leave it as it is, and bits 8 and 9 clear independently.
+CONTROL bit 1 does not clear it. It reads 0 after a core reset. In the
+first ``clk`` cycle after the core leaves reset ``job_ready`` is still
+low, so a ``job_valid`` held high across a core reset sets it at the end
+of that cycle. A host reset leaves it as it is.
 
 LAST_JOB holds the op and job_id of the last job that JOBS_OUT counted
 since the core's reset or the last clear, as they stand in the job's
@@ -413,6 +429,13 @@ resource.
    LAST_JOB in the counting cycle of a job
    STATUS.dropped cleared by a write in the  STATUS.dropped stays set
    cycle a descriptor is dropped
+   beat offered while ``job_ready`` is low   STATUS.waited is set at the end of the cycle, whatever
+                                             holds the beat off
+   STATUS.waited cleared by a write in a     STATUS.waited stays set
+   cycle in which a beat waits
+   CONTROL clear while STATUS.waited is set  STATUS.waited stays set
+   core reset while STATUS.waited is set     STATUS.waited reads 0 afterwards, and is set again in the
+                                             first cycle after the reset if ``job_valid`` is high then
    ``end_ready`` held low                    the output beat is held; chains keep running; no result
                                              is lost
    full queues                               every result has its own store row, so results return
