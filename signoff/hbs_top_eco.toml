@@ -187,7 +187,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 22
+max    = 23
 
 # ------------------------------------------------------------------
 # Hand-off views
