@@ -1297,10 +1297,132 @@ filled database. The fix is made by query on named spare cells: their
 ties are cut, their pins joined to the fix's nets, and only the touched
 nets are routed again on the metal and via layers, with every other net
 held. Its sign-off configuration keeps the base layers with ``[frozen]``
-(``keep = ["base_layers", "ports", "pins", "pin_order", "outline"]``),
-so that the same cells stand in the same places with the same fill, and
-its equivalence reference is the changed RTL, synthesized with this
-release's settings. The spare cells' names are listed in the routed
+(``keep = ["base_layers", "ports", "pins", "pin_order", "outline",
+"clock_tree"]``, with TopMetal2 and TopVia2 among the frozen layers), so
+that the same cells stand in the same places with the same fill and the
+power grid stands as signed off, and its equivalence reference is the
+changed RTL, synthesized with this release's settings. The spare cells' names are listed in the routed
 netlist and in ``build/LEVEL/5_spares.rpt`` with their places. A fix
 that uses a spare flip-flop keeps the chains' order and length, but test
 patterns must be made again for the changed logic.
+
+11.9 Release 2.1 fix
+--------------------
+
+Release 2.1 adds STATUS bit 9 (``waited``) and reads ID revision 4
+(Pastorale-HBS interface specification, section 5.2). The RTL change is a
+patch of 2.0's sources (``eco/rtl.patch``). The layout change is made on
+2.0's routed and filled top (``flow/hbs_top_eco/``) from spare cells
+alone, with no cell added, removed, moved or resized. The flag's next
+state is the RTL's, written for the cells of one island as below.
+
+.. code-block:: text
+
+   next  = set OR (waited AND NOT clear)
+   set   = job_valid AND NOT job_ready
+   clear = a performed write of STATUS with bit 9 set
+
+The netlist already holds every term of it. ``job_valid`` leaves its port
+buffer for one NAND2 of the intake, which reads a copy of ``job_ready``
+taken after the output register and gives NOT accept, so set is
+``job_valid`` AND NOT (NOT accept). The clear of STATUS bit 8, a NAND3B
+in front of ``u_registers.dropped``, reads the inverted write strobe and
+the decode of word 0x14, which bit 9 shares with ``command_wdata[9]``.
+The read multiplexer's bit 9 is 0 whenever word 0x14 is addressed, so a
+MUX2 on the word decode puts the flag in its place in front of the AND-OR
+gate that loads ``read_data[9]``. ``job_ready``'s own output path gains
+no load.
+
+The script finds every term by query and stops where the netlist differs
+from this derivation. The island is the nearest odd island (the odd
+islands carry the OAI21) whose cells are all unused and whose flip-flop is
+on the ``clk`` tree. In 2.0's layout that is island 65, 249.7 um from the
+mean place of the six tapped drivers. The table below gives the fix.
+
+.. table:: Cells of the fix, island 65
+
+   ====================  ====================  ===================================================
+   Cell                  Kind                  Function
+   ====================  ====================  ===================================================
+   ``spare_65_buf_0``    ``sg13g2_buf_4``      ``job_valid`` delayed for hold (``waited_valid``)
+   ``spare_65_nand2_0``  ``sg13g2_nand2_1``    NOT set (``waited_set_n``)
+   ``spare_65_nand2_1``  ``sg13g2_nand2_1``    NOT (word 0x14 AND ``command_wdata[9]``)
+   ``spare_65_nor2_0``   ``sg13g2_nor2_1``     clear, from the inverted write strobe
+   ``spare_65_inv_0``    ``sg13g2_inv_1``      NOT waited
+   ``spare_65_o21ai_0``  ``sg13g2_o21ai_1``    next = NOT ((NOT waited OR clear) AND NOT set)
+   ``spare_65_flop_0``   ``sg13g2_sdfrbpq_1``  waited
+   ``spare_65_mux2_0``   ``sg13g2_mux2_1``     read bit 9, waited when word 0x14 is addressed
+   ====================  ====================  ===================================================
+
+The flip-flop keeps its clock pin on ``clknet_leaf_101_clk``, where the
+tree put it, and its scan pins, so every chain keeps its order and
+length. Its ``RESET_B`` joins ``reset_tree0_4_4_6_1_0_out``, the net of
+the core reset tree with a reset pin nearest to it among those with fewer
+than the library's 8 loads (a ``sg13g2_buf_1`` with 6). The island keeps
+one flip-flop, one NOR2 and one inverter, and its ties still hold them.
+
+``job_valid`` reaches D through the fewest stages of the fix. Its minimum
+input delay is 0 ns at the mean clock arrival, the flip-flop's leaf is
+among the late ones at the fast corner, and without the buffer the
+flow's hold slack into D was 0.093 ns. The island's BUF4 on that branch
+moves the shortest path to the branch through NOT accept.
+
+Each tap adds a wire from the island to the nearest pin of its net and one
+input pin. The table below gives the wires as the script measures them
+before the change, the added load at 0.2 fF/um with the pins, and the
+delay that the load adds to the net's driver in the slow library at an
+input slew of 0.2 ns.
+
+.. table:: Nets that the fix taps, estimates before the change
+
+   ==============================  ====================  =======  =======  ========
+   Net                             Driver                Wire     Added    Added
+                                                                  load     delay
+   ==============================  ====================  =======  =======  ========
+   ``job_valid`` after its buffer  ``sg13g2_buf_2``      200 um   44 fF    0.10 ns
+   NOT accept                      ``sg13g2_nand2_2``    246 um   52 fF    0.18 ns
+   word 0x14 decode                ``sg13g2_nor2_2``     312 um   70 fF    0.23 ns
+   inverted write strobe           ``sg13g2_nand2_2``    266 um   56 fF    0.18 ns
+   ``command_wdata[9]``            ``sg13g2_sdfrbpq_2``  339 um   71 fF    0.17 ns
+   read multiplexer bit 9          ``sg13g2_buf_1``      327 um   38 fF    0.15 ns
+   core reset net                  ``sg13g2_buf_1``      200 um   45 fF    0.18 ns
+   ==============================  ====================  =======  =======  ========
+
+The read multiplexer's bit also passes the MUX2 and a new wire of about
+255 um back to the AND-OR gate, about 0.45 ns in all. The paths that the
+taps lengthen have the slack for these: the accept path from
+``job_valid`` 1.35 ns, the register decode and read paths 3.5 to 4.9 ns,
+the release of the core reset 2.7 ns. No wire needs a repeater, so the
+buffer serves hold alone.
+
+ID revision 4 moves the nets of bits 0 and 1 from their tie-high to their
+tie-low cells and that of bit 2 from its tie-low to its tie-high cell
+(section 11.6). Each tie cell that no longer drives its bit is left on a
+net of its own with no other pin.
+
+The fix's targets follow from the netlist change. Seven base nets gain or
+lose a pin (the six taps and the reset net), the flag's ``Q`` net gains
+two, the island's two tie nets lose pins, seven nets are new (the outputs
+of the fix's cells but the flip-flop) and the three ID bit nets change
+their driver. That is 23 nets, 20 of which carry wires afterwards, since
+the three nets left on unused ties have a single pin. Pins that had no
+wire before the fix (the new outputs and the ties that now drive a bit)
+may be shut in by other nets' wires, so a held net with Metal1, Metal2 or
+Via1 within 0.3 um of such a pin is routed again too. In 2.0's layout
+three nets lie over the tie-low cell of ID bit 1 and its neighbours.
+
+.. table:: Targets of the release 2.1 fix
+
+   =================  ======  ===============================================
+   Figure             Target  Derivation
+   =================  ======  ===============================================
+   cells added        0       spares only
+   cells removed      0       no fill taken out, no diode added
+   cells moved        0       the base layers stand
+   cells resized      0       no repair of any kind
+   nets rerouted      23      20 touched nets with wires and 3 freed nets
+   =================  ======  ===============================================
+
+Antenna faults on the fix's wires would be fixed by a change of layer of
+those wires alone, since no diode may be added. The fix's own route had
+none.
