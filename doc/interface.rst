@@ -104,7 +104,11 @@ descriptor it falls only ahead of a beat that closes a 32-byte store row
 to 278 of verification) while the row before it still waits for the
 context store, and it stays low until the store takes that row. The store
 serves the builder's reads and the lanes' results before the intake, so
-this can last more than one cycle. A context is freed in the cycle after the last beat of its
+this can last more than one cycle. After the last beat of a descriptor
+``job_ready`` is low for at least three cycles, while the intake settles
+the context, and stays low until the store has taken the descriptor's
+last row. After the ``job_last`` beat of a malformed descriptor it is low
+for one cycle. A context is freed in the cycle after the last beat of its
 job's output has been transferred. ``job_ready`` is low while ``rst_n`` is
 low and until the core has left reset (section 6).
 
@@ -249,9 +253,12 @@ that uses STATUS bit 9 checks for revision 4 or higher.
 
 STATUS bit 9 (waited) is set at the end of every ``clk`` cycle in which
 ``job_valid`` is 1 and ``job_ready`` is 0, that is in every cycle in which
-a beat is offered and not taken. It shows software that the key store has
+a beat is offered and not taken. It shows software that the engine has
 held the job stream off, whether because both contexts were busy, CONTROL
-bit 0 held the intake, or a store row was still waiting (section 3.2). A
+bit 0 held the intake, a store row was still waiting, or the cycles after
+a descriptor's last beat had not passed (section 3.2). A key store that
+offers the next descriptor's first beat right after the last beat of one
+therefore sets it in normal streaming. A
 write of 1 to bit 9 clears it in the cycle in which the core performs the
 write (section 5.1), and a beat that waits in that cycle leaves it set.
 Writes of 0 leave it as it is, and bits 8 and 9 clear independently.

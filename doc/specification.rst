@@ -1325,7 +1325,7 @@ state is the RTL's, written for the cells of one island as below.
 The netlist already holds every term of it. ``job_valid`` leaves its port
 buffer for one NAND2 of the intake, which reads a copy of ``job_ready``
 taken after the output register and gives NOT accept, so set is
-``job_valid`` AND NOT (NOT accept). The clear of STATUS bit 8, a NAND3B
+``job_valid`` AND (NOT accept). The clear of STATUS bit 8, a NAND3B
 in front of ``u_registers.dropped``, reads the inverted write strobe and
 the decode of word 0x14, which bit 9 shares with ``command_wdata[9]``.
 The read multiplexer's bit 9 is 0 whenever word 0x14 is addressed, so a
@@ -1361,11 +1361,11 @@ the core reset tree with a reset pin nearest to it among those with fewer
 than the library's 8 loads (a ``sg13g2_buf_1`` with 6). The island keeps
 one flip-flop, one NOR2 and one inverter, and its ties still hold them.
 
-``job_valid`` reaches D through the fewest stages of the fix. Its minimum
-input delay is 0 ns at the mean clock arrival, the flip-flop's leaf is
-among the late ones at the fast corner, and without the buffer the
-flow's hold slack into D was 0.093 ns. The island's BUF4 on that branch
-moves the shortest path to the branch through NOT accept.
+``job_valid`` reaches D through the fewest stages of the fix, and its
+minimum input delay is 0 ns at the mean clock arrival. Without a buffer
+the flow's hold slack into D was 0.093 ns, the thinnest of the layout at
+the fast corner. The island's BUF4 on the ``job_valid`` branch adds about
+0.04 ns to it, and that branch stays the shortest path into D.
 
 Each tap adds a wire from the island to the nearest pin of its net and one
 input pin. The table below gives the wires as the script measures them
@@ -1390,10 +1390,12 @@ input slew of 0.2 ns.
 
 The read multiplexer's bit also passes the MUX2 and a new wire of about
 255 um back to the AND-OR gate, about 0.45 ns in all. The paths that the
-taps lengthen have the slack for these: the accept path from
-``job_valid`` 1.35 ns, the register decode and read paths 3.5 to 4.9 ns,
-the release of the core reset 2.7 ns. No wire needs a repeater, so the
-buffer serves hold alone.
+taps lengthen have the slack for these in the flow's timing of 2.0: the
+accept path from ``job_valid`` 1.35 ns, the register decode and read
+paths 3.5 to 4.9 ns, the release of the core reset 2.7 ns. No wire needs
+a repeater, so the buffer serves hold alone. These are estimates, and the
+job stream's input takes the largest share of its slack. The run record
+of the fix gives the timed figures.
 
 ID revision 4 moves the nets of bits 0 and 1 from their tie-high to their
 tie-low cells and that of bit 2 from its tie-low to its tie-high cell
@@ -1409,7 +1411,8 @@ the three nets left on unused ties have a single pin. Pins that had no
 wire before the fix (the new outputs and the ties that now drive a bit)
 may be shut in by other nets' wires, so a held net with Metal1, Metal2 or
 Via1 within 0.3 um of such a pin is routed again too. In 2.0's layout
-three nets lie over the tie-low cell of ID bit 1 and its neighbours.
+three held nets lie over the tie-low cell of ID bit 1 and its
+neighbours, and are counted as rerouted.
 
 .. table:: Targets of the release 2.1 fix
 
@@ -1420,7 +1423,7 @@ three nets lie over the tie-low cell of ID bit 1 and its neighbours.
    cells removed      0       no fill taken out, no diode added
    cells moved        0       the base layers stand
    cells resized      0       no repair of any kind
-   nets rerouted      23      20 touched nets with wires and 3 freed nets
+   nets rerouted      23      20 touched nets with wires and 3 held nets
    =================  ======  ===============================================
 
 Antenna faults on the fix's wires would be fixed by a change of layer of
