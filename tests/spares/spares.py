@@ -108,6 +108,22 @@ def read_def(path):
     return units, components, nets, pins
 
 
+def read_used(path):
+    used = []
+    with open(path) as record:
+        for number, line in enumerate(record, 1):
+            words = line.split()
+            if not words or words[0].startswith("#") or words[0] in ("pin", "route"):
+                continue
+            if words[0] != "cell" or len(words) != 2:
+                raise CannotRun("%s line %d does not parse: %s" % (path, number, line.strip()))
+            if words[1] not in used:
+                used.append(words[1])
+    if not used:
+        raise CannotRun("%s names no cell" % path)
+    return used
+
+
 # ------------------------------------------------------------------
 # Netlist walks
 # ------------------------------------------------------------------
@@ -179,13 +195,24 @@ class Netlist:
 # Checks
 # ------------------------------------------------------------------
 
+def farthest(points, sites):
+    worst = 0.0
+    for start in range(0, len(points), 2000):
+        chunk = points[start:start + 2000]
+        distance = np.hypot(chunk[:, None, 0] - sites[None, :, 0], chunk[:, None, 1] - sites[None, :, 1])
+        worst = max(worst, float(distance.min(axis=1).max()))
+    return worst
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--lef", required=True)
+    parser.add_argument("--used")
     arguments = parser.parse_args()
 
+    used = read_used(arguments.used) if arguments.used else []
     settings = read_settings(arguments.level)
     cells = read_lef(arguments.lef)
     units, components, nets, pins = read_def(arguments.layout)
@@ -260,11 +287,7 @@ def main():
     # Distance from every function cell to the nearest island centre
     points = np.array(function_centers)
     sites = np.array(centers)
-    worst = 0.0
-    for start in range(0, len(points), 2000):
-        chunk = points[start:start + 2000]
-        distance = np.hypot(chunk[:, None, 0] - sites[None, :, 0], chunk[:, None, 1] - sites[None, :, 1])
-        worst = max(worst, float(distance.min(axis=1).max()))
+    worst = farthest(points, sites)
     print("FIGURE function_cells %d" % len(points))
     print("FIGURE farthest_cell_um %.1f" % worst)
     check(worst <= radius, "every function cell within %.0f um of an island centre (farthest %.1f um)" % (radius, worst))
@@ -286,6 +309,10 @@ def main():
                     continue
                 net = netlist.net_of.get((inst, pin))
                 where = "%s/%s" % (inst, pin)
+
+                # A used spare keeps its clock leaf and chain place, so only those pins are judged
+                if inst in used and pin not in ("Q", "CLK", "SCE", "SCD"):
+                    continue
                 if view["direction"] == "OUTPUT":
                     if kind_name in ("tie_high", "tie_low"):
                         if net != (high if kind_name == "tie_high" else low):
@@ -315,15 +342,74 @@ def main():
                         faults.append("%s is on %s" % (where, net))
                 elif net != low:
                     faults.append("%s is on %s" % (where, net))
-        for net in (high, low):
-            if net in nets:
+        for net, tie in ((high, "spare_%d_tie_high" % index), (low, "spare_%d_tie_low" % index)):
+            if net in nets and tie not in used:
                 strangers = [term for term in nets[net]["terms"]
                              if not re.match(r"spare_%d_" % index, term[0])]
                 if strangers:
                     faults.append("%s reaches %s" % (net, " ".join("/".join(term) for term in strangers[:3])))
     for fault in faults[:20]:
         print("      %s" % fault)
-    check(not faults, "spare inputs tied, outputs open but for Q, clock and scan pins joined (%d faults)" % len(faults))
+    check(not faults, "spare inputs tied, outputs open but for Q, clock and scan pins joined%s (%d faults)"
+          % (", used spares aside" if used else "", len(faults)))
+    if not used:
+        return failures
+
+    # Used spares
+    spare_of = {inst: (index, re.sub(r"_\d+$", "", kind_name))
+                for index, members in islands.items() for kind_name, inst in members.items()}
+    faults = []
+    taken = collections.Counter()
+    for inst in used:
+        if inst not in spare_of:
+            faults.append("%s is no spare of this layout" % inst)
+            continue
+        index, kind = spare_of[inst]
+        taken[(index, kind)] += 1
+        ties = ("spare_%d_high" % index, "spare_%d_low" % index)
+        joins = {}
+        for pin, view in cells[components[inst]["master"]]["pins"].items():
+            net = netlist.net_of.get((inst, pin))
+            if view["use"] in ("POWER", "GROUND") or pin in ("CLK", "SCE", "SCD", "Q"):
+                continue
+            if view["direction"] == "OUTPUT":
+                if kind.startswith("tie_") and net and any(
+                        not term[0].startswith("spare_%d_" % index) for term in nets[net]["terms"]):
+                    joins[pin] = net
+                continue
+            if net is None:
+                faults.append("%s/%s is on no net" % (inst, pin))
+            elif net not in ties:
+                joins[pin] = net
+
+        # Only D marks a flop as joined, because with D on the low tie it loads 0 whatever RESET_B does
+        joined = "D" in joins if kind == "flop" else bool(joins)
+        if joined:
+            print("      %-22s island %-4d %-9s %s" % (inst, index, kind,
+                                                     ", ".join("%s on %s" % item for item in sorted(joins.items()))))
+        else:
+            faults.append("%s is listed as used but still tied" % inst)
+    for fault in faults[:20]:
+        print("      %s" % fault)
+    print("FIGURE spare_used %d" % sum(taken.values()))
+
+    left = {}
+    for index, kind in spare_of.values():
+        left.setdefault(kind, collections.Counter())[index] += 1
+    for (index, kind), count in taken.items():
+        left[kind][index] -= count
+    for kind in sorted(left):
+        print("FIGURE spare_left_%s %d" % (kind, sum(left[kind].values())))
+    check(not faults, "every used spare joined, a flip-flop by D and a gate by an input off its island's ties"
+          " (%d faults)" % len(faults))
+
+    # Reach of the spares left, kind by kind
+    for kind in sorted(left):
+        holding = [centers[position] for position, index in enumerate(sorted(islands)) if left[kind][index] > 0]
+        if holding:
+            print("FIGURE reach_left_%s_um %.1f" % (kind, farthest(points, np.array(holding))))
+        else:
+            print("FIGURE reach_left_%s_um none" % kind)
     return failures
 
 
