@@ -62,6 +62,7 @@ function-hbs_top_eco: $(ECO_SRC)/applied
 # ------------------------------------------------------------------
 
 include flow/hbs_top_eco/stages.mk
+include tests/masks/masks.mk
 
 # ------------------------------------------------------------------
 # Checks
@@ -169,5 +170,14 @@ eco-handoff-commit: eco-handoff
 	$(foreach file,$(ECO_HANDOFF_TEXT),cp $(ECO_HANDOFF)/$(file) handoff/hbs_top_eco/$(file);)
 	git status --short handoff/hbs_top_eco
 
-.PHONY: eco-handoff eco-handoff-files eco-handoff-check eco-handoff-commit
+# Outline and pins of the fixed top's abstract against release 2.0's,
+# which the metal fix must keep
+ECO_VIEWS_BASE := 5599eb6
+
+eco-views-compare: eco-handoff-files
+	mkdir -p $(BUILD_ROOT)/views_base
+	git show $(ECO_VIEWS_BASE):handoff/hbs_top/hbs_top.lef > $(BUILD_ROOT)/views_base/hbs_top_release20.lef
+	python3 tests/views/compare_lef.py $(BUILD_ROOT)/views_base/hbs_top_release20.lef $(ECO_HANDOFF)/hbs_top.lef
+
+.PHONY: eco-handoff eco-handoff-files eco-handoff-check eco-handoff-commit eco-views-compare
 

@@ -335,8 +335,9 @@ proc check_route {bottom_layer top_layer drc_report antenna_report} {
 # ------------------------------------------------------------------
 
 # Paths into and around the fix: the flag's D and RESET_B, the STATUS
-# read, the ID bits, the accept path that the flag taps and the output
-# path of job_ready. A pin that the database lacks is a fault.
+# read, the accept path that the flag taps and the output path of
+# job_ready. A pin that the database lacks is a fault. The ID ties have no
+# timed path.
 proc fix_paths {flop} {
   set flag_d [get_pins $flop/D]
   set flag_reset [get_pins $flop/RESET_B]
@@ -354,10 +355,6 @@ proc fix_paths {flop} {
     "job_valid hold"      [list -from $valid -path_delay min -scene fast] \
     "job_ready out setup" [list -to $ready -path_delay max -scene slow] \
     "job_ready out hold"  [list -to $ready -path_delay min -scene fast]]
-  foreach bit {0 1 2} {
-    set pin [get_pins "u_regport.reg_rdata\\\[$bit\\\]\$_DFF_PP0_/D"]
-    lappend paths "ID bit $bit setup" [list -to $pin -path_delay max -scene slow]
-  }
   return $paths
 }
 
@@ -384,6 +381,9 @@ proc report_fix_paths {flop summary details} {
   puts $report [join $lines "\n"]
   close $report
   puts [join $lines "\n"]
+  if {![llength $worst]} {
+    return ""
+  }
   return [tcl::mathfunc::min {*}$worst]
 }
 

@@ -20,13 +20,15 @@ eco_layout = $(eco_env) $(LAYOUT) $(1) 2>&1 | tee $(ECO_BUILD)/logs/$(2).log
 # The spare cells are joined, the touched nets are routed in a session of
 # their own around the held wiring of all other nets, and their wires are
 # written back, checked and timed
-# The fix keeps every scan chain, so the base's chain list stands
-$(eval $(call stage,hbs_top_eco,10_edit,$(ECO_BASE)/11_final.odb $(ECO_BASE)/scan_chains.rpt flow/hbs_top_eco/edit.tcl \
-  flow/hbs_top_eco/netlist.tcl $(call flow_base,hbs_top),10_edit.odb,\
+# The fix keeps every scan chain and spare island, so the base's chain
+# list and spare report stand
+$(eval $(call stage,hbs_top_eco,10_edit,$(ECO_BASE)/11_final.odb $(ECO_BASE)/scan_chains.rpt $(ECO_BASE)/5_spares.rpt \
+  flow/hbs_top_eco/edit.tcl flow/hbs_top_eco/netlist.tcl $(call flow_base,hbs_top),10_edit.odb,\
 	$(call eco_layout,flow/hbs_top_eco/edit.tcl,10_edit); \
-	cp $(ECO_BASE)/scan_chains.rpt $(ECO_BUILD)/scan_chains.rpt))
+	cp $(ECO_BASE)/scan_chains.rpt $(ECO_BASE)/5_spares.rpt $(ECO_BUILD)/))
 
-$(ECO_BUILD)/10_edit.def $(ECO_BUILD)/10_edit.txt $(ECO_BUILD)/scan_chains.rpt: $(ECO_BUILD)/10_edit.odb
+$(ECO_BUILD)/10_edit.def $(ECO_BUILD)/10_edit.txt $(ECO_BUILD)/scan_chains.rpt $(ECO_BUILD)/5_spares.rpt: \
+  $(ECO_BUILD)/10_edit.odb
 
 $(eval $(call stage,hbs_top_eco,10_route,$(ECO_BUILD)/10_edit.odb flow/hbs_top_eco/held_nets.py \
   flow/hbs_top_eco/route.tcl flow/hbs_top_eco/wires.py $(call flow_base,hbs_top),10_route_wires.txt,\
@@ -42,6 +44,11 @@ $(eval $(call stage,hbs_top_eco,10_eco,$(ECO_BUILD)/10_edit.odb $(ECO_BUILD)/10_
   flow/hbs_top_eco/finish.tcl flow/hbs_top_eco/netlist.tcl tools/eco_hooks.tcl $(call timed,hbs_top) \
   $(RCX_RULES),10_eco.odb,\
 	$(call eco_layout,flow/hbs_top_eco/finish.tcl,10_eco)))
+
+# The same paths timed on the 2.0 top, for the record of the change
+$(eval $(call stage,hbs_top_eco,10_base_paths,$(ECO_BASE)/11_final.odb $(ECO_BUILD)/10_edit.txt \
+  flow/hbs_top_eco/base_paths.tcl flow/hbs_top_eco/netlist.tcl $(call timed,hbs_top) $(RCX_RULES),10_base_paths.rpt,\
+	$(call eco_layout,flow/hbs_top_eco/base_paths.tcl,10_base_paths)))
 
 $(eval $(call stage,hbs_top_eco,11_final,$(ECO_BUILD)/10_eco.odb flow/final.tcl $(call timed,hbs_top) \
   $(RCX_RULES),11_final.odb,\
@@ -111,7 +118,7 @@ hbs_top_eco-edit:  $(ECO_BUILD)/10_edit.odb
 hbs_top_eco-route: $(ECO_BUILD)/10_eco.odb
 hbs_top_eco-final: $(ECO_BUILD)/11_final.odb
 hbs_top_eco-gds:   $(ECO_BUILD)/hbs_top.gds
-hbs_top_eco:       $(ECO_BUILD)/12_report.rpt $(ECO_BUILD)/hbs_top.gds
+hbs_top_eco:       $(ECO_BUILD)/12_report.rpt $(ECO_BUILD)/hbs_top.gds $(ECO_BUILD)/10_base_paths.rpt
 hbs_top_eco-views: $(ECO_VIEWS)/hbs_top.lef $(ECO_VIEWS)/hbs_top_func.sdc
 
 .PHONY: hbs_top_eco hbs_top_eco-edit hbs_top_eco-route hbs_top_eco-final hbs_top_eco-gds hbs_top_eco-views
