@@ -464,36 +464,55 @@ measure-netlist:
 
 .PHONY: measure-netlist
 
-# Every level from its sources to GDS, the whole sign-off of each, the
-# project's own measurements, the comparison of the abstracts with
-# release 1.1's and the mutant proofs. Each step runs even when one before it
-# fails, so that every miss is seen, and the target fails if any did.
-# SIGNOFF_ARGS passes options to both sign-off runs, such as --record for
-# the run whose figures become the record in runs/signoff.csv; the release
-# bars (--release) compare with that record in runs of their own.
+# Every level from its sources to GDS and 2.0's top fixed in metal for
+# release 2.1, the whole sign-off of each, the project's own measurements
+# of the 2.0 top and of the fixed one, the comparison of the abstracts
+# with release 1.1's and the mutant proofs. Each step runs even when one
+# before it fails, so that every miss is seen, and the target fails if
+# any did.
+# SIGNOFF_ARGS passes options to the three sign-off runs, such as --record
+# for the run whose figures become the record in runs/signoff.csv; the
+# release bars (--release) compare with that record in runs of their own.
 # The supply sources in both configurations are written from the top's
 # final grid. A rebuild that would write others stops here, since the
-# committed sources would then not be the layout's.
+# committed sources would then not be the layout's. The fix keeps the
+# grid, so its configuration must hold the top's sources, and the 2.0
+# layouts that it starts from must equal release 2.0's (eco/base.sha256).
 # RUN_NAME names the run in the grid's figures (RUN_NAME=r21), and make
 # signoff stops before it builds anything if it is not given.
-signoff: run-name hbs_cluster cluster-views hbs_top handoff-files
+# The cluster's sign-off runs beside both tops' and the 2.0 top's layout
+# measurements beside the fixed top's, since neither pair reads the
+# other's outputs.
+signoff: run-name hbs_cluster cluster-views hbs_top handoff-files hbs_top_eco eco-synth eco-handoff-files
 	$(MAKE) power-sources
 	git diff --exit-code --stat signoff/hbs_cluster.toml signoff/hbs_top.toml
+	diff <(sed -n '/^sources.VDD/,$$p' signoff/hbs_top.toml) <(sed -n '/^sources.VDD/,$$p' signoff/hbs_top_eco.toml)
 	status=0; \
+	sha256sum -c eco/base.sha256 || status=1; \
 	$(MAKE) handoff-check || status=1; \
+	$(MAKE) eco-handoff-check || status=1; \
 	$(MAKE) views-compare || status=1; \
+	$(MAKE) eco-views-compare || status=1; \
 	$(MAKE) measure || status=1; \
+	$(MAKE) measure-eco || status=1; \
 	$(MAKE) mutant-proofs || status=1; \
-	signoff run signoff/hbs_cluster.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD_ROOT)/signoff/hbs_cluster || status=1; \
+	signoff run signoff/hbs_cluster.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD_ROOT)/signoff/hbs_cluster \
+	  > $(BUILD_ROOT)/signoff-hbs_cluster.log 2>&1 & cluster_job=$$!; \
 	signoff run signoff/hbs_top.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD_ROOT)/signoff/hbs_top || status=1; \
-	$(MAKE) measure-layout RUN_NAME_REQUIRED=1 || status=1; \
+	signoff run signoff/hbs_top_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD_ROOT)/signoff/hbs_top_eco || status=1; \
+	wait $$cluster_job || status=1; \
+	cat $(BUILD_ROOT)/signoff-hbs_cluster.log; \
+	$(MAKE) measure-layout RUN_NAME_REQUIRED=1 > $(BUILD_ROOT)/measure-layout.log 2>&1 & layout_job=$$!; \
+	$(MAKE) measure-eco-layout RUN_NAME_REQUIRED=1 || status=1; \
+	wait $$layout_job || status=1; \
+	cat $(BUILD_ROOT)/measure-layout.log; \
 	exit $$status
 
 run-name:
 	@[ -n "$(RUN_NAME)" ] || { echo "make signoff needs RUN_NAME, the name of the run (for example RUN_NAME=r19)"; exit 1; }
 
 # What continuous integration runs on every landing
-ci: model-test function-hbs_cluster function-hbs_top bench-stamp ci-flow hbs_top-check early
+ci: model-test function-hbs_cluster function-hbs_top function-hbs_top_eco bench-stamp ci-flow hbs_top-check early
 
 .PHONY: model-test early ci measure measure-layout signoff run-name
 
