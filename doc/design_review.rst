@@ -13,8 +13,9 @@ microarchitecture made to the plan (C1 to C7) and the layout made to it
 open-area meshes (G1 to G6), the redesign of the top's clock tree
 (K1 to K8), release 1.1's LAST_JOB register and its ECO on the routed
 top (E1 to E16), release 2.0's spare islands, ID revision cells and
-rail feeders (P1 to P10), and the feeders at the memories' halos (H1 to
-H6), and the table below
+rail feeders (P1 to P10), the feeders at the memories' halos (H1 to
+H6), and release 2.1's metal fix with STATUS bit 9 (F1 to F10), and the
+table below
 keeps each failing case with its severity, its fix and the test or run that
 covers it. A case that blocks breaks a function or a target, and one that
 costs margin eats into a budget without breaking it.
@@ -735,6 +736,98 @@ costs margin eats into a budget without breaking it.
      - Feeders go in after the spines, away from the other net's, and
        each is checked for a TopVia2 array after the clean-up.
      - the grid stage
+   * - F1
+     - ``job_ready`` is low for at least three cycles after every
+       descriptor's last beat. Two descriptors sent back to back with
+       ``job_valid`` held high set STATUS bit 9 with a context free and
+       the intake not held, and the interface specification named only
+       busy contexts, CONTROL bit 0 and a waiting store row as causes.
+     - costs margin
+     - No change of the fix. The interface specification (sections 3.2
+       and 5.2) states the wait after each descriptor and that the flag is
+       set in normal streaming when the next descriptor follows at once.
+       The intake's comment on the wait, in the locked 2.0 RTL, still
+       speaks of one cycle.
+     - the 2.1 bench's flag model on every run (``workload`` sets it
+       after two key generations)
+   * - F2
+     - The bench patch changed only the ID, so 8 of the 12 bench runs read
+       STATUS bit 9 set where 2.0 expects 0, and no mutant of the flag
+       could be caught.
+     - blocks
+     - The 2.1 bench keeps its own model of the flag from the ports, and
+       every STATUS check expects it. New runs check the set, the clear,
+       the clear in a waiting cycle, CONTROL bit 1, both resets and ID
+       revision 4.
+     - sign-off ``bench``, ``coverage`` and ``mutants`` of
+       ``hbs_top_eco``
+   * - F3
+     - Section 11.9 wrote the set term as ``job_valid`` AND NOT (NOT
+       accept), called the flip-flop's leaf a late one and had the buffer
+       move the shortest hold path to the other branch. The gates were
+       right, the leaf is early (1.497 ns against a mean of 1.522 ns at
+       the fast corner), and the buffered branch stays the shortest.
+     - costs margin
+     - Text corrected.
+     - specification 11.9
+   * - F4
+     - Hold from ``job_valid`` at its 0 ns minimum input delay into the
+       flag's D keeps 0.134 ns in the flow and 0.132 ns at sign-off, of
+       which the BUF4 gives about 0.04 ns. Crosstalk on the 200 um and
+       246 um branches is not modelled.
+     - costs margin
+     - None beyond the buffer, since no cell may be added. The margin is
+       above the layout's worst hold (0.083 ns) and is listed.
+     - sign-off ``slack`` at the fast corner in both modes, the fix's path
+       report (``10_eco_paths.rpt``)
+   * - F5
+     - The setup slack from ``job_valid`` fell from 1.521 ns to 1.012 ns at
+       sign-off, about twice the 0.28 ns that section 11.9 estimated from
+       the added loads.
+     - costs margin
+     - None needed. Section 11.9 calls its figures estimates and the run
+       record gives the timed ones.
+     - sign-off ``slack``, the run record's before and after table
+   * - F6
+     - The flag's reset pin makes ``reset_tree0_4_4_6_1_0_out`` the slowest
+       leaf of the core reset tree (7 of 8 loads, 0.451 ns slew), and
+       recovery at its other six pins falls from 2.807 ns to 2.607 ns.
+     - costs margin
+     - None needed.
+     - sign-off ``slack`` (recovery and removal), ``electrical``
+   * - F7
+     - The flag captures its logic in scan capture and is reset by
+       ``rst_n`` in test mode like every core register, so 2.0's test
+       patterns mismatch at it. The fixed build copies 2.0's chain list
+       rather than writing its own.
+     - costs margin
+     - Patterns must be made again for 2.1. The chains of the fixed
+       netlist are traced and compared with 2.0's member by member.
+     - ``tests/scan_shift/chain_order.py`` and the scan shift in ``make
+       measure-eco``
+   * - F8
+     - The fix's path report times ``read_data`` to ``reg_rdata`` for the
+       ID bits, which shows nothing of the tie swaps.
+     - costs margin
+     - The ID value is checked by function instead.
+     - the 2.1 bench's ID read on the RTL and in sign-off ``gatesim``,
+       sign-off ``equiv``
+   * - F9
+     - The fix's script takes the read multiplexer's bit 9 and the word
+       decode by structure, and checks neither that the bit is 0 whenever
+       word 0x14 is addressed nor that the decode is complete.
+     - costs margin
+     - Both hold in 2.0's netlist (300 random vectors per word, a full
+       six-bit decode), and equivalence proves the fixed netlist against
+       the patched RTL, so a base where they fail cannot pass.
+     - sign-off ``equiv`` and ``rtl`` of ``hbs_top_eco``
+   * - F10
+     - The target of 23 rerouted nets is met with no margin, and a rebuild
+       that frees one more held net would miss it.
+     - costs margin
+     - None needed. The fix is the same on every rebuild of 2.0, whose
+       layout is checked by SHA-256 before it.
+     - sign-off ``goals`` and ``frozen``
 
 The review of release 2.0 also worked three cases that hold. Every spare
 flip-flop at both levels stands on an ungated ``clk`` leaf whose arrival
@@ -748,3 +841,14 @@ patterns must be made again. A fix inside the cluster (``sram_enable``
 gated with island 7's MUX2) keeps 3.56 ns of setup and 0.32 ns of hold,
 and reaches no wire of the top, whose wires over a cluster reach only its
 pins.
+
+The review of release 2.1 also worked cases that hold. A beat that waits
+in the cycle of the clearing write leaves the flag set, as the set term
+wins in the OAI21, and 20,000 random vectors gave the RTL's next state.
+The flag shares the core reset tree with ``dropped``, so it reads 0 after
+a core reset, and the earliest access after the release is performed in
+the third cycle. ``job_ready`` falling inside a descriptor reaches the
+flag through the same register as the port, whose output path gains no
+load. The command registers that the clear and the read select read
+change only while no access is performed, so their changes cannot reach
+the flag, and CONTROL bit 1 and the host reset have no path to it.
