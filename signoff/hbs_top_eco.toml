@@ -164,7 +164,7 @@ reason = "registers are 32-bit words at word addresses, so the two low address b
 # included, stays where it was, and the power grid's TopVia2 and
 # TopMetal2 stay as 2.0 signed them off.
 [frozen]
-start  = "build/hbs_top/11_final.odb"
+start  = "build/hbs_top/11_final.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["TopMetal2", "TopVia2"]
 
