@@ -61,6 +61,17 @@ patched_module release11_mutant93.patch     hbs_end_output mutant_mutant93.sv   
 patched_module bad_h0_gate_clock.patch      hbs_lane       mutant_h0_gate.sv          hbs_lane_mutant
 patched_module bad_final_read_stuck.patch   hbs_end_output mutant_final_read.sv       hbs_end_output_mutant
 patched_module bad_start_on_any_row.patch   hbs_lane       mutant_start_on_any_row.sv ""
+patched_module release20_cluster_mutant99.patch hbs_queue  mutant_mutant99.sv         hbs_queue_mutant
+patched_module bad_tag_at_read_slot.patch   hbs_queue      mutant_tag_at_read_slot.sv ""
+patched_module bad_row_tag_late.patch       hbs_queue      mutant_row_tag_late.sv     hbs_queue_mutant
+
+# The patched queues carry the RTL's concurrent assertions too
+for file in mutant_mutant99.sv mutant_tag_at_read_slot.sv mutant_row_tag_late.sv; do
+  awk '/: assert property \(/ { skip = 1 } !skip { print } skip && /^ *\);/ { skip = 0 }' \
+    "$INPUTS/$file" > "$INPUTS/$file.cut" && mv "$INPUTS/$file.cut" "$INPUTS/$file" \
+    || cannot_run "cannot cut the assertions of $file"
+  grep -q 'assert property' "$INPUTS/$file" && cannot_run "assertions left in $file"
+done
 
 # Mutants 10 and 11 are one change drawn twice, so one proof covers both
 cmp -s "$INPUTS/mutant_row4.sv" "$INPUTS/mutant_row4_release11.sv" \
@@ -87,13 +98,27 @@ RUNS=(
   "lane.sby       h0_gate          FAIL"
   "lane.sby       h0_gate_group    FAIL"
   "lane.sby       no_start_rule    FAIL"
+  "queue.sby      tag_rule         PASS"
+  "queue.sby      mutant99         PASS"
+  "queue.sby      tag_at_read_slot FAIL"
+  "queue.sby      row_tag_late     FAIL"
 )
 
+# The proofs of a file run side by side in one SymbiYosys call. Each bad
+# input runs in a call of its own: SymbiYosys does not give back the job
+# slot of an engine that it stops when another engine of the task has
+# failed, so with JOBS=2 the second such task left the call waiting
+# forever, and a call of its own takes the lost slot with it.
 cd "$INPUTS" || cannot_run "cannot enter $INPUTS"
-for file in end_output.sby start_rule.sby lane.sby; do
-  mapfile -t tasks < <(printf '%s\n' "${RUNS[@]}" | awk -v file="$file" '$1 == file { print $2 }')
-  sby -f -j "$JOBS" --prefix "$BUILD_DIR/${file%.sby}" "$file" "${tasks[@]}" \
-    > "$BUILD_DIR/${file%.sby}.log" 2>&1
+for file in end_output.sby start_rule.sby lane.sby queue.sby; do
+  log=$BUILD_DIR/${file%.sby}.log
+  : > "$log"
+  mapfile -t tasks < <(printf '%s\n' "${RUNS[@]}" | awk -v file="$file" '$1 == file && $3 == "PASS" { print $2 }')
+  sby -f -j "$JOBS" --prefix "$BUILD_DIR/${file%.sby}" "$file" "${tasks[@]}" >> "$log" 2>&1
+  mapfile -t tasks < <(printf '%s\n' "${RUNS[@]}" | awk -v file="$file" '$1 == file && $3 == "FAIL" { print $2 }')
+  for task in "${tasks[@]}"; do
+    sby -f -j "$JOBS" --prefix "$BUILD_DIR/${file%.sby}" "$file" "$task" >> "$log" 2>&1
+  done
 done
 
 verdict=PASS
