@@ -22,12 +22,16 @@ LAST_JOB      = 0x30
 
 HOST_REGISTERS = (ID, HSTATUS)
 
-ID_VALUE      = 0x48425303
-REVISION      = 3
+# Revision 3 is release 2.0 and revision 4 release 2.1, which adds STATUS
+# bit 9 (waited). ID_VALUE and REVISION are those of the newest.
+ID_VALUES     = {3: 0x48425303, 4: 0x48425304}
+REVISION      = 4
+ID_VALUE      = ID_VALUES[REVISION]
 
 HOLD          = 1 << 0
 CLEAR         = 1 << 1
 DROPPED       = 1 << 8
+WAITED        = 1 << 9
 
 WORD_MASK     = 0xFFFFFFFF
 
@@ -67,7 +71,10 @@ class Registers:
     counter clear in the same cycle wins over the events.
     """
 
-    def __init__(self):
+    def __init__(self, revision=REVISION):
+        if revision not in ID_VALUES:
+            raise ValueError(f"no register map of revision {revision}")
+        self.revision = revision
         self.cycle = 0
         self.core_in_reset = False
         self.contexts_busy = 0
@@ -77,6 +84,7 @@ class Registers:
     def core_reset(self):
         self.control = 0
         self.dropped = False
+        self.waited = False
         self.jobs_in = 0
         self.jobs_out = 0
         self.jobs_dropped = 0
@@ -94,13 +102,21 @@ class Registers:
         self.last_cycles = 0
         self.last_job = 0
 
+    def status(self):
+        value = (self.contexts_busy & 3) | (int(self.output_active) << 2)
+        if self.dropped:
+            value |= DROPPED
+        if self.waited and self.revision >= 4:
+            value |= WAITED
+        return value
+
     def read(self, address):
         word = address & 0xFC
         values = {
-            ID:           ID_VALUE,
+            ID:           ID_VALUES[self.revision],
             HSTATUS:      int(self.core_in_reset),
             CONTROL:      self.control,
-            STATUS:       (self.contexts_busy & 3) | (int(self.output_active) << 2) | (int(self.dropped) << 8),
+            STATUS:       self.status(),
             JOBS_IN:      self.jobs_in,
             JOBS_OUT:     self.jobs_out,
             JOBS_DROPPED: self.jobs_dropped,
@@ -112,12 +128,13 @@ class Registers:
         return values.get(word, 0) & WORD_MASK
 
     # One core cycle
-    def step(self, access=None, accepted=None, compressions=0, finish=None):
+    def step(self, access=None, accepted=None, compressions=0, finish=None, job_valid=False, job_ready=True):
         """Runs one cycle and returns the read data of access, None for a write or no access.
 
         accepted is None, or True for a well-formed descriptor whose last beat
         was taken in this cycle and False for a malformed one. finish is the
         Finish of a job whose last output beat was transferred in this cycle.
+        job_valid and job_ready are the ports in this cycle.
         """
         read_data = None
         if access is not None and not access.write:
@@ -148,14 +165,20 @@ class Registers:
             self.control = access.data & HOLD
             if clear:
                 self.clear_counters()
-        elif word == STATUS and access.data & DROPPED:
-            self.dropped = False
+        elif word == STATUS:
+            if access.data & DROPPED:
+                self.dropped = False
+            if access.data & WAITED:
+                self.waited = False
         elif word == SCRATCH:
             self.scratch = access.data & WORD_MASK
 
-        # The drop sets STATUS.dropped even when a write clears it in the same cycle.
+        # A drop or a waiting beat sets its flag even when a write clears it
+        # in the same cycle.
         if accepted is False:
             self.dropped = True
+        if job_valid and not job_ready:
+            self.waited = True
 
         self.cycle += 1
         return read_data

@@ -304,18 +304,34 @@ class RegisterTest(unittest.TestCase):
     def last_job(self):
         return self.core.read_register(registers.LAST_JOB)
 
-    def test_id_revision_3(self):
-        self.assertEqual(self.core.read_register(registers.ID), 0x48425303)
+    def test_id_revision_4(self):
+        self.assertEqual(registers.REVISION, 4)
+        self.assertEqual(self.core.read_register(registers.ID), 0x48425304)
         self.assertEqual(self.core.read_register(registers.ID) & 0xFF, registers.REVISION)
         self.assertEqual(self.core.read_register(registers.ID) >> 8, 0x484253)
         self.core.write_register(registers.ID, 0)
         self.core.core_reset()
-        self.assertEqual(self.core.read_register(registers.ID), 0x48425303)
+        self.assertEqual(self.core.read_register(registers.ID), 0x48425304)
+
+    def test_id_revision_3(self):
+        core = registers.Registers(revision=3)
+        self.assertEqual(core.read_register(registers.ID), 0x48425303)
+        core.write_register(registers.ID, 0)
+        core.core_reset()
+        self.assertEqual(core.read_register(registers.ID), 0x48425303)
+
+    def test_unknown_revision(self):
+        for revision in (1, 2, 5):
+            with self.subTest(revision=revision):
+                with self.assertRaises(ValueError):
+                    registers.Registers(revision=revision)
 
     def test_reset_values(self):
-        for address in range(0, 0x100, 4):
-            expected = 0x48425303 if address == registers.ID else 0
-            self.assertEqual(self.core.read_register(address), expected, f"address {address:02X}")
+        for revision, id_value in registers.ID_VALUES.items():
+            core = registers.Registers(revision=revision)
+            for address in range(0, 0x100, 4):
+                expected = id_value if address == registers.ID else 0
+                self.assertEqual(core.read_register(address), expected, f"revision {revision}, address {address:02X}")
 
     # LAST_JOB from the header beats of the committed vectors
     def test_last_job_of_every_case(self):
@@ -422,6 +438,77 @@ class RegisterTest(unittest.TestCase):
         self.core.jobs_out = registers.WORD_MASK
         self.core.finish_job(output_header(0, 1), 1)
         self.assertEqual(self.core.read_register(registers.JOBS_OUT), 0)
+
+
+# STATUS.waited, interface specification sections 5.2 and 9
+class WaitedTest(unittest.TestCase):
+
+    def setUp(self):
+        self.core = registers.Registers()
+
+    def status(self):
+        return self.core.read_register(registers.STATUS)
+
+    def wait(self, access=None):
+        return self.core.step(access, job_valid=True, job_ready=False)
+
+    def test_set_at_the_end_of_the_cycle(self):
+        self.assertEqual(self.wait(registers.Access(False, registers.STATUS)), 0)
+        self.assertEqual(self.status(), registers.WAITED)
+
+    def test_no_set_without_a_wait(self):
+        self.core.step(job_valid=True, job_ready=True)
+        self.core.step(job_valid=False, job_ready=False)
+        self.core.step(job_valid=False, job_ready=True)
+        self.assertEqual(self.status(), 0)
+
+    def test_clear(self):
+        self.wait()
+        self.core.write_register(registers.STATUS, registers.WAITED)
+        self.assertEqual(self.status(), 0)
+
+    def test_clear_in_the_cycle_of_a_wait(self):
+        self.wait()
+        self.wait(registers.Access(True, registers.STATUS, registers.WAITED))
+        self.assertEqual(self.status(), registers.WAITED)
+
+    def test_clear_in_the_cycle_after_a_wait(self):
+        self.wait()
+        self.core.step(registers.Access(True, registers.STATUS, registers.WAITED), job_valid=True, job_ready=True)
+        self.assertEqual(self.status(), 0)
+
+    def test_writes_of_0_leave_it(self):
+        self.wait()
+        for data in (0, ~registers.WAITED & registers.WORD_MASK):
+            self.core.write_register(registers.STATUS, data)
+            self.assertEqual(self.status(), registers.WAITED)
+
+    def test_bits_8_and_9_clear_independently(self):
+        self.core.step(accepted=False, job_valid=True, job_ready=False)
+        self.assertEqual(self.status(), registers.DROPPED | registers.WAITED)
+        self.core.write_register(registers.STATUS, registers.DROPPED)
+        self.assertEqual(self.status(), registers.WAITED)
+        self.core.step(accepted=False)
+        self.core.write_register(registers.STATUS, registers.WAITED)
+        self.assertEqual(self.status(), registers.DROPPED)
+
+    def test_counter_clear_leaves_it(self):
+        self.wait()
+        self.core.write_register(registers.CONTROL, registers.CLEAR)
+        self.assertEqual(self.status(), registers.WAITED)
+
+    def test_core_reset(self):
+        self.wait()
+        self.core.core_reset()
+        self.assertEqual(self.status(), 0)
+        # job_ready is still low in the first cycle after the core leaves reset
+        self.wait()
+        self.assertEqual(self.status(), registers.WAITED)
+
+    def test_revision_3_reads_0(self):
+        core = registers.Registers(revision=3)
+        core.step(job_valid=True, job_ready=False)
+        self.assertEqual(core.read_register(registers.STATUS), 0)
 
 
 if __name__ == "__main__":
