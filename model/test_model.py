@@ -238,7 +238,7 @@ def expected_output(op, job_id, address, pub_seed, descriptor):
 
 
 # Folders of cases that other checks write for themselves
-OWN_FOLDERS = ("grid_em", "spares", "mutants")
+OWN_FOLDERS = ("grid_em", "spares", "mutants", "scan_order", "masks")
 
 
 class VectorTest(unittest.TestCase):
