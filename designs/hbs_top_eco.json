@@ -60,7 +60,7 @@
       "+test=overlap +start=midway",
       "+test=overlap +start=drain",
       "+test=core_reset",
-      "+test=host_reset",
+      "+test=host_reset,waited",
       "+test=both_resets +seed=3",
       "+test=backpressure +seed=5",
       "+test=malformed",
