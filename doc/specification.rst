@@ -1394,8 +1394,10 @@ taps lengthen have the slack for these in the flow's timing of 2.0: the
 accept path from ``job_valid`` 1.35 ns, the register decode and read
 paths 3.5 to 4.9 ns, the release of the core reset 2.7 ns. No wire needs
 a repeater, so the buffer serves hold alone. These are estimates, and the
-job stream's input takes the largest share of its slack. The run record
-of the fix gives the timed figures.
+job stream's input takes the largest share of its slack. In run r25 the
+sign-off setup slack from ``job_valid`` fell from +1.521 ns to +1.012 ns,
+twice the estimate, and ``job_ready``'s output path kept +2.045 ns of
+setup and +0.535 ns of hold before and after the fix.
 
 ID revision 4 moves the nets of bits 0 and 1 from their tie-high to their
 tie-low cells and that of bit 2 from its tie-low to its tie-high cell

@@ -41,44 +41,73 @@ for a later change.
 Release 1.1 (commit 29e713a, run r20), 1.0.1 (d25aef8, r17) and 1.0
 (3f5625b, r16) stay buildable from their own commits.
 
+## Release 2.1 in preparation
+
+Release 2.1 is the first change after the 2.0 tape-out: a fix of 2.0's
+routed and filled top in metal and vias alone, from the spare cells of
+island 65 (specification, section 11.9). It adds STATUS bit 9
+(`waited`), set in every `clk` cycle in which `job_valid` is 1 and
+`job_ready` 0 and cleared by a write of 1, and reads ID revision 4
+(0x48425304) from its tie cells (interface specification, sections 3.2
+and 5.2). The RTL and bench changes are patches in `eco/` that make
+applies to a copy, so `rtl/` and `tb/` still build 2.0. `flow/hbs_top_eco/`
+finds the taps, the island and the reset net by query, joins the spares,
+routes only the touched nets with every other net held, and checks the
+result; `signoff/hbs_top_eco.toml` signs it off with the base layers,
+pins, outline and clock tree frozen and TopMetal2 and TopVia2 held.
+
+Run r25 built the fix on r24's build and checked it there: 0 cells
+added, removed, moved or resized and 23 nets routed again, its targets;
+only Metal2 to Metal5 and Via1 to Via4 differ from 2.0's GDS; every
+sign-off check of `hbs_top_eco` passed in its runs on that layout, and
+the project's checks of the fixed top passed (`runs/r25_top_fix.rst`,
+figures below). The release run, `make signoff` on a clean clone of the
+release commit, which now builds 2.0 again and then the fix, is still to
+be made.
+
 ## Targets and results
 
 The 2.0 column gives r24's figures for both levels; the 1.1 column gives
-release 1.1's (r20: the ECO'd top with 1.0.1's cluster).
+release 1.1's (r20: the ECO'd top with 1.0.1's cluster). The 2.1 column
+gives the fixed top's figures from run r25 in the working build, ahead
+of its release run, with 2.0's cluster.
 
-| Target | Required | 2.0 (r24) | 1.1 (r20) |
-|---|---|---|---|
-| cluster sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, lock compared, recorded; release bars passed (31) | SIGNOFF PASS, 30 checks |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, lock compared, recorded; release bars passed (32); DRC and LVS clean | SIGNOFF PASS, 32 checks (ECO'd top) |
-| key generation, two back to back | 25,000 cycles or fewer for the first | 23,743 on the RTL (46,647 for both); on the final netlists of both levels 23,743 (46,647), all 538 chain-end beats equal to the model's | 23,743 (46,647) |
-| turnaround, last result to the dependent job | 11 port cycles (14 lane to queue) | 9 in every case, on the RTL and the placed and the final netlists | 9 |
-| lane interval | 68 cycles | 68 in all 8,681 saturated intervals | 68 |
-| cluster setup and hold | 0 or more | +0.564 ns, +0.084 ns | +0.483 ns, +0.071 ns |
-| top setup and hold | 0 or more | +0.094 ns, +0.083 ns | +0.214 ns, +0.078 ns |
-| flat setup and hold, both modes and corners | 0 or more | +0.089 ns, +0.059 ns | +0.254 ns, +0.094 ns |
-| clock insertion, flat over both levels | 5.1 ns | 3.810 ns | 3.894 ns |
-| clock skew, flat over both levels | 0.8 ns | 0.514 ns | 0.471 ns |
-| clock skew within a cluster | 0.6 ns | 0.329 ns | 0.449 ns |
-| clock-path transition, every clock net, both modes, slow and fast | 0.30 ns (constraints) | 0.240 ns slow, 0.184 ns fast | 0.241 ns, 0.180 ns |
-| register clock-pin slew at typical | 150 ps (sign-off) | cluster 110 ps, top 118 ps | top 112 ps |
-| port skew | 0.5 ns (sign-off, with macros) | cluster 0.110 ns, top 0.149 ns | top 0.108 ns |
-| workload power, saturated window (every lane busy) | none | 236.57 mW over 2.50 to 342.39 us; cluster 47.32 mW over 1.35 to 173.47 us | 227.53 mW; cluster 45.99 mW |
-| static drop, summed over both levels, at 1.25 times the window's power | 2% per rail | 0.765% VDD, 0.838% VSS | 0.973%, 0.954% |
-| merged grid, fed only at the ten taps, at 1.25 times the power | 2% drop | 0.723% VDD, 0.724% VSS | 0.821%, 0.819% |
-| current density of the top at 1.25 times the power, exponent 2 (exponent 1) | 35% (70%) of the 125 C limit | strap 30.35% (60.74%); via array 10.49% (20.99%); tap 30.35% (60.74%) | strap 64.92% (129.9%), via 15.55%, tap 29.93% |
-| current density of the cluster at 1.25 times the power | 70% of the 125 C limit | strap 32.48% (65.00% with exponent 1), via 7.72%, tap 19.20% | strap 32.92% |
-| spare islands: reach, share | 150 um cluster, 200 um top; 1 to 2.5% cluster, 1 to 3% top | cluster 50 islands, farthest cell 135.0 um, 1.75%; top 128 islands, 189.7 um, 2.82% | none |
-| ID revision tie pairs | beside their readers, fixed | 8 of 8 | none |
-| plain channels between clusters | 30 um or narrower | 29.76 um, all three | 29.76 um |
-| TopMetal2 spacing (TM2.bR), plates, edges, feed points, drawing grid | none | none | none |
-| cluster utilization | 52% | 51.56% with spares | 50.8% |
-| outlines and pins | release 1.1's | equal, 467 cluster and 393 top pins (`make views-compare`) | |
-| coverage | 90% lines and branches | cluster 100% and 99.1%, top 99.8% and 99.4% | top 99.8%, 99.4% |
-| mutants | 26 of 30, 14 of 20 control | cluster 30 and 19, top 29 and 18; 10, 11 and 93 proved equivalent | top 29 and 18 |
-| scan chains | 450 flip-flops or fewer, shift through each | cluster 399, top 447; all 20 and 88 chains shift | top 448 |
-| no control output unknown after reset | none | none, each reset and both | none |
-| hand-off constraints stand alone | no source of a tool's file | all four read alone and equal the constraints | ECO'd top's both |
-| kit's extra DRC rules on the top's GDS | run once, markers fixed or listed | passed on the final GDS (862 rules, 0 violations counted) | not run |
+| Target | Required | 2.0 (r24) | 1.1 (r20) | 2.1 fix (r25, working build) |
+|---|---|---|---|---|
+| cluster sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, lock compared, recorded; release bars passed (31) | SIGNOFF PASS, 30 checks | 2.0's cluster, unchanged |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, lock compared, recorded; release bars passed (32); DRC and LVS clean | SIGNOFF PASS, 32 checks (ECO'd top) | every check of hbs_top_eco passed in r25's runs on the working build, lock compared (gatesim aside); whole run with the release |
+| key generation, two back to back | 25,000 cycles or fewer for the first | 23,743 on the RTL (46,647 for both); on the final netlists of both levels 23,743 (46,647), all 538 chain-end beats equal to the model's | 23,743 (46,647) | 23,743 on the patched RTL (46,647); on the fixed netlist 23,743 (46,647), all 538 beats equal to the model's |
+| turnaround, last result to the dependent job | 11 port cycles (14 lane to queue) | 9 in every case, on the RTL and the placed and the final netlists | 9 | 9 on the fixed netlist |
+| lane interval | 68 cycles | 68 in all 8,681 saturated intervals | 68 | 68 in all 8,681 saturated intervals, on the fixed netlist |
+| cluster setup and hold | 0 or more | +0.564 ns, +0.084 ns | +0.483 ns, +0.071 ns | unchanged |
+| top setup and hold | 0 or more | +0.094 ns, +0.083 ns | +0.214 ns, +0.078 ns | +0.094 ns, +0.083 ns; flag D +2.140 ns, +0.132 ns |
+| flat setup and hold, both modes and corners | 0 or more | +0.089 ns, +0.059 ns | +0.254 ns, +0.094 ns | +0.089 ns, +0.059 ns |
+| clock insertion, flat over both levels | 5.1 ns | 3.810 ns | 3.894 ns | 3.810 ns |
+| clock skew, flat over both levels | 0.8 ns | 0.514 ns | 0.471 ns | 0.514 ns |
+| clock skew within a cluster | 0.6 ns | 0.329 ns | 0.449 ns | 0.329 ns |
+| clock-path transition, every clock net, both modes, slow and fast | 0.30 ns (constraints) | 0.240 ns slow, 0.184 ns fast | 0.241 ns, 0.180 ns | 0.240 ns slow, 0.184 ns fast |
+| register clock-pin slew at typical | 150 ps (sign-off) | cluster 110 ps, top 118 ps | top 112 ps | top 118 ps |
+| port skew | 0.5 ns (sign-off, with macros) | cluster 0.110 ns, top 0.149 ns | top 0.108 ns | top 0.149 ns |
+| workload power, saturated window (every lane busy) | none | 236.57 mW over 2.50 to 342.39 us; cluster 47.32 mW over 1.35 to 173.47 us | 227.53 mW; cluster 45.99 mW | 236.57 mW over 2.50 to 342.39 us |
+| static drop, summed over both levels, at 1.25 times the window's power | 2% per rail | 0.765% VDD, 0.838% VSS | 0.973%, 0.954% | 0.765% VDD, 0.838% VSS |
+| merged grid, fed only at the ten taps, at 1.25 times the power | 2% drop | 0.723% VDD, 0.724% VSS | 0.821%, 0.819% | 0.723% VDD, 0.724% VSS |
+| current density of the top at 1.25 times the power, exponent 2 (exponent 1) | 35% (70%) of the 125 C limit | strap 30.35% (60.74%); via array 10.49% (20.99%); tap 30.35% (60.74%) | strap 64.92% (129.9%), via 15.55%, tap 29.93% | strap 30.35% (60.74%); via array 10.49%; tap 30.35% |
+| current density of the cluster at 1.25 times the power | 70% of the 125 C limit | strap 32.48% (65.00% with exponent 1), via 7.72%, tap 19.20% | strap 32.92% | unchanged |
+| spare islands: reach, share | 150 um cluster, 200 um top; 1 to 2.5% cluster, 1 to 3% top | cluster 50 islands, farthest cell 135.0 um, 1.75%; top 128 islands, 189.7 um, 2.82% | none | top 128 islands, 8 spares used, farthest cell 189.7 um, 2.82% |
+| ID revision tie pairs | beside their readers, fixed | 8 of 8 | none | 8 of 8; bits 0 to 2 moved, ID reads 0x48425304 |
+| plain channels between clusters | 30 um or narrower | 29.76 um, all three | 29.76 um | 29.76 um, all three |
+| TopMetal2 spacing (TM2.bR), plates, edges, feed points, drawing grid | none | none | none | none |
+| cluster utilization | 52% | 51.56% with spares | 50.8% | unchanged |
+| outlines and pins | release 1.1's | equal, 467 cluster and 393 top pins (`make views-compare`) | | equal to 2.0's, 393 pins (`make eco-views-compare`) |
+| coverage | 90% lines and branches | cluster 100% and 99.1%, top 99.8% and 99.4% | top 99.8%, 99.4% | top 99.8% and 99.4% (patched RTL) |
+| mutants | 26 of 30, 14 of 20 control | cluster 30 and 19, top 29 and 18; 10, 11 and 93 proved equivalent | top 29 and 18 | top 29 and 19 of the patched RTL; survivors 12 (the row 4 clock mutant) and 106 |
+| scan chains | 450 flip-flops or fewer, shift through each | cluster 399, top 447; all 20 and 88 chains shift | top 448 | 447; all 88 chains shift, order and length equal to 2.0's |
+| no control output unknown after reset | none | none, each reset and both | none | none, each reset and both (patched RTL) |
+| hand-off constraints stand alone | no source of a tool's file | all four read alone and equal the constraints | ECO'd top's both | both modes read alone |
+| kit's extra DRC rules on the top's GDS | run once, markers fixed or listed | passed on the final GDS (862 rules, 0 violations counted) | not run | running on the fixed GDS at r25's stop |
+| fix: cells added, removed, moved, resized | 0 each (specification, section 11.9) | n/a | n/a | 0, 0, 0, 0 |
+| fix: nets routed again | 23 or fewer | n/a | n/a | 23 |
+| fix: mask layers changed | Metal1 to TopMetal1 and their vias only | n/a | n/a | Metal2 to Metal5, Via1 to Via4 (`make mask-compare`) |
 
 The DC limit at 125 C is an estimate: the kit gives its limits for 105 C,
 and the project derates them by Black's equation with a current exponent
@@ -100,7 +129,31 @@ at both levels and pass the spare check, and the abstracts keep release
 equivalent by reading (10, 11 and 93) are proved equivalent at the
 ports. `signoff/pending` is empty.
 
-Open: nothing of the release.
+Open: nothing of release 2.0.
+
+Release 2.1, in run r25 on the working build (commits up to the one
+that records it): the fix meets its targets (0 cells added, removed,
+moved or resized, 23 nets routed again), only Metal2 to Metal5 and Via1
+to Via4 differ from 2.0's GDS, every sign-off check of `hbs_top_eco` but
+`gatesim` passed in its runs there, and every project check of the
+fixed top passed. Still open for 2.1:
+
+- The release run, `make signoff` on a clean clone of the release
+  commit with the lock compared, giving SIGNOFF PASS for all three
+  configurations in one run each and then `--release`, with the rebuilt
+  2.0 top equal to r24's by SHA-256.
+- The kit's extra DRC rules on the fixed GDS were still running when r25
+  was recorded.
+- Mutant 106 is neither proved nor caught: a bounded check on
+  `hbs_cluster` holds no result while the top returns each credit
+  within 11 cycles and fails at 12, and that the top always does so is
+  an argument, not a proof (tests README, section 13.7). The cluster's
+  survivor 99 is proved equal at the ports under stated assumptions.
+- After the fix, island 65 has no NAND2, MUX2, BUF4 or OAI21 left, so a
+  later fix near the register port reaches up to 296.7 um (425.4 um for
+  an OAI21) for those cells.
+- The flag's hold from `job_valid` keeps +0.132 ns, and the job stream's
+  input setup fell from +1.521 ns to +1.012 ns.
 
 Weaknesses that stay listed:
 
@@ -115,8 +168,7 @@ Weaknesses that stay listed:
   +0.059 ns flat over both levels, a few tens of picoseconds after the 0.05 ns
   uncertainty, and the flat setup slack is +0.089 ns.
 - Mutant 106 of the top's draw (a held result that the top never
-  produces) survives with a written argument, not a proof, and the
-  cluster's survivor 99 loads an equal tag.
+  produces) survives, with the bounded check above.
 - 7 of 23,208 compare points of the top's RTL comparison rest on random
   cycles, as before.
 - Power leaves out glitches, since sign-off's activity comes from a run
