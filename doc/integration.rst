@@ -147,6 +147,37 @@ revision, in metal and vias alone, with the transistor and contact layers
 of this release kept. The plan, its reach and cost are given in the
 Pastorale-HBS specification, section 11.
 
+2.5 Release 2.1, the metal fix
+------------------------------
+
+Release 2.1 changes 2.0's top in metal and vias alone, with the same
+transistor, contact and TopMetal2 layers, so that 2.0's masks of those
+layers serve it. It reads ID 0x48425304 (revision 4) and adds STATUS
+bit 9 (``waited``), which is set in every ``clk`` cycle in which
+``job_valid`` is 1 and ``job_ready`` 0 and cleared by a write of 1
+(Pastorale-HBS interface specification, sections 3.2 and 5.2). Software
+that uses the bit checks for revision 4 or higher. Note that the bit is
+set in normal streaming whenever the next descriptor follows the last
+beat of one within three cycles. The cluster does not change.
+
+``make eco-handoff`` writes the fixed top's views into
+``build/handoff/hbs_top_eco`` under the design's own name ``hbs_top``,
+and ``make eco-handoff-commit`` copies the text views into
+``handoff/hbs_top_eco``. Use them in place of ``handoff/hbs_top`` for
+2.1, with the cluster's views of 2.0. The abstract's outline and its 393
+pins equal 2.0's (``make eco-views-compare``). The scan chains keep
+2.0's order and length, but the flag's flip-flop now captures its logic,
+so test patterns must be made again for 2.1.
+
+The fix uses eight spare cells of island 65 at the top (a flip-flop,
+two NAND2, a NOR2, an inverter, the OAI21, the MUX2 and the BUF4) and
+moves the nets of ID bits 0 to 2 between their tie pairs (Pastorale-HBS
+specification, section 11.9). The top keeps 255 spare flip-flops, 254
+NAND2, 255 NOR2, 255 inverters, 127 MUX2, 63 OAI21, 64 AOI21 and 127
+BUF4 in 128 islands. Around island 65 the nearest NAND2, MUX2 and BUF4
+now stand up to 296.7 um away and the nearest OAI21 up to 425.4 um, so a
+later fix there reaches further than the plan's 200 um.
+
 3 Supply
 ========
 

@@ -394,8 +394,11 @@ out-of-memory killer ended twice past 19 GB.
    done
    signoff run signoff/hbs_top_extra.toml --only drc -j 3 --out build/signoff/hbs_top_extra
 
-Release 1.1 is rebuilt from a clean clone of its commit 29e713a, release
-1.0.1 from d25aef8 and release 1.0 from 3f5625b, each with
+From the commits after 2.0 on, ``make signoff`` also fixes the rebuilt
+2.0 top in metal for release 2.1 and signs off ``hbs_top_eco`` (section
+9), so release 2.0 alone is rebuilt from a clean clone of its own commit
+5599eb6. Release 1.1 is rebuilt from a clean clone of its commit 29e713a,
+release 1.0.1 from d25aef8 and release 1.0 from 3f5625b, each with
 ``make signoff SIGNOFF_ARGS=--record`` and the commands of its own
 release notes.
 
@@ -408,3 +411,23 @@ added, none moved, 259 nets routed again) and corrected the interface
 specification's rule for ``job_ready``. Release 1.0.1 is commit d25aef8
 (run r17), whose RTL and layouts are release 1.0's (commit 3f5625b, run
 r16) byte for byte.
+
+9 Release 2.1 in preparation
+============================
+
+Release 2.1 is the first change after the 2.0 tape-out: a fix of the
+routed and filled 2.0 top in metal and vias alone, made from the spare
+cells of island 65 (Pastorale-HBS specification, section 11.9). It adds
+STATUS bit 9 (``waited``), set in every cycle in which a beat of the job
+stream is offered and not taken, so that software can see that the
+engine held the key store off, and it reads ID revision 4 (0x48425304).
+The RTL and bench changes are patches in ``eco/``, so that ``rtl/`` and
+``tb/`` still build 2.0. The cluster does not change.
+
+The fix adds, removes, moves and resizes no cell and routes 23 nets
+again, its targets. Only the masks of Metal2 to Metal5 and Via1 to Via4
+differ from 2.0's (``make mask-compare``, run r25), so the transistor,
+contact, Metal1, TopMetal1 and TopMetal2 masks of 2.0 serve it. The
+release run, ``make signoff`` on a clean clone of the release commit, is
+still to be made, and the fix's figures so far are those of run r25 in
+the working build (``runs/r25_top_fix.rst``).
