@@ -59,9 +59,14 @@ not yet written. It passed all 25 that it ran, among them ``frozen``,
 ``equiv``, ``rtl``, ``drc``, ``lvs`` and the fix's cell targets, and
 failed ``ir`` and the key generation goal, whose workload run read STATUS
 bit 9 set where the 2.0 bench expected 0. The later runs, with the 2.1
-bench, passed ``bench`` (16 runs), ``coverage``, ``power``, ``ir`` and
-every timing check. The patched RTL's function checks, ``mutants``
-among them, passed in ``make function-hbs_top_eco``.
+bench, passed ``bench`` (16 runs), ``coverage``, ``power``, ``ir``,
+``gatesim`` (24 of 24) and every timing check. The patched RTL's function
+checks, ``mutants`` among them, passed in ``make function-hbs_top_eco``,
+also on a clean clone with an empty ``HOME``. A whole run of the
+configuration was started last and passed its first 23 checks, then the
+out-of-memory killer ended it while the extra DRC run and a CI run used
+the same machine, so no single run on this build gave SIGNOFF PASS; the
+release run is to give it.
 
 .. code-block:: text
 
@@ -160,8 +165,8 @@ written, and its verdict is not yet known.
 ======
 
 - The release run of 2.1 is still to be made.
-- ``gatesim`` of ``hbs_top_eco`` has not run: its run was stopped to keep
-  memory for the extra DRC run.
+- No single sign-off run of ``hbs_top_eco`` on this build covers every
+  check; the groups above do.
 - Mutant 106 stays a survivor with a bounded check (tests README,
   section 13.7).
 - Island 65 has no NAND2, MUX2, BUF4 or OAI21 left.

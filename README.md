@@ -59,9 +59,9 @@ pins, outline and clock tree frozen and TopMetal2 and TopVia2 held.
 Run r25 built the fix on r24's build and checked it there: 0 cells
 added, removed, moved or resized and 23 nets routed again, its targets;
 only Metal2 to Metal5 and Via1 to Via4 differ from 2.0's GDS; every
-sign-off check of `hbs_top_eco` passed in its runs on that layout, and
-the project's checks of the fixed top passed (`runs/r25_top_fix.rst`,
-figures below). The release run, `make signoff` on a clean clone of the
+sign-off check of `hbs_top_eco` passed in its runs on that layout, in
+groups, and the project's checks of the fixed top passed
+(`runs/r25_top_fix.rst`, figures below). The release run, `make signoff` on a clean clone of the
 release commit, which now builds 2.0 again and then the fix, is still to
 be made.
 
@@ -75,7 +75,7 @@ of its release run, with 2.0's cluster.
 | Target | Required | 2.0 (r24) | 1.1 (r20) | 2.1 fix (r25, working build) |
 |---|---|---|---|---|
 | cluster sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, lock compared, recorded; release bars passed (31) | SIGNOFF PASS, 30 checks | 2.0's cluster, unchanged |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, lock compared, recorded; release bars passed (32); DRC and LVS clean | SIGNOFF PASS, 32 checks (ECO'd top) | every check of hbs_top_eco passed in r25's runs on the working build, lock compared (gatesim aside); whole run with the release |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, lock compared, recorded; release bars passed (32); DRC and LVS clean | SIGNOFF PASS, 32 checks (ECO'd top) | every check of hbs_top_eco passed in r25's runs on the working build, in groups, lock compared; whole run with the release |
 | key generation, two back to back | 25,000 cycles or fewer for the first | 23,743 on the RTL (46,647 for both); on the final netlists of both levels 23,743 (46,647), all 538 chain-end beats equal to the model's | 23,743 (46,647) | 23,743 on the patched RTL (46,647); on the fixed netlist 23,743 (46,647), all 538 beats equal to the model's |
 | turnaround, last result to the dependent job | 11 port cycles (14 lane to queue) | 9 in every case, on the RTL and the placed and the final netlists | 9 | 9 on the fixed netlist |
 | lane interval | 68 cycles | 68 in all 8,681 saturated intervals | 68 | 68 in all 8,681 saturated intervals, on the fixed netlist |
@@ -134,9 +134,11 @@ Open: nothing of release 2.0.
 Release 2.1, in run r25 on the working build (commits up to the one
 that records it): the fix meets its targets (0 cells added, removed,
 moved or resized, 23 nets routed again), only Metal2 to Metal5 and Via1
-to Via4 differ from 2.0's GDS, every sign-off check of `hbs_top_eco` but
-`gatesim` passed in its runs there, and every project check of the
-fixed top passed. Still open for 2.1:
+to Via4 differ from 2.0's GDS, every sign-off check of `hbs_top_eco`
+passed in its runs there (in groups, since a whole run was ended by the
+out-of-memory killer beside the extra DRC run), and every project check
+of the fixed top passed. `make ci` passed on a clean clone of commit
+ab466cb with an empty `HOME`. Still open for 2.1:
 
 - The release run, `make signoff` on a clean clone of the release
   commit with the lock compared, giving SIGNOFF PASS for all three
