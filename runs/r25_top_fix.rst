@@ -157,14 +157,36 @@ islands.
 copy of the fixed top's DEF and GDS (SHA-256 912d5538) from 16:12, with
 the processors and memory shared with the runs above. A first start at
 15:02 was stopped after the out-of-memory killer ended one of its parts
-while an unrelated sign-off ran beside it. The second run had finished
-three of its six parts (extra1, extra2 and extra4) when this record was
-written, and its verdict is not yet known.
+while an unrelated sign-off ran beside it. The second run took 13,405 s
+and failed on one rule:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 13405 s
+           fail rule/metal1_pin_Offgrid: 8192 of '3.1 metal1_pin_Offgrid: metal1_pin layer
+           is Offgrid (All features are on a drawing grid of 5 nm)' at (5995.08, 2481.58)
+           in hbs_top ...
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+
+Every one of the 8,192 markers in the report lies inside the outline of
+a cluster, none in the top's own area. The copy that the run read held
+the cluster's views but not the cluster's sign-off output, so sign-off
+checked the clusters flat instead of holding them as black boxes that
+passed their own run, as it did in r24's run of 2.0. The fix changed no
+Metal1 shape (``make mask-compare``), so the markers stand on 2.0's
+cluster layout too. Why the cluster's own run, which keeps the extra
+rules and passes, shows none of them was not found in this run. The
+item stays open: the run is to be made again on a build with the
+cluster's sign-off output, and the markers inside the cluster explained
+or fixed.
 
 6 Open
 ======
 
 - The release run of 2.1 is still to be made.
+- The kit's extra DRC rules failed on the fixed GDS with 8,192 markers of
+  rule 3.1 (Metal1 pin off the 5 nm grid), all inside the clusters,
+  which this run checked flat (section 5).
 - No single sign-off run of ``hbs_top_eco`` on this build covers every
   check; the groups above do.
 - Mutant 106 stays a survivor with a bounded check (tests README,

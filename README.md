@@ -31,9 +31,11 @@ the RTL to GDS and gave SIGNOFF PASS for `hbs_cluster` (30 checks) and
 check passing; `signoff run --release` then passed on both in the same
 clone. The kit's extra DRC rules passed on the top's final GDS in a run
 of their own. The run record is `runs/r24_release.rst`, and the figures
-below are r24's unless another run is named. No item is open. Later
-commits change only documents, records, `signoff/pending` and a comment
-of `signoff/hbs_top_extra.toml`. The release notes
+below are r24's unless another run is named. No item of 2.0 is open.
+Later commits add release 2.1's fix (below) beside 2.0's sources, layout
+scripts and constraints, which they leave as they are, and `make signoff`
+now also builds and signs off the fix, so 2.0 alone is rebuilt from
+5599eb6. The release notes
 (`doc/release_notes.rst`) say what changed and why, and the integration
 notes (`doc/integration.rst`) name the views to use and the spare plan
 for a later change.
@@ -104,7 +106,7 @@ of its release run, with 2.0's cluster.
 | scan chains | 450 flip-flops or fewer, shift through each | cluster 399, top 447; all 20 and 88 chains shift | top 448 | 447; all 88 chains shift, order and length equal to 2.0's |
 | no control output unknown after reset | none | none, each reset and both | none | none, each reset and both (patched RTL) |
 | hand-off constraints stand alone | no source of a tool's file | all four read alone and equal the constraints | ECO'd top's both | both modes read alone |
-| kit's extra DRC rules on the top's GDS | run once, markers fixed or listed | passed on the final GDS (862 rules, 0 violations counted) | not run | running on the fixed GDS at r25's stop |
+| kit's extra DRC rules on the top's GDS | run once, markers fixed or listed | passed on the final GDS (862 rules, 0 violations counted) | not run | failed in r25 on rule 3.1, 8,192 markers inside the clusters, checked flat (open) |
 | fix: cells added, removed, moved, resized | 0 each (specification, section 11.9) | n/a | n/a | 0, 0, 0, 0 |
 | fix: nets routed again | 23 or fewer | n/a | n/a | 23 |
 | fix: mask layers changed | Metal1 to TopMetal1 and their vias only | n/a | n/a | Metal2 to Metal5, Via1 to Via4 (`make mask-compare`) |
@@ -127,7 +129,7 @@ ID revision 3 are RTL, the spare islands and the ID revision pairs stand
 at both levels and pass the spare check, and the abstracts keep release
 1.1's outlines and pins. The mutants that earlier benches left as
 equivalent by reading (10, 11 and 93) are proved equivalent at the
-ports. `signoff/pending` is empty.
+ports. `signoff/pending` holds no row of 2.0 (its one row is 2.1's extra DRC run).
 
 Open: nothing of release 2.0.
 
@@ -144,8 +146,12 @@ ab466cb with an empty `HOME`. Still open for 2.1:
   commit with the lock compared, giving SIGNOFF PASS for all three
   configurations in one run each and then `--release`, with the rebuilt
   2.0 top equal to r24's by SHA-256.
-- The kit's extra DRC rules on the fixed GDS were still running when r25
-  was recorded.
+- The kit's extra DRC rules on the fixed GDS failed in r25 on rule 3.1
+  (Metal1 pin off the 5 nm grid), with all 8,192 reported markers inside
+  the clusters, which that run checked flat because its copy of the
+  build lacked the cluster's sign-off output. The fix changed no Metal1
+  shape. The run is to be made again with the cluster held as passed, as
+  in r24, and the markers explained or fixed.
 - Mutant 106 is neither proved nor caught: a bounded check on
   `hbs_cluster` holds no result while the top returns each credit
   within 11 cycles and fails at 12, and that the top always does so is
