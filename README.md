@@ -190,7 +190,7 @@ The test command, which continuous integration runs on every landing, is
     make ci
 
 It runs the model's tests, the testbenches with coverage and mutants at
-both levels, the start stamp runs, the cluster's flow through stitched
+both levels and on the patched 2.1 RTL, the start stamp runs, the cluster's flow through stitched
 placement with its equivalence and floorplan checks (spare islands
 included), the top's floorplan check, and the early sign-off of both
 levels. `make signoff RUN_NAME=rNN` builds every level from a clean
@@ -200,7 +200,10 @@ are the layout's, runs `make measure`, the mutant proofs, the whole
 sign-off of both levels and `make measure-layout`, which includes the
 spare check. A release run passes `SIGNOFF_ARGS=--record` and then runs
 `signoff run --release` on each level, and the kit's extra DRC rules run
-on the top apart, at `-j 3` (release notes, section 7). `make hbs_cluster` and
+on the top apart, at `-j 3` (release notes, section 7). `make signoff` also fixes the
+rebuilt 2.0 top for release 2.1 and signs off `hbs_top_eco`, and `make
+hbs_top_eco`, `make measure-eco`, `make measure-eco-layout` and `make
+eco-handoff` build, check and hand off the fixed top alone. `make hbs_cluster` and
 `make hbs_top` build each level into `build/`, `make handoff` gathers the
 views of both into `build/handoff/`, and after a change of the layout
 `make handoff-commit` copies the text views into `handoff/` for the next
