@@ -431,5 +431,5 @@ contact, Metal1, TopMetal1 and TopMetal2 masks of 2.0 serve it. The
 release run, ``make signoff`` on a clean clone of the release commit, is
 still to be made, and the fix's figures so far are those of run r25 in
 the working build (``runs/r25_top_fix.rst``). The kit's extra DRC rules
-failed there on Metal1 pins inside the clusters, which that run checked
-flat, and stay open.
+failed there on the kit's SRAM pins inside the clusters, which that run
+checked flat, and stay open.

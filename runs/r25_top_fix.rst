@@ -173,20 +173,21 @@ a cluster, none in the top's own area. The copy that the run read held
 the cluster's views but not the cluster's sign-off output, so sign-off
 checked the clusters flat instead of holding them as black boxes that
 passed their own run, as it did in r24's run of 2.0. The fix changed no
-Metal1 shape (``make mask-compare``), so the markers stand on 2.0's
-cluster layout too. Why the cluster's own run, which keeps the extra
-rules and passes, shows none of them was not found in this run. The
-item stays open: the run is to be made again on a build with the
-cluster's sign-off output, and the markers inside the cluster explained
-or fixed.
+Metal1 shape (``make mask-compare``). A read of the GDS files after the
+run found the shapes: the kit's SRAM layout holds 256 Metal1 pin shapes
+off the 5 nm grid, all in its cell ``RM_IHPSG13_1P_BLDRV``, and the
+cluster's GDS holds 512, its two SRAMs' and no other. Sign-off holds the
+kit's SRAM as a black box at either level, but inside the clusters that
+it checked flat the SRAM cells were checked. The item stays open until
+the run is made again on a build with the cluster's sign-off output.
 
 6 Open
 ======
 
 - The release run of 2.1 is still to be made.
 - The kit's extra DRC rules failed on the fixed GDS with 8,192 markers of
-  rule 3.1 (Metal1 pin off the 5 nm grid), all inside the clusters,
-  which this run checked flat (section 5).
+  rule 3.1 (Metal1 pin off the 5 nm grid), on the kit's SRAM pins inside
+  the clusters, which this run checked flat (section 5).
 - No single sign-off run of ``hbs_top_eco`` on this build covers every
   check; the groups above do.
 - Mutant 106 stays a survivor with a bounded check (tests README,

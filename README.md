@@ -106,7 +106,7 @@ of its release run, with 2.0's cluster.
 | scan chains | 450 flip-flops or fewer, shift through each | cluster 399, top 447; all 20 and 88 chains shift | top 448 | 447; all 88 chains shift, order and length equal to 2.0's |
 | no control output unknown after reset | none | none, each reset and both | none | none, each reset and both (patched RTL) |
 | hand-off constraints stand alone | no source of a tool's file | all four read alone and equal the constraints | ECO'd top's both | both modes read alone |
-| kit's extra DRC rules on the top's GDS | run once, markers fixed or listed | passed on the final GDS (862 rules, 0 violations counted) | not run | failed in r25 on rule 3.1, 8,192 markers inside the clusters, checked flat (open) |
+| kit's extra DRC rules on the top's GDS | run once, markers fixed or listed | passed on the final GDS (862 rules, 0 violations counted) | not run | failed in r25 on rule 3.1, 8,192 markers on the kit's SRAM pins inside the clusters, checked flat (open) |
 | fix: cells added, removed, moved, resized | 0 each (specification, section 11.9) | n/a | n/a | 0, 0, 0, 0 |
 | fix: nets routed again | 23 or fewer | n/a | n/a | 23 |
 | fix: mask layers changed | Metal1 to TopMetal1 and their vias only | n/a | n/a | Metal2 to Metal5, Via1 to Via4 (`make mask-compare`) |
@@ -149,9 +149,11 @@ ab466cb with an empty `HOME`. Still open for 2.1:
 - The kit's extra DRC rules on the fixed GDS failed in r25 on rule 3.1
   (Metal1 pin off the 5 nm grid), with all 8,192 reported markers inside
   the clusters, which that run checked flat because its copy of the
-  build lacked the cluster's sign-off output. The fix changed no Metal1
+  build lacked the cluster's sign-off output. The shapes are the kit's
+  SRAM pins (256 off the grid in its cell `RM_IHPSG13_1P_BLDRV`), which
+  sign-off holds as a black box elsewhere, and the fix changed no Metal1
   shape. The run is to be made again with the cluster held as passed, as
-  in r24, and the markers explained or fixed.
+  in r24.
 - Mutant 106 is neither proved nor caught: a bounded check on
   `hbs_cluster` holds no result while the top returns each credit
   within 11 cycles and fails at 12, and that the top always does so is
