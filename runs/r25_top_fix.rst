@@ -179,7 +179,13 @@ off the 5 nm grid, all in its cell ``RM_IHPSG13_1P_BLDRV``, and the
 cluster's GDS holds 512, its two SRAMs' and no other. Sign-off holds the
 kit's SRAM as a black box at either level, but inside the clusters that
 it checked flat the SRAM cells were checked. The item stays open until
-the run is made again on a build with the cluster's sign-off output.
+the run is made again on a build with the cluster's sign-off output. It
+is listed in ``signoff/pending`` under the key
+``hbs_top_eco_extra:drc:rule/metal1_pin_Offgrid``, which excuses that
+rule alone: a marker of any other rule of the extra deck still ends the
+run with SIGNOFF FAIL. The row was first written under the key
+``hbs_top_eco_extra:drc``, which would have excused every item of the
+check, and was narrowed to the one item that the run reported.
 
 6 Open
 ======

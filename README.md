@@ -129,7 +129,9 @@ ID revision 3 are RTL, the spare islands and the ID revision pairs stand
 at both levels and pass the spare check, and the abstracts keep release
 1.1's outlines and pins. The mutants that earlier benches left as
 equivalent by reading (10, 11 and 93) are proved equivalent at the
-ports. `signoff/pending` holds no row of 2.0 (its one row is 2.1's extra DRC run).
+ports. `signoff/pending` holds no row of 2.0. Its one row,
+`hbs_top_eco_extra:drc:rule/metal1_pin_Offgrid`, names the one item of 2.1's
+extra DRC run that failed, so any other item of that check still fails.
 
 Open: nothing of release 2.0.
 
