@@ -385,8 +385,10 @@ specification, section 6.
 ======
 
 In the shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run
-at 40 ns. The 88 chains are driven from ``scan_in`` and read at
-``scan_out`` on the south edge. Every chain of both levels shifted
+at 40 ns. The stream and register ports are not used in shift mode, and
+function mode starts again with both resets (Pastorale-HBS interface
+specification, section 6.3). The 88 chains are driven from ``scan_in``
+and read at ``scan_out`` on the south edge. Every chain of both levels shifted
 through in ``tests/scan_shift`` on r24's netlists after scan stitching,
 88 chains of the top and 20 of the cluster, the longest of 447 and 399
 flip-flops. The chains hold the spare flip-flops (100 in each cluster,

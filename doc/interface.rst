@@ -98,7 +98,9 @@ four beats each.
 --------------
 
 The engine holds two contexts. ``job_ready`` is high at the first beat of a
-descriptor only when a context is free and bit 0 of CONTROL is 0. Within a
+descriptor only when a context is free and bit 0 of CONTROL was 0 in the
+cycle before, so a write of bit 0 acts on first beats from the second
+cycle after the cycle in which the core performs it (section 5.1). Within a
 descriptor it falls only ahead of a beat that closes a 32-byte store row
 (beats 6 and 10 of key generation and signing, beats 6, 14, 18 and so on
 to 278 of verification) while the row before it still waits for the
@@ -183,11 +185,12 @@ in the cycle after ``reg_ack``, a new access starts. Accesses complete in
 the order they are made, one at a time.
 
 A host register is answered two ``host_clk`` cycles after the request. The
-port takes requests from the third ``host_clk`` cycle after ``host_rst_n``
-rises, so a request made earlier is answered one or two cycles later. A
-core register crosses into the core clock domain and is answered in at most
-12 ``host_clk`` cycles while the core is out of reset, the wait for the
-previous access to finish its handshake included.
+port takes requests from the cycle that begins at the second rising edge
+of ``host_clk`` after ``host_rst_n`` rises, and a request made earlier
+counts as made in that cycle. A core register crosses into the core clock
+domain and is answered in at most 12 ``host_clk`` cycles while the core is
+out of reset, the wait for the previous access to finish its handshake
+included.
 
 The core performs a core register access in one ``clk`` cycle, in which a
 write takes effect and a read takes the register's value. That cycle lies
@@ -210,13 +213,24 @@ returns to its reset value when the core is reset.
    0x00     ID            host    R       0x48425304 (revision 4)
    0x04     HSTATUS       host    R       bit 0: core in reset
    0x10     CONTROL       core    RW      bit 0: hold intake; bit 1: clear counters, reads 0
-   0x14     STATUS        core    R/W1C   bits 1:0 contexts busy; bit 2 output active;
+   0x14     STATUS        core    R/W1C   bits 1:0 contexts busy, a bit for each context,
+                                          1 from the cycle after the first beat of its
+                                          descriptor up to and including the cycle of its
+                                          job's last output beat, so 0 in the cycle in
+                                          which the context is freed (section 3.2), or for
+                                          a malformed descriptor up to and including the
+                                          cycle after its ``job_last`` beat;
+                                          bit 2 output active, 1 from the first cycle in
+                                          which ``end_valid`` offers a job's header beat to
+                                          the cycle in which its last beat is transferred,
+                                          both included;
                                           bit 8 dropped (write 1 to clear);
                                           bit 9 waited (write 1 to clear)
    0x18     JOBS_IN       core    R       descriptors accepted, malformed ones included
    0x1C     JOBS_OUT      core    R       jobs whose last output beat has left
    0x20     JOBS_DROPPED  core    R       malformed descriptors
-   0x24     COMPRESSIONS  core    R       results returned by the clusters
+   0x24     COMPRESSIONS  core    R       results returned by the clusters; a malformed
+                                          descriptor adds none
    0x28     LAST_CYCLES   core    R       cycles of the last finished job
    0x2C     SCRATCH       core    RW      32 bits, no function
    0x30     LAST_JOB      core    R       bits 15:0 job_id, bits 17:16 op of the last job
@@ -279,6 +293,12 @@ performs an access is defined in section 5.1. Jobs end at least 269
 cycles apart (section 4), so every job is counted before the next one
 ends.
 
+JOBS_IN counts a descriptor at the end of the second ``clk`` cycle after
+the cycle in which its first beat is transferred. JOBS_DROPPED counts a
+malformed descriptor, and STATUS.dropped is set for it, at the end of the
+second cycle after the cycle of its ``job_last`` beat. COMPRESSIONS counts
+results in cycles that the ports do not show.
+
 LAST_JOB reads 0 after a reset or a clear, which is also the value of a
 key generation with job_id 0, so it names a job only while JOBS_OUT is
 not 0. Because each register is read by an access of its own, LAST_CYCLES
@@ -311,8 +331,8 @@ Host registers are answered during a core reset as usual. An access that
 the core performed just before ``rst_n`` fell can still be acknowledged in
 the first two ``host_clk`` cycles of the reset, and its write is then
 cleared by the reset. If the acknowledge had not yet reached the host, the
-core performs the access again after the reset. Both outcomes leave the
-register as a write after the reset would.
+core performs the access again after the reset. The register then holds
+its reset value in the first outcome and the written value in the second.
 
 6.2 Host reset
 --------------
@@ -348,7 +368,9 @@ and both clocks run at 40 ns. ``test_mode`` bypasses every reset
 synchronizer, so ``rst_n`` drives the reset of every core flip-flop and
 ``host_rst_n`` that of every host flip-flop directly. The 88
 chains hold at most 450 flip-flops each and are stitched in the layout.
-``scan_out`` reads 0 in the RTL.
+``scan_out`` reads 0 in the RTL. The stream and register ports are not
+used in shift mode, and function mode starts again with both resets
+(section 6.3).
 
 8 Cluster interface
 ===================
@@ -418,6 +440,8 @@ resource.
                                              streams first; the younger's jobs enter only a queue that
                                              holds fewer than LANES jobs; outputs leave in descriptor order
    second descriptor while both busy         ``job_ready`` stays low until the older job's output ends
+   CONTROL bit 0 written to 1 in cycle p     a first beat can still be taken in p + 1; none is taken
+   while first beats are offered             from p + 2
    register access during a core reset       host registers answer; core registers wait for the core,
                                              and an access made behind a waiting one waits with it
    core read performed just before a core    ``reg_rdata`` gives either the value before the reset or,

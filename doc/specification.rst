@@ -135,7 +135,7 @@ over these 64 digits (at most 960), and digits 64, 65 and 66 are its bits
 Both seed midstates are computed for every key generation and signing, and
 the PUB_SEED midstate alone for a verification. The compressions per job are
 then as below, with the sums over the 67 digits. COMPRESSIONS counts the same
-results.
+results, and a malformed descriptor adds none.
 
 .. table:: Compressions per job
 
