@@ -186,6 +186,9 @@ Weaknesses that stay listed:
 - Power leaves out glitches, since sign-off's activity comes from a run
   without cell delays.
 - Test patterns must be made again for the 2.0 chains.
+- The bench accepts a host register answer of up to 6 `host_clk` cycles
+  within 5 cycles of a host reset, 3 more than the interface
+  specification, section 5.1, allows (tb README, section 8).
 
 ## Use
 
