@@ -7,9 +7,16 @@ SHELL       := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 
-THREADS    ?= 8
-CPUS       ?= 0-7
+# A layout repeats exactly only at a fixed thread count. Release 2.0's
+# layouts were built at 6 threads, and the fix of release 2.1 starts from
+# layouts that must equal them (eco/base.sha256), so 6 is the default.
+THREADS    ?= 6
+CPUS       ?= 0-5
 BUILD_ROOT := build
+
+# RUN_NAME names the run in the grid's figures (build/tests/grid/figures.csv);
+# by default it is the checked-out commit
+RUN_NAME   ?= $(or $(shell git rev-parse --short=12 HEAD 2>/dev/null),unnamed)
 
 include tools/tools.mk
 
@@ -478,12 +485,10 @@ measure-netlist:
 # committed sources would then not be the layout's. The fix keeps the
 # grid, so its configuration must hold the top's sources, and the 2.0
 # layouts that it starts from must equal release 2.0's (eco/base.sha256).
-# RUN_NAME names the run in the grid's figures (RUN_NAME=r21), and make
-# signoff stops before it builds anything if it is not given.
 # The cluster's sign-off runs beside both tops' and the 2.0 top's layout
 # measurements beside the fixed top's, since neither pair reads the
 # other's outputs.
-signoff: run-name hbs_cluster cluster-views hbs_top handoff-files hbs_top_eco eco-synth eco-handoff-files
+signoff: hbs_cluster cluster-views hbs_top handoff-files hbs_top_eco eco-synth eco-handoff-files
 	$(MAKE) power-sources
 	git diff --exit-code --stat signoff/hbs_cluster.toml signoff/hbs_top.toml
 	diff <(sed -n '/^sources.VDD/,$$p' signoff/hbs_top.toml) <(sed -n '/^sources.VDD/,$$p' signoff/hbs_top_eco.toml)
@@ -502,19 +507,16 @@ signoff: run-name hbs_cluster cluster-views hbs_top handoff-files hbs_top_eco ec
 	signoff run signoff/hbs_top_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD_ROOT)/signoff/hbs_top_eco || status=1; \
 	wait $$cluster_job || status=1; \
 	cat $(BUILD_ROOT)/signoff-hbs_cluster.log; \
-	$(MAKE) measure-layout RUN_NAME_REQUIRED=1 > $(BUILD_ROOT)/measure-layout.log 2>&1 & layout_job=$$!; \
-	$(MAKE) measure-eco-layout RUN_NAME_REQUIRED=1 || status=1; \
+	$(MAKE) measure-layout > $(BUILD_ROOT)/measure-layout.log 2>&1 & layout_job=$$!; \
+	$(MAKE) measure-eco-layout || status=1; \
 	wait $$layout_job || status=1; \
 	cat $(BUILD_ROOT)/measure-layout.log; \
 	exit $$status
 
-run-name:
-	@[ -n "$(RUN_NAME)" ] || { echo "make signoff needs RUN_NAME, the name of the run (for example RUN_NAME=r19)"; exit 1; }
-
 # What continuous integration runs on every landing
 ci: model-test function-hbs_cluster function-hbs_top function-hbs_top_eco bench-stamp ci-flow hbs_top-check early
 
-.PHONY: model-test early ci measure measure-layout signoff run-name
+.PHONY: model-test early ci measure measure-layout signoff
 
 # ------------------------------------------------------------------
 # Housekeeping

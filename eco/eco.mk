@@ -106,7 +106,7 @@ measure-eco-layout: $(ECO_SRC)/applied $(ECO_BUILD)/11_final.odb $(ECO_BUILD)/hb
 	status=0; \
 	$(eco_signoff) BUILD_DIR=$(abspath $(ECO_TESTS)/clock_tree) tests/clock_tree/run.sh || status=1; \
 	$(eco_signoff) BUILD_DIR=$(abspath $(ECO_TESTS)/flat_timing) tests/flat_timing/run.sh || status=1; \
-	$(eco_signoff) BUILD_DIR=$(abspath $(ECO_TESTS)/grid) RUN_NAME=$(RUN_NAME) RUN_NAME_REQUIRED=$(RUN_NAME_REQUIRED) \
+	$(eco_signoff) BUILD_DIR=$(abspath $(ECO_TESTS)/grid) RUN_NAME=$(RUN_NAME) \
 	  tests/grid/run.sh || status=1; \
 	$(eco_top) tests/decks/run.sh || status=1; \
 	$(eco_top) BUILD_DIR=$(abspath $(ECO_TESTS)/netlist_keygen) tests/netlist_keygen/run.sh || status=1; \

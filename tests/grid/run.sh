@@ -34,13 +34,6 @@ declare -A DENSITY_LIMIT=([cluster]=0.70 [top]=0.35 [merged]=0.35)
 declare -A LINEAR_LIMIT=([cluster]= [top]=0.70 [merged]=0.70)
 SUPPLY_VOLTS=1.08
 
-# make signoff records its figures under the run's name
-if [ -n "${RUN_NAME_REQUIRED:-}" ] && [ "$RUN_NAME" = unnamed ]; then
-  echo "RUN_NAME must name the run whose figures are recorded, for example RUN_NAME=r18"
-  echo FAIL
-  exit 2
-fi
-
 cd "$ROOT" || { echo "no repository root"; echo FAIL; exit 2; }
 mkdir -p "$BUILD_DIR" || { echo "cannot make $BUILD_DIR"; echo FAIL; exit 2; }
 command -v "$OPENROAD" > /dev/null || { echo "no $OPENROAD"; echo FAIL; exit 2; }
