@@ -7,11 +7,8 @@ SHELL       := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 
-# A layout repeats exactly only at a fixed thread count. Release 2.0's
-# layouts were built at 6 threads, and the fix of release 2.1 starts from
-# layouts that must equal them (eco/base.sha256), so 6 is the default.
-THREADS    ?= 6
-CPUS       ?= 0-5
+THREADS    ?= 8
+CPUS       ?= 0-7
 BUILD_ROOT := build
 
 # RUN_NAME names the run in the grid's figures (build/tests/grid/figures.csv);

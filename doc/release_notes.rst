@@ -376,9 +376,10 @@ A release is rebuilt from a clean clone with the commands below. The
 first builds both levels from the RTL, writes and checks the hand-off
 views, compares the abstracts with release 1.1's, signs each level off
 and runs the project's measurements and the mutant proofs, and it fails
-if any step does. ``RUN_NAME`` names the run in the grid's figures,
-``--record`` writes the run's figures to ``runs/signoff.csv``, and
-``THREADS`` and ``CPUS`` set the threads and processors. The release
+if any step does. ``RUN_NAME`` names the run in the grid's figures (by
+default the checked-out commit), ``--record`` writes the run's figures to
+``runs/signoff.csv``, and ``THREADS`` and ``CPUS`` set the threads and
+processors. The release
 bars then compare each level's figures with that record; sign-off refuses
 ``--record`` and ``--release`` in one run. The kit's extra DRC rules on
 the top's GDS run in a run of their own, since they take nearly three

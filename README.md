@@ -200,7 +200,7 @@ It runs the model's tests, the testbenches with coverage and mutants at
 both levels and on the patched 2.1 RTL, the start stamp runs, the cluster's flow through stitched
 placement with its equivalence and floorplan checks (spare islands
 included), the top's floorplan check, and the early sign-off of both
-levels. `make signoff RUN_NAME=rNN` builds every level from a clean
+levels. `make signoff` builds every level from a clean
 checkout to GDS, writes and checks the hand-off views, compares the
 abstracts with release 1.1's, checks that the committed supply sources
 are the layout's, runs `make measure`, the mutant proofs, the whole
