@@ -482,9 +482,10 @@ measure-netlist:
 # committed sources would then not be the layout's. The fix keeps the
 # grid, so its configuration must hold the top's sources, and the 2.0
 # layouts that it starts from must equal release 2.0's (eco/base.sha256).
-# The cluster's sign-off runs beside both tops' and the 2.0 top's layout
-# measurements beside the fixed top's, since neither pair reads the
-# other's outputs.
+# The cluster is signed off first, since each top's sign-off judges the
+# cluster from the cluster's own sign-off output (its levels check). The
+# 2.0 top's layout measurements run beside the fixed top's, since neither
+# reads the other's outputs.
 signoff: hbs_cluster cluster-views hbs_top handoff-files hbs_top_eco eco-synth eco-handoff-files
 	$(MAKE) power-sources
 	git diff --exit-code --stat signoff/hbs_cluster.toml signoff/hbs_top.toml
@@ -498,12 +499,9 @@ signoff: hbs_cluster cluster-views hbs_top handoff-files hbs_top_eco eco-synth e
 	$(MAKE) measure || status=1; \
 	$(MAKE) measure-eco || status=1; \
 	$(MAKE) mutant-proofs || status=1; \
-	signoff run signoff/hbs_cluster.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD_ROOT)/signoff/hbs_cluster \
-	  > $(BUILD_ROOT)/signoff-hbs_cluster.log 2>&1 & cluster_job=$$!; \
+	signoff run signoff/hbs_cluster.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD_ROOT)/signoff/hbs_cluster || status=1; \
 	signoff run signoff/hbs_top.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD_ROOT)/signoff/hbs_top || status=1; \
 	signoff run signoff/hbs_top_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(BUILD_ROOT)/signoff/hbs_top_eco || status=1; \
-	wait $$cluster_job || status=1; \
-	cat $(BUILD_ROOT)/signoff-hbs_cluster.log; \
 	$(MAKE) measure-layout > $(BUILD_ROOT)/measure-layout.log 2>&1 & layout_job=$$!; \
 	$(MAKE) measure-eco-layout || status=1; \
 	wait $$layout_job || status=1; \
