@@ -39,16 +39,16 @@ hbs_top_eco,bench_keygen_second_cycles,46647
 hbs_top_eco,bench_saturated_cycles,46243
 hbs_top_eco,bench_saturated_from_ns,2499
 hbs_top_eco,bench_saturated_to_ns,342385
-hbs_top_eco,cell_area_um2,938827
+hbs_top_eco,cell_area_um2,977461
 hbs_top_eco,core_area_um2,3.02067e+07
 hbs_top_eco,die_area_um2,3.04613e+07
-hbs_top_eco,excepted_endpoints,14450
+hbs_top_eco,excepted_endpoints,14456
 hbs_top_eco,exceptions,20
-hbs_top_eco,hold_slack_ns,0.078113
+hbs_top_eco,hold_slack_ns,0.082627
 hbs_top_eco,max_delays_ns,67.35
 hbs_top_eco,period_ns,7.35
-hbs_top_eco,power_mw,227.525
-hbs_top_eco,setup_slack_ns,0.213625
-hbs_top_eco,synth_cells,33405
-hbs_top_eco,timed_endpoints,43708
-hbs_top_eco,wire_length_um,9.37476e+06
+hbs_top_eco,power_mw,236.569
+hbs_top_eco,setup_slack_ns,0.093556
+hbs_top_eco,synth_cells,33293
+hbs_top_eco,timed_endpoints,44156
+hbs_top_eco,wire_length_um,9.82463e+06
