@@ -45,6 +45,7 @@ and DRC of a routed run are sign-off's.
    r23   both         make signoff, clean clone      33474e9             +0.196    0          +0.078  0.456 f   3.779 f    n/a       0      982,695 (top)
    r24   both         make signoff, clean clone      5599eb6             +0.094    0          +0.083  0.514 f   3.810 f    n/a       0      977,461 (top)
    r25   hbs_top_eco  metal fix, sign-off groups     ba7abbf, a7c41c2    +0.094    0          +0.083  0.514 f   3.810 f    n/a       0      977,461 (fixed top)
+   r26   all three    make signoff, clean clone      c1e39ad, 70b0bd3    +0.094    0          +0.083  n/a       n/a        n/a       0      977,461 (both tops)
    ====  ===========  =============================  ==================  ========  =========  ======  ========  =========  ========  =====  ====================
 
 Each run's record in this folder carries its number and a short name;

@@ -63,7 +63,14 @@ added, removed, moved or resized and 23 nets routed again, its targets;
 only Metal2 to Metal5 and Via1 to Via4 differ from 2.0's GDS; every
 sign-off check of `hbs_top_eco` passed in its runs on that layout, in
 groups, and the project's checks of the fixed top passed
-(`runs/r25_top_fix.rst`, figures below). The release run, `make signoff` on a clean clone of the
+(`runs/r25_top_fix.rst`, figures below). Run r26, `make signoff`
+without options on a clean clone of c1e39ad, rebuilt the same layouts
+and gave SIGNOFF PASS for `hbs_cluster` (31 checks) and `hbs_top` (32)
+with every project check passing; `hbs_top_eco` failed only its record,
+which held release 1.1's fixed top. A run with `--record` (SIGNOFF PASS,
+32) wrote 2.1's record, and the fixed top's sign-off on 70b0bd3 then
+passed 33 checks with the record compared (`runs/r26_make_signoff.rst`).
+The release run, `make signoff` on a clean clone of the
 release commit, which now builds 2.0 again and then the fix, is still to
 be made.
 
@@ -77,7 +84,7 @@ of its release run, with 2.0's cluster.
 | Target | Required | 2.0 (r24) | 1.1 (r20) | 2.1 fix (r25, working build) |
 |---|---|---|---|---|
 | cluster sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, lock compared, recorded; release bars passed (31) | SIGNOFF PASS, 30 checks | 2.0's cluster, unchanged |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, lock compared, recorded; release bars passed (32); DRC and LVS clean | SIGNOFF PASS, 32 checks (ECO'd top) | every check of hbs_top_eco passed in r25's runs on the working build, in groups, lock compared; whole run with the release |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, lock compared, recorded; release bars passed (32); DRC and LVS clean | SIGNOFF PASS, 32 checks (ECO'd top) | every check of hbs_top_eco passed in r25's runs on the working build, in groups, lock compared; whole run r26 on a clean build: SIGNOFF PASS, 32 checks with `--record`, 33 with the record compared; release bars not run |
 | key generation, two back to back | 25,000 cycles or fewer for the first | 23,743 on the RTL (46,647 for both); on the final netlists of both levels 23,743 (46,647), all 538 chain-end beats equal to the model's | 23,743 (46,647) | 23,743 on the patched RTL (46,647); on the fixed netlist 23,743 (46,647), all 538 beats equal to the model's |
 | turnaround, last result to the dependent job | 11 port cycles (14 lane to queue) | 9 in every case, on the RTL and the placed and the final netlists | 9 | 9 on the fixed netlist |
 | lane interval | 68 cycles | 68 in all 8,681 saturated intervals | 68 | 68 in all 8,681 saturated intervals, on the fixed netlist |
@@ -205,7 +212,9 @@ checkout to GDS, writes and checks the hand-off views, compares the
 abstracts with release 1.1's, checks that the committed supply sources
 are the layout's, runs `make measure`, the mutant proofs, the whole
 sign-off of both levels and `make measure-layout`, which includes the
-spare check. A release run passes `SIGNOFF_ARGS=--record` and then runs
+spare check. It signs off the cluster first and then both tops, whose
+sign-off judges the cluster from the cluster's own run, and names the
+run in the grid's figures by the commit unless `RUN_NAME` is given. A release run passes `SIGNOFF_ARGS=--record` and then runs
 `signoff run --release` on each level, and the kit's extra DRC rules run
 on the top apart, at `-j 3` (release notes, section 7). `make signoff` also fixes the
 rebuilt 2.0 top for release 2.1 and signs off `hbs_top_eco`, and `make
